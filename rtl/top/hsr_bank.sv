@@ -75,6 +75,8 @@ module hsr_bank
   // The spine's BIST commands are registered once more in every bank, so that
   // the wide macro input muxes are driven from a local register. Every
   // command moves by the same cycle, and the sequencer's flush covers it.
+  // The registers are equal in every bank, so synthesis would merge them
+  // across banks; keep holds one copy a bank (design review I6).
   logic                    bist_active;
   logic                    bist_read;
   logic                    bist_write;
@@ -85,7 +87,7 @@ module hsr_bank
   logic                    bist_clear_fail;
   logic                    bist_clear_map;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_active     <= 1'b0;
       bist_read       <= 1'b0;
@@ -103,7 +105,7 @@ module hsr_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     bist_address <= bist_address_in;
     bist_data    <= bist_data_in;
     bist_expect  <= bist_expect_in;
