@@ -8,16 +8,17 @@ TOP_CONFIG      := flow/hsr_top/config.mk
 TOP_WORK        := build/hsr_top
 TOP_RESULTS     := $(TOP_WORK)/results/asap7/hsr_top/base
 TOP_STAMPS      := $(TOP_WORK)/stamps
-TOP_THREADS     ?= 6
+TOP_THREADS     ?= 8
 TOP_SRAM_LIB    := build/views/fakeregfile_64x64_zero_power.lib
 TILE_VIEWS      ?= build/hsr_tile/views
+TILE_GDS_FILE   ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.gds
 
 # The platform sets DONT_USE_CELLS after the design's config, so the scan-less
 # DFFHQx4 is barred here.
 TOP_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_ORFS         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-                   NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_ARGS)
+                   NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS_FILE) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_ARGS)
 
 # ============================================================================
 # Stage inputs
@@ -25,9 +26,12 @@ TOP_ORFS         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) 
 TOP_RTL         := rtl/hsr_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SYNTH_IN    := $(TOP_RTL) constraints/hsr_top.sdc $(TOP_CONFIG) $(TOP_SRAM_LIB) $(TILE_VIEWS)/hsr_tile_slow.lib
 TOP_FLOOR_IN    := flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl $(TOP_CONFIG) $(TILE_VIEWS)/hsr_tile.lef
-TOP_CTS_IN      := flow/scripts/top_clock_detach.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG)
+TOP_CTS_IN      := flow/scripts/top_clock_detach.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_port_skew.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG)
 TOP_GRT_IN      := $(TOP_CONFIG)
 TOP_PLACE_IN    := flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_report.tcl $(TOP_CONFIG)
+TOP_ROUTE_IN    := $(TOP_CONFIG)
+TOP_ECO_IN      := flow/scripts/top_eco.tcl $(TOP_CONFIG)
+TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
 
 # A stage is redone when the content of its inputs, or the make arguments,
 # change: the stamp holds a hash and is only rewritten when that differs,
@@ -46,6 +50,9 @@ $(eval $(call top_stamp,floorplan,$(TOP_FLOOR_IN),2_1_floorplan.odb))
 $(eval $(call top_stamp,place,$(TOP_PLACE_IN),3_1_place_gp_skip_io.odb))
 $(eval $(call top_stamp,cts,$(TOP_CTS_IN),4_1_cts.odb))
 $(eval $(call top_stamp,grt,$(TOP_GRT_IN),5_1_grt.odb))
+$(eval $(call top_stamp,route,$(TOP_ROUTE_IN),5_2_route.odb))
+$(eval $(call top_stamp,eco,$(TOP_ECO_IN),5_4_eco.odb))
+$(eval $(call top_stamp,final,$(TOP_FINAL_IN),6_1_fill.odb))
 
 .PHONY: FORCE top-dates
 FORCE:
@@ -62,7 +69,7 @@ $(TOP_SRAM_LIB): scripts/zero_power_lib.py
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-ir-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-ir-early top-clean
 
 top-synth: top-dates $(TOP_SRAM_LIB) $(TOP_STAMPS)/synth.hash
 	$(TOP_ORFS) synth
@@ -87,6 +94,24 @@ top-grt: top-cts $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS) grt
 	$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=5_2_clock_report \
 	  TOP_REPORT_DB=5_1_grt.odb TOP_REPORT=$(TOP_WORK)/grt_report.txt
+
+top-route: top-grt $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) route
+
+# The ECO stage repairs what the extracted routed top still misses and routes
+# the change (top_eco.tcl). It reads the router's result, 5_3_fillcell.odb,
+# and its own result replaces 5_route.odb, which the finish stage reads. It
+# is redone when the route is newer than its result or its inputs change.
+top-eco: top-route $(TOP_STAMPS)/eco.hash
+	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    TOP_ECO_REPORT=$(TOP_WORK)/eco_report.txt || exit 1; \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+
+top-final: top-eco $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) finish
 
 # Static drop at 1.25 times the planned peak, fed at the bumps
 top-ir-early: top-place

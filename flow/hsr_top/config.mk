@@ -6,7 +6,7 @@
 export DESIGN_NAME     = hsr_top
 export DESIGN_NICKNAME = hsr_top
 export PLATFORM        = asap7
-export NUM_CORES      ?= 6
+export NUM_CORES      ?= 8
 
 # ============================================================================
 # Views of the tile and the SRAM
@@ -47,13 +47,13 @@ export ASAP7_USE_VT           = RVT LVT
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Die and core in um. The height holds four tile rows of 138.24 um and three
-# 10.8 um channels (585.4 um) above a 62.4 um south band for the decoder,
-# tracker and resolve. The width holds two 70.2 um tile columns, two bank
-# columns a side and a 38.9 um spine. The core is symmetric about the die's
-# centre line, so east copies mirror west ones exactly.
-export DIE_AREA            = 0 0 250 650
-export CORE_AREA           = 2.177 2.16 247.823 647.84
+# Die and core in um. The height holds four tile rows of 132.84 um and three
+# 10.8 um channels (563.8 um) above a south band of about 62 um for the
+# decoder, tracker and resolve. The width holds two 67.5 um tile columns, two
+# bank columns a side and a spine of about 39 um. The core is symmetric about
+# the die's centre line, so east copies mirror west ones exactly.
+export DIE_AREA            = 0 0 244.8 628.4
+export CORE_AREA           = 2.177 2.16 242.623 626.24
 export MACRO_PLACEMENT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1
@@ -96,7 +96,13 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TOP_SDC                = constraints/hsr_top.sdc
 
-# The repair after global route stalls on the decoder's clock gate enables,
-# which sizing alone cannot close, so global route is judged on the repair
-# made after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global route's parasitics, which add about
+# 50 ps to the tag macros' write data over the placement estimate.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ============================================================================
+# Route and finish
+# ============================================================================
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL    = flow/scripts/top_pre_final.tcl

@@ -5,6 +5,7 @@
 # tree is built, so the constraints are read again before timing repair.
 
 source $::env(TOP_CLOCK_TRUNK_TCL)
+source [file join [file dirname $::env(TOP_CLOCK_TRUNK_TCL)] top_port_skew.tcl]
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# top_eco.tcl  Timing ECO on the routed top
+# ----------------------------------------------------------------------------
+# Run by make top-eco on the router's result. Parasitics are extracted from
+# the routed wires; where setup or hold still fails at either corner, the
+# fillers come out, timing is repaired with the cells already placed held in
+# place, the wires of every net whose pins were added, resized or moved are
+# destroyed, and those nets are routed again globally and in detail. Fillers
+# go back in last. Without a failure the database is written unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set report [open $::env(TOP_ECO_REPORT) w]
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# Worst setup and hold slack at each corner, in ps, into the report
+proc figures {label} {
+  global report
+  set failing 0
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold  [sta::worst_slack -scene $corner -min]
+    set line [format "%-6s %-4s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps" \
+      $label $corner $setup [sta::total_negative_slack -scene $corner -max] $hold]
+    puts "top_eco: $line"
+    puts $report $line
+    if {$setup < 0 || $hold < 0} {
+      set failing 1
+    }
+  }
+  return $failing
+}
+
+extract
+set failing [figures before]
+
+if {$failing} {
+  # ==========================================================================
+  # Repair with the placed cells held
+  # ==========================================================================
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # ==========================================================================
+  # Wires of the changed nets
+  # ==========================================================================
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set rewired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  set line "repair changed $changed cells; wires of $rewired of [dict size $touched] touched nets destroyed"
+  puts "top_eco: $line"
+  puts $report $line
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  extract
+  figures after
+}
+
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
