@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # hsr_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/hsr_top.limits.toml"
+# The bump feed points follow the floorplan and are written by top-ir-early.
+include = ["signoff/hsr_top.limits.toml", "signoff/hsr_top.bumps.toml"]
 design  = "designs/hsr_top.json"
 patience = 4
 

@@ -81,6 +81,9 @@ proc rail_straps {block net_name} {
 
 # The same points go to a sign-off fragment, as [power] sources
 set sources [open $out_dir/power_sources.toml w]
+puts $sources "# Bump feed points of hsr_top, written by flow/scripts/top_ir_early.tcl"
+puts $sources "# (make -f flow/top.mk top-ir-early); do not edit by hand."
+puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
   set parity [expr {$net_name eq "VDD" ? 0 : 1}]
   set volts  [expr {$net_name eq "VDD" ? $supply : 0.0}]
