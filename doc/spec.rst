@@ -242,7 +242,7 @@ segment within a cycle.
 
 The decoder keeps one credit counter per tile. It is reset to the queue depth, decremented by each launch and incremented
 by each ``bc_credit`` pulse. A launch and a credit in one cycle leave the counter unchanged. The tile pulses
-``bc_credit`` from a register once for each entry that it pops.
+``bc_credit`` from a register once for each entry that it pops; the register is loaded at the edge that pops the entry.
 
 The queue must hold the full credit round trip, so that a stream of primitives that each take one walker cycle never waits
 for a credit. The round trip is counted in edges from the launch.
@@ -252,13 +252,16 @@ for a credit. The round trip is counted in edges from the launch.
     launch register loaded, counter decremented        edge 0
     mid-spine stage                                    edge 1
     tile queue entry (bc_ port register)               edge 2
-    pop                                                edge 3
-    credit register (bc_credit)                        edge 4
-    decoder counter incremented                        edge 5
+    pop, credit register (bc_credit) loaded            edge 3
+    decoder counter incremented                        edge 4
 
-    round trip                                         5 cycles
-    the count at edge 5 is first used for the launch at edge 6, which needs one more credit
-    queue depth = 5 + 1                                6 entries
+    round trip                                         4 cycles
+    the count at edge 4 is first used for the launch at edge 5, which needs one more credit
+    entries needed = 4 + 1                             5 entries
+    queue depth                                        6 entries, one spare
+
+The sixth entry was planned for a credit register one edge after the pop. The tile-level bench checks one credit pulse
+for each pop, at a lag that does not change.
 
 Because the credit return is one wire per tile and the broadcast has the same stages for all tiles, the round trip is the
 same for all eight tiles.
@@ -563,9 +566,10 @@ and MY on the right, because their M4 pins need horizontal access. Three depth m
 the tile. The decoder, tracker and resolve sit at the south end of the spine beside the link pins. The top routes signals
 on M1 to M7, and M8 and M9 carry power alone.
 
-The die size that the bump count rests on is estimated below. The built die is 250 x 650 um (0.163 mm2): two tile
-columns, two bank columns on each side of the spine, four tile rows with 10.8 um channels, and a band at the south end
-(62 um with the tile of run T8, 84 um with the smaller tile of run T9, which the die has not yet been shrunk to).
+The die size that the bump count rests on is estimated below. The built die is 244.8 x 628.4 um (0.154 mm2): two tile
+columns of 67.5 um, two bank columns on each side of a 40.6 um spine, four tile rows of 132.84 um with 10.8 um channels,
+and a 62.2 um band at the south end (run P10). Runs P1 to P8 used a die of 250 x 650 um, sized for the larger tile of run
+T8.
 
 ::
 
@@ -731,7 +735,7 @@ two rails) fed at several points under each 16 um bump pad, with M7 straps that 
 the spine's grid. Because M8 and M9 carry no signal, their width costs no routing. An early top-level IR run with the real
 bumps sizes the mesh before routing.
 
-The built die of 250 x 650 um holds 5 x 13 bumps, 33 VDD and 32 VSS. The tile's sign-off run S1 measured 8.15 mW a tile
+The built die of 244.8 x 628.4 um holds 5 x 13 bumps, 33 VDD and 32 VSS. The tile's sign-off run S1 measured 8.15 mW a tile
 at peak (typical corner), well under the estimate. The early top IR run P2 set 437.5 mW on the block, 1.25 times the
 upper estimate of 350 mW (tiles, 40 macros at 1.5 mW each and the top's logic), which is 625 mA a rail or 19 mA a VDD
 bump. The mesh that holds the top's share is M8 and M9 straps of 2.0 um at a 5.2 um pitch (77% of each layer) and the
@@ -811,7 +815,7 @@ Figure                                       Estimate                Measured   
 cells per tile, top                          23,000, 18,000          31,580, 19,375 (T9, P5)     planning estimate
 tile standard-cell area A                    4,100 um2               4,843 um2 (S2)              flops and cell area
 tile outline                                 59.5 x 119 um           65.34 x 130.68 um (T9)      58% of A
-die                                          202 x 539 um            250 x 650 um (P5)           section 13.2
+die                                          202 x 539 um            244.8 x 628.4 um (P10)      section 13.2
 power of a tile at peak                      15 to 25 mW             8.13 mW, typical (S2)       planning estimate
 current per VDD bump at 1.25 x peak          20 to 28 mA             not measured                section 16.3
 macro clock-to-output, setup and hold        218 ps, 50 ps, 50 ps    kit's typical Liberty       typical-only macro model

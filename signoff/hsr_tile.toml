@@ -90,3 +90,13 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Tile bench
+# ============================================================================
+# ev_busy reaches only the BIST's idle wait at the top, so the tile's own
+# bench checks it, with the queue, credits and drain events, cycle by cycle.
+[[extra_bench]]
+top      = "hsr_tile_tb"
+files    = ["tb/hsr_tb_pkg.sv", "tb/hsr_tile_tb.sv"]
+plusargs = ["+tile=5", "+tile=2"]
