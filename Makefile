@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 6
 -include flow/top.mk
 
 .PHONY: test function function-tile function-top early early-tile early-top model signoff handoff
-.PHONY: check-floorplan check-floorplan-test ci-tile-views xprop xprop-test scan-tile scan-tile-test ir-maps-tile ir-maps-test
+.PHONY: check-floorplan check-floorplan-test ci-tile-views xprop xprop-test scan-tile scan-tile-test scan-top scan-top-test ir-maps-tile ir-maps-top ir-maps-test flat-timing flat-timing-test
 
 # ============================================================================
 # Continuous integration
@@ -80,6 +80,34 @@ scan-tile-test: $(SCAN_WORK)/cells.v
 	@grep -q "^SCAN FAIL" $(SCAN_WORK)/tile_cut.log || { echo "scan-tile-test: a cut chain shifted"; exit 1; }
 	@echo "scan-tile-test: the simulation failed on a netlist with a cut chain"
 
+# The top's netlist runs with the tile's netlist below it in Verilator, with
+# its C++ built at -O0. A run takes about five minutes, where Icarus takes
+# about twenty. The cut netlist ties low the first scan input in the top's
+# netlist, which lies on one of the top's own chains. Outside CI: it needs
+# the routed top.
+SCAN_TOP_WORK          = build/scan_top
+SCAN_TOP_NETLIST      ?= build/hsr_top/results/asap7/hsr_top/base/6_final.v
+SCAN_TOP_TILE_NETLIST ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.v
+SCAN_TOP_BENCH         = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv tb/models/fakeregfile_64x64.sv $(SCAN_TOP_TILE_NETLIST)
+SCAN_TOP_VERILATOR     = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+                         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_shift_top_tb
+
+scan-top: $(SCAN_WORK)/cells.v
+	@mkdir -p $(SCAN_TOP_WORK)
+	$(SCAN_TOP_VERILATOR) -Mdir $(SCAN_TOP_WORK)/top $(SCAN_TOP_BENCH) $(SCAN_TOP_NETLIST) tb/scan_shift_top_tb.sv > $(SCAN_TOP_WORK)/top_build.log 2>&1 || { tail -20 $(SCAN_TOP_WORK)/top_build.log; exit 1; }
+	timeout 600 $(SCAN_TOP_WORK)/top/Vscan_shift_top_tb > $(SCAN_TOP_WORK)/top.log
+	@grep "^chain\|^SCAN" $(SCAN_TOP_WORK)/top.log
+	@grep -q "^SCAN PASS" $(SCAN_TOP_WORK)/top.log
+
+scan-top-test: $(SCAN_WORK)/cells.v
+	@mkdir -p $(SCAN_TOP_WORK)
+	sed -e '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_TOP_NETLIST) > $(SCAN_TOP_WORK)/top_cut.v
+	$(SCAN_TOP_VERILATOR) -Mdir $(SCAN_TOP_WORK)/top_cut $(SCAN_TOP_BENCH) $(SCAN_TOP_WORK)/top_cut.v tb/scan_shift_top_tb.sv > $(SCAN_TOP_WORK)/top_cut_build.log 2>&1 || { tail -20 $(SCAN_TOP_WORK)/top_cut_build.log; exit 1; }
+	timeout 600 $(SCAN_TOP_WORK)/top_cut/Vscan_shift_top_tb > $(SCAN_TOP_WORK)/top_cut.log
+	@grep "fail$$\|^SCAN" $(SCAN_TOP_WORK)/top_cut.log || true
+	@grep -q "^SCAN FAIL" $(SCAN_TOP_WORK)/top_cut.log || { echo "scan-top-test: a cut chain shifted"; exit 1; }
+	@echo "scan-top-test: the simulation failed on a netlist with a cut chain"
+
 # ============================================================================
 # IR maps at 1.25 times peak
 # ============================================================================
@@ -90,10 +118,70 @@ IR_TILE_RUN ?= build/signoff/hsr_tile
 ir-maps-tile:
 	python3 scripts/ir_maps.py --ir $(IR_TILE_RUN)/ir --name hsr_tile --limit-pct 1.0 --out build/ir_maps --width 200
 
+# The top's maps hold it to its 1.875% share; the combined maps stack each
+# tile's own drop on the top's worst drop at that tile's supply pins and
+# hold the sum to the 3% of the specification.
+IR_TOP_RUN     ?= build/signoff/hsr_top
+IR_TOP_DEF     ?= build/hsr_top/results/asap7/hsr_top/base/6_final.def
+IR_TILE_DEF    ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.def
+
+ir-maps-top:
+	python3 scripts/ir_maps.py --ir $(IR_TOP_RUN)/ir --name hsr_top --limit-pct 1.875 --out build/ir_maps --width 160
+	python3 scripts/ir_maps.py --ir $(IR_TOP_RUN)/ir --tile-ir $(IR_TILE_RUN)/ir --top-def $(IR_TOP_DEF) \
+	  --tile-def $(IR_TILE_DEF) --name combined --limit-pct 3.0 --out build/ir_maps --width 160
+
 ir-maps-test:
 	@if python3 scripts/ir_maps.py --ir tests/cases/ir_bad --name bad --limit-pct 1.0 --out build/ir_maps_bad; then \
 	  echo "ir-maps-test: a 7% drop passed"; exit 1; fi
-	@echo "ir-maps-test: the check failed on a 7% drop"
+	@if python3 scripts/ir_maps.py --ir tests/cases/ir_bad_combined/top --tile-ir tests/cases/ir_bad_combined/tile \
+	    --top-def tests/cases/ir_bad_combined/top.def --tile-def tests/cases/ir_bad_combined/tile.def \
+	    --name bad_combined --limit-pct 3.0 --out build/ir_maps_bad; then \
+	  echo "ir-maps-test: a combined drop of 3.2% passed"; exit 1; fi
+	@echo "ir-maps-test: the check failed on a 7% drop and on a combined drop of 3.2%"
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+# Both levels' final netlists and parasitics in OpenSTA, the tile's SPEF on
+# each of its eight instances, every mode at both corners. Outside CI: it
+# needs the routed top and tile. FLAT_ALLOW_NO_TOP_SPEF=1 times a top without
+# parasitics for development, which the report notes.
+FLAT_TOP_RESULTS       ?= build/hsr_top/results/asap7/hsr_top/base
+FLAT_TILE_RESULTS      ?= build/hsr_tile/results/asap7/hsr_tile/base
+FLAT_TOP_NETLIST       ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF          ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TILE_NETLIST      ?= $(FLAT_TILE_RESULTS)/6_final.v
+FLAT_TILE_SPEF         ?= $(FLAT_TILE_RESULTS)/6_final.spef
+FLAT_SRAM_LIB           = build/views/fakeregfile_64x64_zero_power.lib
+FLAT_SESSIONS          ?= func_slow func_fast shift_slow shift_fast mbist_slow mbist_fast
+FLAT_ALLOW_NO_TOP_SPEF ?= 0
+FLAT_WORK              ?= build/flat_timing
+
+FLAT_RUN = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+           FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+           FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) FLAT_SDC=constraints/hsr_top.sdc FLAT_SESSIONS="$(FLAT_SESSIONS)" \
+           FLAT_ALLOW_NO_TOP_SPEF=$(FLAT_ALLOW_NO_TOP_SPEF) tclsh scripts/flat_timing_run.tcl
+
+flat-timing:
+	@test -f $(FLAT_SRAM_LIB) || python3 scripts/zero_power_lib.py --output $(FLAT_SRAM_LIB)
+	FLAT_WORK=$(FLAT_WORK) $(FLAT_RUN)
+
+# One session with gclk at 400 ps and no tile SPEF must fail, naming both.
+flat-timing-test: FLAT_TILE_SPEF = $(FLAT_WORK)/bad/missing.spef
+flat-timing-test: FLAT_SESSIONS  = func_slow
+
+flat-timing-test:
+	@test -f $(FLAT_SRAM_LIB) || python3 scripts/zero_power_lib.py --output $(FLAT_SRAM_LIB)
+	@mkdir -p $(FLAT_WORK)/bad
+	@if FLAT_WORK=$(FLAT_WORK)/bad FLAT_GCLK_PERIOD=400 $(FLAT_RUN) > $(FLAT_WORK)/bad/run.log 2>&1; then \
+	  echo "flat-timing-test: the check passed a 400 ps gclk without tile parasitics"; exit 1; \
+	fi
+	@for fault in "gclk period overridden" "no tile SPEF" "setup WNS .* is below zero"; do \
+	  grep -q "^  func slow: $$fault" $(FLAT_WORK)/bad/report.txt || \
+	    { echo "flat-timing-test: no fault '$$fault' reported"; tail -20 $(FLAT_WORK)/bad/run.log; exit 1; }; \
+	done
+	@grep -q "^FLAT TIMING FAIL$$" $(FLAT_WORK)/bad/report.txt
+	@echo "flat-timing-test: the check failed on a 400 ps gclk without tile parasitics"
 
 # ============================================================================
 # Floorplan and scan targets
@@ -151,17 +239,18 @@ model:
 # ============================================================================
 # Full build and sign-off (outside CI)
 # ============================================================================
-# Every level from a clean checkout, then the sign-off command and the
-# project's own checks. The top's flow ends at placement for now, so its
-# sign-off run fails on the missing routed database; that is the next work.
+# Every level from a clean checkout to GDS, the top's ECO included, then the
+# sign-off command at both levels and the project's own checks.
 TOP_FINAL = build/hsr_top/results/asap7/hsr_top/base
 
 signoff:
 	$(MAKE) -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views
 	$(SIGNOFF) run signoff/hsr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/hsr_tile
 	$(MAKE) scan-tile scan-tile-test ir-maps-tile
-	$(MAKE) -f flow/top.mk top-ir-early
+	$(MAKE) -f flow/top.mk top-final top-ir-early
+	cmp build/hsr_top/power_sources.toml signoff/hsr_top.bumps.toml
 	$(SIGNOFF) run signoff/hsr_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/hsr_top
+	$(MAKE) scan-top scan-top-test flat-timing ir-maps-top
 
 # Hand-off views of the routed top
 handoff:

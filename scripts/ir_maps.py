@@ -7,6 +7,7 @@
 import argparse
 import csv
 import pathlib
+import re
 import struct
 import sys
 import zlib
@@ -19,19 +20,61 @@ COLOURS = [(40, 40, 160), (40, 160, 200), (60, 180, 60), (230, 220, 40), (220, 6
 
 # Pin voltages as a sign-off ir check writes them, at the workload's power.
 # Static drop is linear in current, so it scales with the power.
-def read_drops(path, rail, supply):
+def read_drops(path, rail, supply, instances=None):
     points = []
     with open(path, newline="") as stream:
         reader = csv.DictReader(stream)
-        for column in ("X location", "Y location", "Voltage"):
+        for column in ("Instance", "X location", "Y location", "Voltage"):
             if column not in (reader.fieldnames or []):
                 raise ValueError(f"{path}: no column '{column}'")
         for row in reader:
             voltage = float(row["Voltage"])
             drop = supply - voltage if rail == "VDD" else voltage
             points.append((float(row["X location"]), float(row["Y location"]), drop))
+            if instances is not None:
+                instances.setdefault(row["Instance"], []).append(drop)
     if not points:
         raise ValueError(f"{path}: no pins")
+    return points
+
+
+# Tile instances of the top's DEF: name, origin and whether mirrored in x
+def read_tiles(path, master):
+    text = pathlib.Path(path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise ValueError(f"{path}: no UNITS line")
+    scale = float(units.group(1))
+    pattern = re.compile(r"-\s+(\S+)\s+" + re.escape(master) + r"\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    tiles = [(name.replace("\\", ""), int(x) / scale, int(y) / scale, orient) for name, x, y, orient in pattern.findall(text)]
+    if not tiles:
+        raise ValueError(f"{path}: no {master} instance")
+    for name, _, _, orient in tiles:
+        if orient not in ("N", "FN"):
+            raise ValueError(f"{path}: {name} has orientation {orient}, only N and FN are mapped")
+    return tiles
+
+
+def read_die(path):
+    match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pathlib.Path(path).read_text())
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", pathlib.Path(path).read_text())
+    if not match or not units:
+        raise ValueError(f"{path}: no DIEAREA or UNITS line")
+    scale = float(units.group(1))
+    return (int(match.group(3)) - int(match.group(1))) / scale, (int(match.group(4)) - int(match.group(2))) / scale
+
+
+# Top drop with each tile's own drop stacked on the worst top drop at its pins
+def combine(top_points, top_instances, tile_points, tiles, tile_width):
+    points = list(top_points)
+    for name, x0, y0, orient in tiles:
+        key = next((instance for instance in top_instances if instance.replace("\\", "") == name), None)
+        if key is None:
+            raise ValueError(f"no top drop at the pins of {name}")
+        base = max(top_instances[key])
+        for x, y, drop in tile_points:
+            x_top = x0 + (tile_width - x if orient == "FN" else x)
+            points.append((x_top, y0 + y, base + drop))
     return points
 
 
@@ -80,7 +123,14 @@ def main():
     parser.add_argument("--limit-pct", type=float, required=True, help="the level's share at that multiple")
     parser.add_argument("--out", required=True, help="folder for the pictures")
     parser.add_argument("--width", type=int, default=120, help="picture width in pixels")
+    parser.add_argument("--tile-ir", help="the tile's sign-off ir folder, for the combined maps")
+    parser.add_argument("--top-def", help="the top's DEF, for the tiles' places")
+    parser.add_argument("--tile-def", help="the tile's DEF, for its outline")
     arguments = parser.parse_args()
+    combined = arguments.tile_ir is not None
+    if combined and not (arguments.top_def and arguments.tile_def):
+        print("IR MAP FAIL: --tile-ir needs --top-def and --tile-def")
+        return 1
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -89,7 +139,13 @@ def main():
     for rail in RAILS:
         path = pathlib.Path(arguments.ir) / f"{rail}.voltage.csv"
         try:
-            points = read_drops(path, rail, arguments.supply)
+            instances = {}
+            points = read_drops(path, rail, arguments.supply, instances)
+            if combined:
+                tile_points = read_drops(pathlib.Path(arguments.tile_ir) / f"{rail}.voltage.csv", rail, arguments.supply)
+                tiles = read_tiles(arguments.top_def, "hsr_tile")
+                tile_width, _ = read_die(arguments.tile_def)
+                points = combine(points, instances, tile_points, tiles, tile_width)
         except (OSError, ValueError) as error:
             print(f"IR MAP FAIL: {error}")
             return 1
