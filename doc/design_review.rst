@@ -104,8 +104,9 @@ refer to the run record in runs/.
      - A macro clock lead of 50 ps set at SS shrinks to about 25 ps at FF and leaves about 9 ps of hold slack at the
        macro inputs.
      - low
-     - The lead is set and measured at FF, at 70 +/- 20 ps.
-     - flat timing run at FF (planned)
+     - The lead is set and measured at FF, at 70 +/- 20 ps. Flat timing with the routed tile read 112 ps, because the
+       tile's own tree adds about 120 ps after its clock pin; the top's ECO stage delays the bank clocks by about 43 ps.
+     - flat timing (``make flat-timing``) on the routed top of run P10
    * - S1
      - Z0 is the depth at the screen-tile origin, which can lie outside the primitive. A primitive at column 31 with
        depth 100.0 and dZdx = +50.0 has Z0 = -1,450, which an unsigned 24.8 field cannot carry, and its pixels are
@@ -175,5 +176,18 @@ with the same columns.
      - Synthesis merged the banks' BIST command registers across banks, so one bank's register drives another bank's
        macro inputs, and the locality that I1 sought is lost in the netlist (-158 ps before repair, run P6).
      - low
-     - None yet: repair closed the paths. Keeping the banks' hierarchy in synthesis would keep one register a bank.
-     - top clock tree (run P6)
+     - A keep attribute on the banks' command registers holds one copy a bank.
+     - top synthesis of run P10 (eight ``bist_active`` flops, one a bank)
+   * - I7
+     - The tree clocks some registers on the link ports about 30 ps before the mean arrival that the link budgets count
+       from, and the resolve's registers behind ``tag_ready`` missed setup by 60 ps after the tree (run P9). Sign-off
+       bounds these registers at 5% of the period from the mean.
+     - medium
+     - After the tree, each leaf net's early port registers get a clock buffer of their own (``top_port_skew.tcl``).
+     - top clock tree of run P10 (-10 to +30 ps at SS, +2 to +41 ps at FF)
+   * - I8
+     - The specification's credit table placed the credit register one edge after the pop, where the tile loads it at the
+       pop, so the loop is four cycles and the sixth queue entry is spare.
+     - low
+     - The table in section 5.3 now follows the tile.
+     - tile bench ``hsr_tile_tb`` (checks one credit a pop at a constant lag)

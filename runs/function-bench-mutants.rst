@@ -36,3 +36,28 @@ neither takes a primitive nor advances; the row then reaches only idle macro pin
 holds ``~active`` at 0 in the walker's take, which changes nothing because ``last`` is always 1 while the walker is idle.
 The first rests on reasoning only, since the tool's proof ran out of time. Not run here: gate-level simulation, which
 needs the final netlists.
+
+Run F3 is the tile's mutant check. The tile's own draw (mutants in ``dut.g_tile[0].u_tile``) left three survivors in S4:
+a fractional bit of the walker's row depth stuck at 1, the hazard unit's ``young_hit`` stuck at 0 in lane 1's merged
+word, and the queue's ``busy`` stuck at 0. The directed run now sends flat planes with a fraction of 248/256 around the
+clear depth, which turns each result when a carry reaches the integer part, and a write followed on the next cycle by an
+access that keeps half of the block, probed one to three cycles later. ``busy`` drives only ``ev_busy``, which the top
+reads only in the BIST's idle wait, where one cycle earlier changes nothing that the specification fixes; a tile bench
+(``hsr_tile_tb``, an extra bench of the tile's sign-off) now checks ``ev_busy``, ``bc_credit`` and the drain events
+cycle by cycle against a model of the queue and pipeline.
+
+::
+
+    signoff run signoff/hsr_tile.toml --only lock,design,bench,mutants
+    PASS  bench        15 of 15 items passed
+    PASS  mutants      2 of 2 items passed
+
+=============================  ================  ================
+Figure (tile draw)             S4                F3
+=============================  ================  ================
+mutants caught, all            29 of 30          30 of 30
+mutants caught, control        18 of 20          20 of 20
+=============================  ================  ================
+
+The control figure of the design's own bench alone is 19 of 20, which is the figure that counts at a release, where
+extra benches are not used. The top's bench and coverage still pass (99.7% of lines, 99.0% of branches).

@@ -304,6 +304,66 @@ S sign-off runs, F function checks, M model checks and C the CI run.
      - -
      - -
      - top-clock-tree
+   * - T10
+     - tile
+     - GDS, T9 rebuilt from a clean checkout
+     - +42.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,843
+     - tile-utilisation
+   * - S4
+     - tile
+     - full sign-off run on T10
+     - +42.1
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 4,843
+     - tile-utilisation
+   * - F3
+     - tile
+     - bench and mutants with the new directed cases and the tile bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function-bench-mutants
+   * - P9
+     - top
+     - clock tree on the tile's unfinished views, stopped
+     - -60.4
+     - -4,964
+     - +14.9
+     - -
+     - -
+     - -
+     - top-route
+   * - P10a
+     - top
+     - clock tree and repair, die for T9, port skew buffers
+     - -6.7
+     - -156
+     - -2.3
+     - -
+     - -
+     - 3,827 (placed)
+     - top-route
+   * - P10b
+     - top
+     - global route, repaired
+     - -25.7
+     - -1,699
+     - +15.0
+     - 0
+     - -
+     - -
+     - top-route
 
 2. Records
 ==========
@@ -315,12 +375,13 @@ The records below each describe one run or a group of runs.
 * ``tile-clock-tree-hold.rst``: T5 and T6, hold buffering at the clock tree.
 * ``tile-pins-firm.rst``: the floorplan check's first findings on T7 and T8.
 * ``tile-routed.rst``: T8 and the sign-off runs S1 and S1b.
-* ``tile-utilisation.rst``: T9 and the sign-off runs S2 and S3.
-* ``function-bench-mutants.rst``: F1 and F2.
+* ``tile-utilisation.rst``: T9, its rebuild T10 and the sign-off runs S2 to S4.
+* ``function-bench-mutants.rst``: F1 to F3.
 * ``model-checks.rst``: M1.
 * ``ci-clean-clone.rst``: C1 and C2, the CI runs on a clean checkout.
 * ``top-placement.rst``: P1 to P5 and the early IR runs.
 * ``top-clock-tree.rst``: P6a to P8b, the top's clock tree and global route.
+* ``top-route.rst``: P9 and P10, the top resized for the T9 tile, through routing, ECO and sign-off.
 
 3. Commits
 ==========

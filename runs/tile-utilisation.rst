@@ -57,3 +57,15 @@ drop at 1.25 x peak, VSS       0.711%          0.778%          1.0%
 The drop maps at 1.25 times peak (``img/hsr_tile_ir_vdd.png``, ``img/hsr_tile_ir_vss.png``) are written by
 ``scripts/ir_maps.py`` from S2's pin voltages. T9 was built on six threads, which the configuration now pins, so that a
 rebuild repeats it.
+
+Run T10 rebuilt the tile from a clean checkout of commit c6648b1 on a new machine (``make -f flow/tile.mk tile-place
+tile-cts tile-route tile-final tile-views``, about 62 minutes) and repeated T9: the same 4,843 um2 of standard cells, the
+same +42.12 ps of setup slack and a clean route. Run S4 is the full sign-off run on T10:
+
+::
+
+    PASS  slack        30 of 30 items passed, 397 s
+    PASS  mutants      2 of 2 items passed, 1308 s
+    SIGNOFF PASS hsr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its mutant check listed three survivors, which run F3 (``function-bench-mutants.rst``) then caught.
