@@ -36,3 +36,7 @@ same outcome of every step (mutants 2 of 2 items, the top's early check constrai
 Two earlier tries on a clone failed and were fixed before C1: the tile views for the top's synthesis went to a doubled
 path, and the top's early check found case analysis without reasons and ports without budgets (scan and TAP pins, and
 the links in shift mode).
+
+Run C3 repeated ``.ci/run`` on a clean clone of commit 8be1e0c beside a copy of the lock, with an empty HOME and a
+cleared environment, while the top was being routed on eight threads. It passed in 19 min 38 s; the bench runs now
+include the tile bench, and the IR map test includes the combined case.

@@ -8,7 +8,7 @@ Scilly-HSR run record
 Every run that decided something is listed below, failed ones too. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and 30 ps of setup uncertainty, hold is the worse of the slow and fast corners, and both are in ps. Area is the
 standard-cell area in um2. A dash means that the run did not produce the figure. Runs named T are tile flows, P top flows,
-S sign-off runs, F function checks, M model checks and C the CI run.
+S sign-off runs, F function checks, M model checks, X the project's own checks on built levels and C the CI run.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +364,86 @@ S sign-off runs, F function checks, M model checks and C the CI run.
      - -
      - -
      - top-route
+   * - P10c
+     - top
+     - GDS, no ECO
+     - -118.8
+     - -11,366
+     - -43.1
+     - 0
+     - 0
+     - -
+     - top-route
+   * - P10d
+     - top
+     - ECO on the routed top, stopped in its route
+     - +0.02 (repair)
+     - -
+     - -14.4 (repair)
+     - -
+     - 640,866
+     - -
+     - top-route
+   * - S5
+     - top
+     - full sign-off run on P10c, FAIL
+     - -118.8
+     - -11,370
+     - -43.1
+     - -
+     - -
+     - -
+     - top-route
+   * - S6
+     - top
+     - sign-off structure, crossings and ir with the configuration fixed after S5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route
+   * - X1
+     - both
+     - scan shift through the 72 chains of P10c over T10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route
+   * - X2
+     - both
+     - flat timing of P10c over T10
+     - -154.8
+     - -102,961
+     - -21.3
+     - -
+     - -
+     - -
+     - top-route
+   * - X3
+     - both
+     - IR maps of the top and of both levels combined from S6 and S2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route
+   * - C3
+     - both
+     - make test on a clean clone, commit 8be1e0c
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-clean-clone
 
 2. Records
 ==========
@@ -381,7 +461,8 @@ The records below each describe one run or a group of runs.
 * ``ci-clean-clone.rst``: C1 and C2, the CI runs on a clean checkout.
 * ``top-placement.rst``: P1 to P5 and the early IR runs.
 * ``top-clock-tree.rst``: P6a to P8b, the top's clock tree and global route.
-* ``top-route.rst``: P9 and P10, the top resized for the T9 tile, through routing, ECO and sign-off.
+* ``top-route.rst``: P9 and P10, the top resized for the T9 tile, through routing, ECO and sign-off, S5 and S6, and the
+  own checks X1 and X2 on the routed levels.
 
 3. Commits
 ==========
@@ -392,3 +473,14 @@ c0d35d5 and b7c6538 then wrote into the configuration; the stamps of T9 were set
 b7c6538 with T9's views, P8a and P8b on commit b2ec9dc, C1 on 815fdf8 and C2 on b2ec9dc. F2 ran on 0d0ca59 with the bench
 of 244d1af, and M1 on 244d1af.
 
+
+T10 and S4 rest on commit c6648b1, F3 on f2117ac and 47034e9 (the tile bench), P9 and P10 on commit 8500ba2 with the bank
+change of 264a65d (P10's post-route stages on 31af14f, whose ECO P10d ran), S5 on 8a03cbf's configuration, S6 and X1 and
+X2 on the configuration and scripts of this record's commit, and C3 on 8be1e0c.
+
+4. RTL freeze
+=============
+
+The RTL is frozen at commit 264a65d. The last RTL change kept one BIST command register a bank (design review I6); the
+runs after it called for no RTL change. The links' bit order is written in the interface description, section 1.3. A
+later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit.

@@ -68,3 +68,136 @@ FF latency of macro clock pins (ps)    -                    327 to 363          
 hold buffers                           -                    4,660                5,667
 global route overflow                  -                    -                    0 (864,809 um)
 =====================================  ===================  ===================  ===================
+
+3. Detailed route and finish (P10c)
+===================================
+
+The router needed seven passes and 67 minutes on eight threads (peak 31 GB), and ended clean. The finish stage wrote the
+GDS with the tile's GDS merged in.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 15499.   (pass 0)
+    [INFO DRT-0199]   Number of violations = 1540.    (pass 1)
+    [INFO DRT-0199]   Number of violations = 32.      (pass 3)
+    [INFO DRT-0199]   Number of violations = 0.       (pass 6)
+
+On the extracted wires the top misses setup by 118.8 ps at SS, on the broadcast into tile 7 in the top row, and hold by
+43 ps at SS on one tile scan input (run S5, section 5). At global route the broadcast paths met timing, so the extracted
+wires are slower than the global route's estimate on the spine's longest nets; the cause was not analysed further.
+
+4. Timing ECO on the routed top
+===============================
+
+``flow/scripts/top_eco.tcl`` reads the router's result, extracts it, puts three BUFx4 ahead of each of the eight bank
+buffers (43 ps at FF, for the macro clock lead, section 6), repairs setup and hold with the placed cells held, destroys
+the wires of the nets whose pins changed, and routes them again. Its first run (P10d) repaired setup from -122.1 ps to
++0.02 ps on the extracted wires and changed 792 cells, but the router then took up every net of the top, because the
+database keeps every net's guides from global route: it stood at 640,866 violations after eight minutes of its first pass
+and was stopped. The stage now clears the guides of the untouched nets before the router, and ``top-final`` no longer
+runs it (``top-final-eco`` does).
+
+::
+
+    top_eco: before slow setup WNS  -118.8 ps, TNS  -11432.1 ps, hold WNS   -52.2 ps
+    top_eco: before fast setup WNS   172.1 ps, TNS       0.0 ps, hold WNS    -3.9 ps
+        final |  0 | 493 |  0 |  0 | 1 | +0.0% |  0.015 | 0.0 | 0.0 | 0 | g_tile\[7\].u_tile/bc_data[82]
+    top_eco: repair changed 792 cells; wires of 1150 of 1492 touched nets destroyed
+        Completing 30% with 640866 violations.
+
+5. Sign-off of the routed top (S5, S6)
+======================================
+
+Run S5 is the full ``signoff run signoff/hsr_top.toml`` on P10c. The lines below are its failures, shortened.
+
+::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 14 constant outputs not listed under [[allow]] what = "constant_output": tag_data[146], ...
+            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": prim_data[324], ...
+    FAIL  crossings    9 of 10 items passed
+            fail synchroniser/u_tap.start_level*: ... logic between stage 1 (u_mbist.u_start_sync.meta) and
+                 u_mbist.u_start_sync.q takes u_reset_ctrl.core_rst_n (a clear or an enable goes under gated_by)
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 4583 pins over; worst g_bank[6].u_bank.block_map[37]$_SDFF_PP0_/SE 215.9 ns (at most 0.32)
+    FAIL  slack        64 of 72 items passed
+            fail setup/func/SS: -0.11881 ns (at least 0), u_broadcast.bc_data[131]$_DFF_P_/QN to g_tile[7].u_tile/bc_data[131];
+                 340 of 19087 endpoints miss, by 11.37 ns in all
+            fail hold/func/SS: -0.043139 ns (at least 0), scan_in[4] to g_tile[0].u_tile/scan_in[4]; 1 of 19081 endpoints miss
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=reset: fails from seed2, seed3: %Error: hsr_tile.sv:249: Assertion failed in hsr_tb.dut.u_g_tile[1].u_tile
+    ERROR ir           0 of 2 items passed
+            error drop/VDD: power.sources: ['M9', 18.614, 623.0] lies on no wire of VDD
+    FAIL  clocks       15 of 24 items passed
+            fail port_skew/func/FF/gclk: 0.068723 ns (at most 0.04715), u_decoder.g_entry[1].packet[95]$_DFFE_PP_/CLK at 0.3969,
+                 mean 0.3282; 242 of 829 port registers over
+            fail slew/func/TT: 127.45 ps (at most 60), u_tap_reset_sync.meta$_DFF_PN0_/CLK; 10 of 4651 pins over
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 1936 n-wells reach no tap (fill every row): 208.458,355.65 um, ...
+
+Three of these were faults of the configuration and its generator, fixed after S5 and checked by run S6 (``--only
+structure,crossings,ir``): the link bits that the specification defines as reserved or always 0 are now listed under
+``[[allow]]`` with the section that defines them; the start-level synchroniser's clear, the gclk domain's own synchronous
+reset, is named under ``gated_by``; and the bump generator placed the top row of bumps at y = 625 um, whose feed points
+overhung the M9 straps' ends on the 628.4 um die, so the bump grid is now centred on the die (5 x 13 bumps from 22.4 and
+14.2 um) and feed points stay on the straps.
+
+::
+
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  crossings    10 of 10 items passed, 68 s
+    PASS  ir           2 of 2 items passed, 1140 s
+            note: static, with ideal supplies: VDD at the 651 points of power.sources; VSS at the 630 points of power.sources
+    figures: ir_drop_pct=0.6076, ir_drop_mv=4.253
+
+The rest stand open in ``signoff/pending``:
+
+* setup on the broadcast into tile 7 (-118.8 ps at SS) and hold on one tile scan input (-43.1 ps at SS, 125.7 ps of hold
+  time at the tile's pin in its view), which the ECO stage is for;
+* the decoder's pin entries, up to 68.7 ps after the mean arrival at FF against 47.2 ps; the tree's estimate at the clock
+  tree stage put them at +41 ps;
+* the scan enable's slew: the top's SDC holds ``scan_en`` constant in every mode, so the flow never buffers the net that
+  scan stitching adds; the tile's SDC has a flow mode with ``scan_en`` free for this reason;
+* the TAP reset synchroniser's clock slew (127 ps at TT on ten pins);
+* gate-level simulation, whose seeds 2 and 3 start registers at random values: the tile's read-to-write-back assertion
+  fires at time 0, before reset reaches the tile; seed 1 passes every run;
+* the well-tap check's 1,936 n-wells without a tap at x = 208.5 um, y = 355 to 368 um, within the east tile of row 2,
+  which was not analysed.
+
+6. Own checks on the routed levels (X1, X2)
+===========================================
+
+``make scan-top`` (X1) shifted a random stream through all 72 chains of the routed top with the routed tile's netlist
+below it: 64 tile chains of 577 or 578 flops and the top's eight of 563 to 566, ``SCAN PASS: all 72 chains shift``.
+
+``make flat-timing`` (X2) read both levels' netlists and SPEFs, the tile's on each of its eight instances, one mode and
+corner a session (six sessions, 386 to 472 s each). It fails:
+
+::
+
+    Mode   Corner  Setup WNS     Setup TNS  Hold WNS  Macro hold      Lead, pins   Lead, strobes
+    func   slow       -154.8     -102961.3     -21.3        29.3  165.6 to 193.2  158.4 to 184.9
+    func   fast        247.4           0.0      -4.3         9.3  101.9 to 124.8  100.7 to 122.6
+    shift  slow        729.0           0.0     -16.6        29.3  158.7 to 186.3  158.4 to 184.9
+    shift  fast        844.0           0.0      -4.3         9.3  101.9 to 124.8  100.7 to 122.6
+
+The setup miss is the broadcast into tile 7 again, 36 ps worse than the top's own run reads it with the tile's view. The
+hold misses run into the tile's queue and hazard registers, which the top's run reads through the view and finds met: the
+view and the flat netlist differ by up to 21 ps there. The macro clock lead is 101.9 to 124.8 ps at FF against 70 +/- 20
+ps, because the trunk clocks the macros at about the time of the tile clock pins and the tile's own tree adds about
+126 ps; the ECO stage's three buffers ahead of each bank buffer (43 ps at FF) would bring it to about 59 to 82 ps. The
+flat run also flags 2,176 top drivers without full parasitics in the top's SPEF (the first is ``prim_data[324]``, an
+unread link input), which it counts as a fault; these were not examined one by one.
+
+``make ir-maps-top`` (X3) drew the top's maps from S6's pin voltages and the combined maps, each tile's own drop from S2
+stacked on the top's worst drop at that tile's supply pins, all at 1.25 times the peak workload's power:
+
+::
+
+    hsr_top   VDD: worst drop 5.12 mV (0.731%) at 1.25 x, within the 1.875% share; 272305 pins
+    hsr_top   VSS: worst drop 5.32 mV (0.759%) at 1.25 x, within the 1.875% share; 272305 pins
+    combined  VDD: worst drop 7.74 mV (1.106%) at 1.25 x, within the 3.0% share; 880121 pins
+    combined  VSS: worst drop 8.27 mV (1.181%) at 1.25 x, within the 3.0% share; 880121 pins
+
+The SRAMs count with the specification's 1.5 mW each on a model with no power of its own, so these figures are
+estimates.

@@ -7,19 +7,20 @@ design  = "designs/hsr_top.json"
 patience = 4
 
 # ============================================================================
-# Tile views
+# Tile views and the top's results
 # ============================================================================
 [vars]
-tile_views = "build/hsr_tile/views"
-tile_gds   = "build/hsr_tile/results/asap7/hsr_tile/base/6_final.gds"
+tile_views  = "build/hsr_tile/views"
+tile_gds    = "build/hsr_tile/results/asap7/hsr_tile/base/6_final.gds"
+top_results = "build/hsr_top/results/asap7/hsr_top/base"
 
 # ============================================================================
 # Implementation views
 # ============================================================================
 [files]
-synth = "build/hsr_top/results/asap7/hsr_top/base/1_2_yosys.v"
-odb   = "build/hsr_top/results/asap7/hsr_top/base/6_final.odb"
-gds   = "build/hsr_top/results/asap7/hsr_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # ============================================================================
 # Port budgets beyond the specification's links
@@ -102,9 +103,10 @@ from   = ["trst_n"]
 reason = "released through u_tap_reset_sync on tck"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.start_level*"]
-reason = "BIST start level from the TAP into the BIST sequencer"
+scheme   = "synchroniser"
+from     = ["u_tap.start_level*"]
+gated_by = ["u_reset_ctrl.core_rst_n*"]
+reason   = "BIST start level from the TAP into the BIST sequencer; both stages clear on the gclk domain's own synchronous reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,3 +132,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+# ============================================================================
+# Link bits without a function
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["tag_data[146]", "tag_data[147]", "tag_data[148]", "tag_data[149]", "tag_data[150]", "tag_data[151]", "tag_data[152]", "tag_data[153]", "tag_data[154]", "tag_data[155]", "tag_data[156]", "tag_data[157]", "tag_data[158]", "tag_data[159]"]
+reason = "tag link bits [159:146] are always 0 (specification, section 9.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["prim_data[324]", "prim_data[325]", "prim_data[326]", "prim_data[327]", "prim_data[328]", "prim_data[329]", "prim_data[330]", "prim_data[331]", "prim_data[332]", "prim_data[333]", "prim_data[334]", "prim_data[335]", "prim_data[336]", "prim_data[337]", "prim_data[338]", "prim_data[339]"]
+reason = "primitive link bits [339:324] are reserved, ignored and not forwarded to the tiles (specification, section 3.2)"

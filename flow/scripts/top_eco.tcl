@@ -97,6 +97,39 @@ puts $report "bank clock delay: $delay_stages BUFx4 ahead of each of $delayed ba
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# ============================================================================
+# Hold left by the repair
+# ============================================================================
+# repair_timing -hold leaves some endpoints (RSZ-0064), such as the scan
+# inputs of the tiles, whose hold time in the tile's view is about 125 ps at
+# SS. Each gets a BUFx2 at its pin, one a round, while it still fails and
+# its setup slack can spare the delay.
+set mend_master BUFx2_ASAP7_75t_R
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+    lappend failing [get_property $path endpoint]
+  }
+  set inserted 0
+  foreach pin $failing {
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$setup ne "" && [get_property $setup slack] < 60} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $mend_master -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+puts $report "hold mended with $mended BUFx2 at the pins that repair left"
+
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -141,6 +174,20 @@ puts "top_eco: $line"
 puts $report $line
 
 global_route -end_incremental
+
+# The database keeps the guides of every net from the global route stage,
+# and the router takes up every net that has guides: with them all in
+# place, run P10's ECO routed the whole top again and stood at 640,866
+# violations after eight minutes. Only the touched nets keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts $report "guides cleared on $cleared untouched nets"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -55,14 +55,20 @@ puts [format "top_ir_early: %.1f mW in all, %.1f mA a rail" $total_mw [expr {$to
 # ============================================================================
 # Bump feed points
 # ============================================================================
-# Bump (i, j) sits at (25 + 50i, 25 + 50j) um with a 16 um pad, VDD where
-# i + j is even. Each pad feeds every M9 strap of its rail that lies wholly
-# under it, at points 2 um apart along the strap.
+# Bumps stand on a 50 um grid of as many 16 um pads as the die holds,
+# centred on the die, VDD where i + j is even. Each pad feeds every M9 strap
+# of its rail that lies wholly under it, at points 2 um apart along the
+# strap.
 set pad         16.0
 set bump_pitch  50.0
 set die         [$block getDieArea]
 set die_width   [ord::dbu_to_microns [$die xMax]]
 set die_height  [ord::dbu_to_microns [$die yMax]]
+set columns     [expr {int(($die_width - $pad) / $bump_pitch) + 1}]
+set rows        [expr {int(($die_height - $pad) / $bump_pitch) + 1}]
+set offset_x    [expr {($die_width - $bump_pitch * ($columns - 1)) / 2}]
+set offset_y    [expr {($die_height - $bump_pitch * ($rows - 1)) / 2}]
+puts [format "top_ir_early: %d x %d bumps from (%.1f, %.1f) um" $columns $rows $offset_x $offset_y]
 
 proc rail_straps {block net_name} {
   set centres {}
@@ -73,7 +79,7 @@ proc rail_straps {block net_name} {
       }
       set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
       set width [ord::dbu_to_microns [expr {[$wire xMax] - [$wire xMin]}]]
-      lappend centres [list $x $width]
+      lappend centres [list $x $width [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
     }
   }
   return [lsort -unique -real -index 0 $centres]
@@ -91,19 +97,23 @@ foreach net_name {VDD VSS} {
   set file   [open $out_dir/bumps_$net_name.loc w]
   set points {}
   set feeds  0
-  for {set i 0} {25.0 + $bump_pitch * $i < $die_width} {incr i} {
-    for {set j 0} {25.0 + $bump_pitch * $j < $die_height} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
       if {($i + $j) % 2 != $parity} {
         continue
       }
-      set bump_x [expr {25.0 + $bump_pitch * $i}]
-      set bump_y [expr {25.0 + $bump_pitch * $j}]
+      set bump_x [expr {$offset_x + $bump_pitch * $i}]
+      set bump_y [expr {$offset_y + $bump_pitch * $j}]
       foreach strap $straps {
-        lassign $strap x width
+        lassign $strap x width bottom top
         if {abs($x - $bump_x) > ($pad - $width) / 2} {
           continue
         }
         foreach dy {-6.0 -4.0 -2.0 0.0 2.0 4.0 6.0} {
+          # A pad at the die's edge overhangs the straps' ends
+          if {$bump_y + $dy < $bottom || $bump_y + $dy > $top} {
+            continue
+          }
           puts $file [format "%.3f, %.3f, %.3f, %.3f" $x [expr {$bump_y + $dy}] $width $volts]
           lappend points [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
           incr feeds

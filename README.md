@@ -8,55 +8,67 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed top: eight tiles, the bank spine and the south band](runs/img/hsr_top_place.png)
+![Routed top: eight tiles, the bank spine and the south band](runs/img/hsr_top_route.png)
 
-**The design is not signed off.** The tile passes its full `signoff run` on routed GDS; the top is placed but not yet
-routed. The open items are listed below and in `signoff/pending`.
+**The design is not signed off.** The tile passes its full `signoff run` on routed GDS (S4). The top is routed to GDS
+(P10c), and its full `signoff run` (S5) fails on setup, hold, port skew, the scan enable's slew, gate-level simulation
+from random start values and a well-tap check, each listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure measured so far, with the run that measured it
-(runs are described in [runs/index.rst](runs/index.rst)). The tile is routed and signed off; the top is placed and has
-not been routed.
+(runs are described in [runs/index.rst](runs/index.rst)).
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile routed: +42.1 ps; top after its clock tree: -30.9 ps, after global route (no repair yet): -80.3 ps | S3, P8a, P8b |
-| Hold at SS and FF | tile routed: +5.3 ps at FF, +17.1 ps at SS; top after its tree: +3.9 ps at SS, +8.3 ps at FF | S3, P8a |
-| Modes func, shift, mbist | tile func and shift pass; top not timed after placement | S3 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; sdc check passes at the tile, and early at the top | S3, C1 |
-| Link delays 380 ps and 470 ps | in the top SDC through the mean clock arrival; early sdc check passes, not yet timed | C1 |
-| Tile 2:1 at 58% utilization | 2:1 core of 65.34 x 130.68 um at 57.2% | S3 |
-| Wide ports on the long edge facing the spine | every bc_ and bk_ pin on the east edge, in macro pin order | T9 |
-| Top rectangle, channels at most 12 um | 250 x 650 um, channels 10.8 um | P5 |
-| Both links on the south edge in bit order | pass (floorplan check) | P5 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top not routed | S3 |
-| SLVT at most 25% of cells | tile 15.1%; top 0% | T9, P5 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.78% of its 1.0% share (0.622% at peak); top 1.35% (VDD) and 1.29% (VSS) of its 1.875% at 1.25 x the planned peak (estimate) | S2, P5 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +42.1 ps; top routed -118.8 ps (broadcast into tile 7) | S4, S5 |
+| Hold at SS and FF | tile +5.3 ps at FF, +17.1 ps at SS; top routed -43.1 ps at SS (one tile scan input) | S4, S5 |
+| Modes func, shift, mbist | tile passes all; top: shift meets setup, every mode shares the hold miss above | S4, S5 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S4, S5 |
+| Link delays 380 ps and 470 ps | from the mean clock arrival; the link registers lie up to 68.7 ps from it at FF, against 47.2 ps | S5 |
+| Tile 2:1 at 58% utilization | 2:1 core of 65.34 x 130.68 um at 57.2% | S4 |
+| Wide ports on the long edge facing the spine | every bc_ and bk_ pin on the east edge, in macro pin order | T10 |
+| Top rectangle, channels at most 12 um | 244.8 x 628.4 um, channels 10.8 um | P10 |
+| Both links on the south edge in bit order | pass (floorplan check) | P10 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S4, S5 |
+| SLVT at most 25% of cells | tile 15.1%; top 0% | T10, P10 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.78% of its 1.0% share; top 0.76% of its 1.875% (0.61% at peak, fed at the bumps); both levels combined 1.18% | S2, S6, X3 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile | F2 |
 | Back-to-back primitives on one block without a stall | 72 one-block primitives with prim_ready high | F2 |
-| 64 depth tests per clock (goal at least 63) | 64.0 | F2, S3 |
-| Scan chains of at most 1,000 flops | tile 8 of 577 to 578; top's own 8 of 548 to 550 | T9, P5 |
-| Memory BIST and its TAP | pass, with an injected fault and resets after done | F2 |
-| Sign-off | tile: SIGNOFF PASS; top: not run | S3 |
+| 64 depth tests per clock (goal at least 63) | 64.0 | F2, S5 |
+| Scan chains of at most 1,000 flops | 72 chains of 563 to 578 flops shift through the routed top and tiles | X1 |
+| Memory BIST and its TAP | pass, with an injected fault and resets after done | F2, S5 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 101.9 to 124.8 ps on the routed top | X2 |
+| Sign-off | tile: SIGNOFF PASS; top: FAIL | S4, S5 |
 
 ## Status
 
 Closed: the specification, interface description and design review; the Murphi model checks; the full RTL at eight
-lanes; the self-checking bench with twelve runs (29 of 30 and 19 of 20 mutants caught, 100% line and branch coverage on
-the tile); the constraints of both levels by mode; the tile from RTL to GDS and sign-off; the top's flow through placement
-with the tile's views and an early IR run at the bumps, and its clock tree and global route; the project's own four-state, scan shift, IR map and floorplan
-checks where the built levels allow them.
+lanes; the self-checking bench with twelve runs and a tile bench (30 of 30 and 20 of 20 of the tile's mutants caught,
+99.7% line and 99.0% branch coverage at the top); the constraints of both levels by mode; the tile from RTL to GDS and
+sign-off, rebuilt from a clean checkout in T10 with the same figures; the top from RTL to GDS; the project's own checks at
+both levels: four-state reset, floorplan and scan targets, scan shift through every chain, flat timing, and IR maps.
 
-Open, each listed in `signoff/pending`:
+RTL freeze: the RTL is frozen at commit 264a65d, the last RTL change (the banks' kept BIST command registers, design
+review I6). The links' bit order is given in [doc/interface.rst](doc/interface.rst), section 1.3. A later RTL change needs
+a reason from a report, a review or a failing test.
 
-- The top's clock tree (the macro clock lead of R12 measured 65 to 86 ps at FF in P6) and global route (no overflow) have
-  run: -30.9 ps after the tree and -80.3 ps after global route without repair (P8), at the tag macros' write data and
-  the decoder's pin entries. The top has no detailed route, GDS or sign-off run yet, so its layers and the sign-off IR
-  check are not judged.
-- Flat timing across both levels, the scan shift simulation through the top's 72 chains and the top's and combined IR
-  maps need the routed top.
-- The die is still sized for the larger tile of run T8 and could shrink by about 20 um in height.
+Open, each listed in `signoff/pending` with its figure:
+
+- Top setup -118.8 ps at SS on the broadcast into tile 7 and hold -43.1 ps at SS on one tile scan input (S5). The
+  scripted ECO stage repaired setup on the extracted wires but its route took up every net of the top and was stopped
+  (P10d); the stage now clears the untouched nets' guides (runs/top-route.rst).
+- The link registers lie up to 68.7 ps from the mean clock arrival at FF against the 47.2 ps that sign-off allows (the
+  decoder's pin entries, late), and the TAP reset synchroniser's clock slew is 127 ps at TT against 60 ps.
+- The scan enable is unbuffered at the top (216 ns of slew): the top's SDC holds it constant in every mode, so the flow
+  never buffers the net that scan stitching adds.
+- Gate-level simulation fails from random start values: the tile's read-to-write-back assertion fires at time 0, before
+  reset.
+- The well-tap check finds 1,936 n-wells without a tap in the east tile of row 2, not yet analysed.
+- The macro clock lead is 101.9 to 124.8 ps at FF; the ECO stage's bank clock delay (43 ps) is not yet in a routed top.
+
+The drop maps at 1.25 times the peak workload's power, the top's (`runs/img/hsr_top_ir_*.png`) and both levels combined
+(`runs/img/combined_ir_*.png`), come from S6's and S2's pin voltages (`make ir-maps-top`, run X3).
 
 ## Building and testing
 
@@ -74,10 +86,13 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi model checks of the slot protocol and the tile pipeline (outside CI; needs the Debian package rumur) |
-| `make -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views` | the tile's flow stage by stage, and its timing views for the top |
-| `make -f flow/top.mk top-place top-ir-early` | the top's flow through placement, and the early IR run at the bumps |
-| `make scan-tile`, `make ir-maps-tile` | scan shift through the tile's chains and the tile's IR maps at 1.25 x peak, on the routed tile |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels (outside CI) |
+| `make -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views` | the tile's flow stage by stage, and its timing views for the top, one corner a session |
+| `make -f flow/top.mk top-final top-ir-early` | the top's flow to GDS, and the early IR run at the bumps that writes the bump fragment of its sign-off configuration |
+| `make -f flow/top.mk top-final-eco` | the same with the scripted timing ECO on the routed top (`flow/scripts/top_eco.tcl`) |
+| `make scan-tile`, `make scan-top` | scan shift through every chain of the routed tile and of the routed top (with `-test` targets that must fail on a cut chain) |
+| `make flat-timing` | flat timing of the routed top with its eight tiles, every mode at SS and FF, and the macro clock lead |
+| `make ir-maps-tile`, `make ir-maps-top` | IR maps of both rails at 1.25 x peak: the tile, the top, and both levels combined |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the checks above at both levels (outside CI) |
 
 Results go to `build/`, which may be a link to a folder elsewhere. A stage is redone when the content of its inputs
 changes.
