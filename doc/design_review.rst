@@ -104,9 +104,10 @@ refer to the run record in runs/.
      - A macro clock lead of 50 ps set at SS shrinks to about 25 ps at FF and leaves about 9 ps of hold slack at the
        macro inputs.
      - low
-     - The lead is set and measured at FF, at 70 +/- 20 ps. Flat timing with the routed tile read 112 ps, because the
-       tile's own tree adds about 120 ps after its clock pin; the top's ECO stage delays the bank clocks by about 43 ps.
-     - flat timing (``make flat-timing``) on the routed top of run P10
+     - The lead is set and measured at FF, at 70 +/- 20 ps. Flat timing of the routed top read 101.9 to 124.8 ps,
+       because the tile's own tree adds about 126 ps after its clock pin; the top's ECO stage delays the bank clocks by
+       about 43 ps, which is not yet in a routed top.
+     - flat timing (``make flat-timing``), run X2 on P10c: fails (open)
    * - S1
      - Z0 is the depth at the screen-tile origin, which can lie outside the primitive. A primitive at column 31 with
        depth 100.0 and dZdx = +50.0 has Z0 = -1,450, which an unsigned 24.8 field cannot carry, and its pixels are
