@@ -45,9 +45,10 @@ The table gives each target of the specification against the figure measured so 
 
 Closed: the specification, interface description and design review; the Murphi model checks; the full RTL at eight
 lanes; the self-checking bench with twelve runs and a tile bench (30 of 30 and 20 of 20 of the tile's mutants caught,
-99.7% line and 99.0% branch coverage at the top); the constraints of both levels by mode; the tile from RTL to GDS and
-sign-off, rebuilt from a clean checkout in T10 with the same figures; the top from RTL to GDS; the project's own checks at
-both levels: four-state reset, floorplan and scan targets, scan shift through every chain, flat timing, and IR maps.
+19 of 20 control mutants by the design's own bench alone; 99.7% line and 99.0% branch coverage at the top); the
+constraints of both levels by mode; the tile from RTL to GDS and sign-off, rebuilt from a clean checkout in T10 with the
+same figures; the top from RTL to GDS; the project's own checks at both levels (four-state reset, floorplan and scan
+targets, scan shift through every chain, flat timing and IR maps), which all run, and of which flat timing fails.
 
 RTL freeze: the RTL is frozen at commit 264a65d, the last RTL change (the banks' kept BIST command registers, design
 review I6). The links' bit order is given in [doc/interface.rst](doc/interface.rst), section 1.3. A later RTL change needs
@@ -78,8 +79,10 @@ The test command that CI runs is
 
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
-the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and each of
-the project's own checks once on a bad input that it must fail. It took about 23 minutes in run C1.
+the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It took about 20 minutes in
+run C3. The scan shift and flat timing checks need routed levels and run outside CI; their bad-input targets
+(`scan-tile-test`, `scan-top-test`, `flat-timing-test`) were seen to fail as they must, the top's two on the placed top.
 
 Other targets:
 
