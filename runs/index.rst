@@ -384,6 +384,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - 640,866
      - -
      - top-route
+   * - P10e
+     - top
+     - ECO with the untouched nets' guides cleared, stopped in its route
+     - -
+     - -
+     - -
+     - -
+     - 642,185
+     - -
+     - top-route
    * - S5
      - top
      - full sign-off run on P10c, FAIL

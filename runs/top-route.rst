@@ -94,8 +94,10 @@ buffers (43 ps at FF, for the macro clock lead, section 6), repairs setup and ho
 the wires of the nets whose pins changed, and routes them again. Its first run (P10d) repaired setup from -122.1 ps to
 +0.02 ps on the extracted wires and changed 792 cells, but the router then took up every net of the top, because the
 database keeps every net's guides from global route: it stood at 640,866 violations after eight minutes of its first pass
-and was stopped. The stage now clears the guides of the untouched nets before the router, and ``top-final`` no longer
-runs it (``top-final-eco`` does).
+and was stopped. A second try (P10e) cleared the guides of the untouched nets before the router, which left 30,279
+guides of 373,491, and mended the four hold endpoints that repair left with a BUFx2 each; the router stood at 642,185
+violations at 30% of its first pass all the same, and was stopped when the machine ran short of memory. Why the router
+takes up the untouched nets' wires was not found. ``top-final`` does not run the stage; ``top-final-eco`` does.
 
 ::
 

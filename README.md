@@ -57,8 +57,8 @@ a reason from a report, a review or a failing test.
 Open, each listed in `signoff/pending` with its figure:
 
 - Top setup -118.8 ps at SS on the broadcast into tile 7 and hold -43.1 ps at SS on one tile scan input (S5). The
-  scripted ECO stage repaired setup on the extracted wires but its route took up every net of the top and was stopped
-  (P10d); the stage now clears the untouched nets' guides (runs/top-route.rst).
+  scripted ECO stage repaired setup on the extracted wires but its router took up every net of the top, also with the
+  untouched nets' guides cleared, and was stopped both times (P10d, P10e; runs/top-route.rst).
 - The link registers lie up to 68.7 ps from the mean clock arrival at FF against the 47.2 ps that sign-off allows (the
   decoder's pin entries, late), and the TAP reset synchroniser's clock slew is 127 ps at TT against 60 ps.
 - The scan enable is unbuffered at the top (216 ns of slew): the top's SDC holds it constant in every mode, so the flow
@@ -82,7 +82,7 @@ four-state reset check in Icarus, the tile's flow through global placement with 
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
 four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It took about 20 minutes in
 run C3. The scan shift and flat timing checks need routed levels and run outside CI; their bad-input targets
-(`scan-tile-test`, `scan-top-test`, `flat-timing-test`) were seen to fail as they must, the top's two on the placed top.
+(`scan-tile-test`, `scan-top-test`, `flat-timing-test`) were seen to fail as they must, the top's two on the routed top.
 
 Other targets:
 
