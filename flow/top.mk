@@ -102,8 +102,8 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 # misses and routes the change. It reads the router's result,
 # 5_3_fillcell.odb, and its own result replaces 5_route.odb, which the finish
 # stage reads. It is redone when the route is newer than its result or its
-# inputs change. Its detailed route did not converge in run P10 (the router
-# took up every net again), so top-final does not run it; top-final-eco does.
+# inputs change. Its router took up every net of the top in runs P10d and
+# P10e, so top-final does not run it; top-final-eco does.
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \

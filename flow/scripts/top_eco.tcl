@@ -175,10 +175,11 @@ puts $report $line
 
 global_route -end_incremental
 
-# The database keeps the guides of every net from the global route stage,
-# and the router takes up every net that has guides: with them all in
-# place, run P10's ECO routed the whole top again and stood at 640,866
-# violations after eight minutes. Only the touched nets keep theirs.
+# The database keeps the guides of every net from the global route stage.
+# With them all in place the router took up the whole top again (run P10d,
+# 640,866 violations after eight minutes); with only the touched nets'
+# guides it did the same (P10e). The cause is open, so this stage does not
+# yet converge.
 set cleared 0
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
