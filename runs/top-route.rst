@@ -137,6 +137,11 @@ Run S5 is the full ``signoff run signoff/hsr_top.toml`` on P10c. The lines below
     FAIL  lvs          6 of 7 items passed
             fail wells: 1936 n-wells reach no tap (fill every row): 208.458,355.65 um, ...
 
+It ended ``SIGNOFF FAIL hsr_top (not signed off): 21 passed; failed: gatesim, structure, crossings, ir, lvs, slack,
+clocks, electrical, record``. DRC passed (3,402 s), as did routing, equivalence, bench (64 depth tests per clock),
+coverage, mutants, power (138.7 mW at peak, typical corner, with the SRAMs at 1.5 mW each) and the layers. The record
+check asks for a ``--record`` run, which waits for a run whose other checks pass.
+
 Three of these were faults of the configuration and its generator, fixed after S5 and checked by run S6 (``--only
 structure,crossings,ir``): the link bits that the specification defines as reserved or always 0 are now listed under
 ``[[allow]]`` with the section that defines them; the start-level synchroniser's clear, the gclk domain's own synchronous
