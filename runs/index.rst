@@ -485,8 +485,8 @@ of 244d1af, and M1 on 244d1af.
 
 
 T10 and S4 rest on commit c6648b1, F3 on f2117ac and 47034e9 (the tile bench), P9 and P10 on commit 8500ba2 with the bank
-change of 264a65d (P10's post-route stages on 31af14f, whose ECO P10d ran), S5 on 8a03cbf's configuration, S6 and X1 and
-X2 on the configuration and scripts of this record's commit, and C3 on 8be1e0c.
+change of 264a65d (P10c's route and finish and the ECO P10d on 31af14f, P10e on db000ae's ECO script), S5 on 8a03cbf's
+configuration, S6 and X3 on db000ae's, X1 and X2 on afb3e6d, and C3 on 8be1e0c.
 
 4. RTL freeze
 =============
