@@ -384,6 +384,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - 640,866
      - -
      - top-route
+   * - S7
+     - tile
+     - full sign-off run on T10 with the new directed cases and the tile bench
+     - +42.1
+     - 0
+     - +5.3
+     - -
+     - 0
+     - 4,843
+     - tile-utilisation
    * - P10e
      - top
      - ECO with the untouched nets' guides cleared, stopped in its route
@@ -486,7 +496,7 @@ of 244d1af, and M1 on 244d1af.
 
 T10 and S4 rest on commit c6648b1, F3 on f2117ac and 47034e9 (the tile bench), P9 and P10 on commit 8500ba2 with the bank
 change of 264a65d (P10c's route and finish and the ECO P10d on 31af14f, P10e on db000ae's ECO script), S5 on 8a03cbf's
-configuration, S6 and X3 on db000ae's, X1 and X2 on afb3e6d, and C3 on 8be1e0c.
+configuration, S6 and X3 on db000ae's, S7 on 02dd23d's tile files, X1 and X2 on afb3e6d, and C3 on 8be1e0c.
 
 4. RTL freeze
 =============

@@ -69,3 +69,6 @@ same +42.12 ps of setup slack and a clean route. Run S4 is the full sign-off run
     SIGNOFF PASS hsr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Its mutant check listed three survivors, which run F3 (``function-bench-mutants.rst``) then caught.
+
+Run S7 repeated the full run on T10 with the bench of F3 and the tile bench as an extra bench, and passed in about
+16 minutes: ``SIGNOFF PASS hsr_tile: 27 passed``, with every figure as in S4.

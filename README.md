@@ -10,7 +10,7 @@ test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports a
 
 ![Routed top: eight tiles, the bank spine and the south band](runs/img/hsr_top_route.png)
 
-**The design is not signed off.** The tile passes its full `signoff run` on routed GDS (S4). The top is routed to GDS
+**The design is not signed off.** The tile passes its full `signoff run` on routed GDS (S4, and S7 with the new benches). The top is routed to GDS
 (P10c), and its full `signoff run` (S5) fails on setup, hold, port skew, the scan enable's slew, gate-level simulation
 from random start values and a well-tap check, each listed below and in `signoff/pending`.
 
@@ -39,7 +39,7 @@ The table gives each target of the specification against the figure measured so 
 | Scan chains of at most 1,000 flops | 72 chains of 563 to 578 flops shift through the routed top and tiles | X1 |
 | Memory BIST and its TAP | pass, with an injected fault and resets after done | F2, S5 |
 | Macro clock lead 70 +/- 20 ps at FF (design review R12) | 101.9 to 124.8 ps on the routed top | X2 |
-| Sign-off | tile: SIGNOFF PASS; top: FAIL | S4, S5 |
+| Sign-off | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 21 checks passed and 9 failed (3 of them passed after S5 in S6) | S7, S5, S6 |
 
 ## Status
 
