@@ -168,8 +168,9 @@ The rest stand open in ``signoff/pending``:
 * the TAP reset synchroniser's clock slew (127 ps at TT on ten pins);
 * gate-level simulation, whose seeds 2 and 3 start registers at random values: the tile's read-to-write-back assertion
   fires at time 0, before reset reaches the tile; seed 1 passes every run;
-* the well-tap check's 1,936 n-wells without a tap at x = 208.5 um, y = 355 to 368 um, within the east tile of row 2,
-  which was not analysed.
+* the well-tap check's 1,936 n-wells without a tap; the five it lists lie at x = 208.5 um, y = 355 to 368 um, inside
+  tile 5 (MY, row 2), where the top's database has no row or cell, and the tile passes the same check on the same GDS in
+  its own runs; the cause was not analysed.
 
 6. Own checks on the routed levels (X1, X2)
 ===========================================

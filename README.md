@@ -65,7 +65,8 @@ Open, each listed in `signoff/pending` with its figure:
   never buffers the net that scan stitching adds.
 - Gate-level simulation fails from random start values: the tile's read-to-write-back assertion fires at time 0, before
   reset.
-- The well-tap check finds 1,936 n-wells without a tap in the east tile of row 2, not yet analysed.
+- The well-tap check finds 1,936 n-wells without a tap; those it lists lie inside tile 5, whose own run passes the same
+  check, and the cause was not analysed.
 - The macro clock lead is 101.9 to 124.8 ps at FF; the ECO stage's bank clock delay (43 ps) is not yet in a routed top.
 
 The drop maps at 1.25 times the peak workload's power, the top's (`runs/img/hsr_top_ir_*.png`) and both levels combined
