@@ -38,13 +38,18 @@ def read_drops(path, rail, supply, instances=None):
     return points
 
 
-# Tile instances of the top's DEF: name, origin and whether mirrored in x
-def read_tiles(path, master):
-    text = pathlib.Path(path).read_text()
+# Database units per micron of a DEF's text
+def def_scale(text, path):
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         raise ValueError(f"{path}: no UNITS line")
-    scale = float(units.group(1))
+    return float(units.group(1))
+
+
+# Tile instances of the top's DEF: name, origin and whether mirrored in x
+def read_tiles(path, master):
+    text = pathlib.Path(path).read_text()
+    scale = def_scale(text, path)
     pattern = re.compile(r"-\s+(\S+)\s+" + re.escape(master) + r"\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     tiles = [(name.replace("\\", ""), int(x) / scale, int(y) / scale, orient) for name, x, y, orient in pattern.findall(text)]
     if not tiles:
@@ -56,11 +61,11 @@ def read_tiles(path, master):
 
 
 def read_die(path):
-    match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pathlib.Path(path).read_text())
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", pathlib.Path(path).read_text())
-    if not match or not units:
-        raise ValueError(f"{path}: no DIEAREA or UNITS line")
-    scale = float(units.group(1))
+    text = pathlib.Path(path).read_text()
+    scale = def_scale(text, path)
+    match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not match:
+        raise ValueError(f"{path}: no DIEAREA line")
     return (int(match.group(3)) - int(match.group(1))) / scale, (int(match.group(4)) - int(match.group(2))) / scale
 
 
@@ -131,6 +136,13 @@ def main():
     if combined and not (arguments.top_def and arguments.tile_def):
         print("IR MAP FAIL: --tile-ir needs --top-def and --tile-def")
         return 1
+    if combined:
+        try:
+            tiles = read_tiles(arguments.top_def, "hsr_tile")
+            tile_width, _ = read_die(arguments.tile_def)
+        except (OSError, ValueError) as error:
+            print(f"IR MAP FAIL: {error}")
+            return 1
 
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -143,8 +155,6 @@ def main():
             points = read_drops(path, rail, arguments.supply, instances)
             if combined:
                 tile_points = read_drops(pathlib.Path(arguments.tile_ir) / f"{rail}.voltage.csv", rail, arguments.supply)
-                tiles = read_tiles(arguments.top_def, "hsr_tile")
-                tile_width, _ = read_die(arguments.tile_def)
                 points = combine(points, instances, tile_points, tiles, tile_width)
         except (OSError, ValueError) as error:
             print(f"IR MAP FAIL: {error}")
