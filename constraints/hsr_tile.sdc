@@ -8,8 +8,9 @@
 # ============================================================================
 # The flow reads this file with SIGNOFF_MODE = flow: functional clocking with
 # scan_en and scan_mode left free, so that shift paths get hold repair too.
-# The mode views is func without a driving cell on gclk, for the timing views
-# that the top reads (write_timing_model would add that cell to every arc).
+# The mode views is func without driving cells, for the timing views that the
+# top reads. write_timing_model would add a driver's delay to every arc of its
+# pin, and the top times its own drivers.
 if {[info exists ::SIGNOFF_MODE]} {
   set ::hsr_tile_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -57,9 +58,8 @@ if {$::hsr_tile_mode eq "shift"} {
 # ============================================================================
 # Drivers and loads
 # ============================================================================
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 if {$::hsr_tile_mode ne "views"} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports gclk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
@@ -69,11 +69,13 @@ set outside [at_mean_arrival gclk]
 # ============================================================================
 # Broadcast and reset inputs
 # ============================================================================
-# The mid-spine register sits up to 350 um from the tile's port registers:
-# 60 clock to output, 210 of repeated wire at 0.6 ps/um, 30 of top skew.
-# The nearest tile may see the same register with no wire at the fast corner.
+# A spine stage copy sits in the channel between the two rows that it feeds,
+# up to about 160 um from the tile's port registers: 100 clock to output at
+# SS, 230 of repeated wire at the 1.45 ps/um measured on the routed top (run
+# S5) and 30 of top skew, rounded up to 400. The nearest tile may see the
+# same register with no wire at the fast corner.
 set spine_inputs [get_ports {bc_valid bc_data[*] bc_tile_id[*] rst_n}]
-set_input_delay {*}$outside -max 300 $spine_inputs
+set_input_delay {*}$outside -max 400 $spine_inputs
 set_input_delay {*}$outside -min 0   $spine_inputs
 
 # ============================================================================

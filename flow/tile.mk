@@ -76,7 +76,7 @@ tile-cts: tile-stamps
 tile-grt: tile-stamps
 	$(TILE_ORFS) grt
 
-.PHONY: tile-route tile-final tile-views
+.PHONY: tile-route tile-final tile-views tile-views-signoff
 tile-route: tile-stamps
 	$(TILE_ORFS) route
 
@@ -96,6 +96,22 @@ tile-views:
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	@ls -l $(TILE_VIEWS_DIR)
+
+# Views for the top's sign-off, characterized at the routed top's own input
+# transitions (top-tile-slews). They go to a folder of their own, because the
+# top's stages hash the views they were built with.
+TILE_SIGNOFF_VIEWS_DIR = $(TILE_WORK)/views_signoff
+TILE_SLEWS_DIR        ?= build/hsr_top/tile_slews
+
+tile-views-signoff:
+	@test -f $(TILE_RESULTS)/6_final.odb || { echo "tile-views-signoff: no 6_final.odb"; exit 1; }
+	for corner in slow fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TILE_SCRIPTS)/tile_views.tcl CORNERS=$$corner \
+	    TILE_VIEWS_SOURCE=6_final TILE_VIEWS_DIR=$(CURDIR)/$(TILE_SIGNOFF_VIEWS_DIR) \
+	    TILE_VIEWS_SLEWS=$(CURDIR)/$(TILE_SLEWS_DIR) RUN_LOG_NAME_STEM=views_signoff_$$corner || exit 1; \
+	done
+	cp $(TILE_VIEWS_DIR)/hsr_tile_typ.lib $(TILE_SIGNOFF_VIEWS_DIR)/
+	@ls -l $(TILE_SIGNOFF_VIEWS_DIR)
 
 # ============================================================================
 # Global placement check

@@ -22,6 +22,15 @@ if {![file exists $::env(CHECK_ODB)]} {
   exit 1
 }
 set level $::env(CHECK_LEVEL)
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+  set stage $::env(CHECK_STAGE)
+} else {
+  set stage placed
+}
+if {$stage ni {placed routed}} {
+  puts "FLOORPLAN CHECK FAIL: unknown stage $stage"
+  exit 1
+}
 if {$level ni {tile top}} {
   puts "FLOORPLAN CHECK FAIL: unknown level $level"
   exit 1
@@ -163,6 +172,7 @@ set die_width   [um [expr {[$die xMax] - [$die xMin]}]]
 set die_height  [um [expr {[$die yMax] - [$die yMin]}]]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
+# Utilisation counts cells and taps, without fill and decap, over the core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -170,7 +180,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_WELLTAP}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -183,15 +193,20 @@ if {$level eq "tile"} {
     fault [format "tile core aspect %.3f, not 2:1" $aspect]
   }
 
-  # The placed cells stay below the routed target of 58%, which clock tree,
-  # hold repair and routing fill
+  # The routed tile holds 58% within one point. Placed, it stays below that,
+  # since the clock tree and hold repair add to it.
   set utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-  puts [format "tile placed utilisation %.1f%%" $utilisation]
   if {[setting TILE_UTILIZATION] ne 58} {
     fault "TILE_UTILIZATION is [setting TILE_UTILIZATION], not the specification's 58"
   }
-  if {$utilisation > 59.0 || $utilisation < 45.0} {
-    fault [format "placed utilisation %.1f%% lies outside 45 to 59%%" $utilisation]
+  if {$stage eq "routed"} {
+    set low 57.0
+  } else {
+    set low 45.0
+  }
+  puts [format "tile %s utilisation %.1f%%" $stage $utilisation]
+  if {$utilisation > 59.0 || $utilisation < $low} {
+    fault [format "%s utilisation %.1f%% lies outside %.0f to 59%%" $stage $utilisation $low]
   }
 
   # Keep-out: no M6 strap inside the band along the port edge

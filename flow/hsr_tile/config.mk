@@ -61,9 +61,11 @@ export POST_FLOORPLAN_TCL  = $(HSR_FLOW)/tile_post_floorplan.tcl
 export PDN_TCL             = $(HSR_FLOW)/tile_pdn.tcl
 export POST_PDN_TCL        = $(HSR_FLOW)/tile_pdn_band.tcl
 
+# The core holds the routed cell area at RTL freeze (cells and taps, no fill,
+# run S2) at 58%.
 export TILE_UTILIZATION    = 58
 export TILE_ASPECT         = 2
-export TILE_GROWTH         = 0.06
+export TILE_ROUTED_AREA    = 4843
 export TILE_PORT_BAND      = 8
 export TILE_SLVT_SHARE     = 0.18
 export TILE_VT_KEEP_PS     = 120

@@ -31,26 +31,22 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Core size
 # ============================================================================
-# Repair, the clock tree and hold buffers add TILE_GROWTH to the scan netlist.
-# Taps are counted in the utilisation, one per row every 25 um plus two end
-# caps, so the core is found by iteration.
+# The core holds the routed cell area at RTL freeze, cells and taps without
+# fill, at the specification's utilisation, as a 2:1 rectangle on the site
+# and row grid.
 set tap         [$db findMaster $::env(TAP_CELL_NAME)]
 set row_height  [expr {double([$tap getHeight]) / $dbu}]
 set site_width  0.054
 set target      [expr {$::env(TILE_UTILIZATION) / 100.0}]
 set aspect      $::env(TILE_ASPECT)
-set final_area  [expr {($cell_area + $scan_area) * (1.0 + $::env(TILE_GROWTH))}]
-set tap_area    0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($final_area + $tap_area) / $target}]
-  set width     [expr {sqrt($core_area / $aspect)}]
-  set width     [expr {ceil($width / $site_width / 10) * 10 * $site_width}]
-  set rows      [expr {int(ceil($aspect * $width / $row_height))}]
-  set rows      [expr {$rows + ($rows % 2)}]
-  set height    [expr {$rows * $row_height}]
-  set taps      [expr {$rows * (int($width / 25.0) + 2)}]
-  set tap_area  [expr {$taps * [master_area $tap]}]
-}
+set routed_area $::env(TILE_ROUTED_AREA)
+
+set core_area [expr {$routed_area / $target}]
+set width     [expr {sqrt($core_area / $aspect)}]
+set width     [expr {round($width / $site_width / 10) * 10 * $site_width}]
+set rows      [expr {int(round($aspect * $width / $row_height))}]
+set rows      [expr {$rows + ($rows % 2)}]
+set height    [expr {$rows * $row_height}]
 set core_area [expr {$width * $height}]
 
 # Margins leave room for the end caps and the pins' own tracks
@@ -68,11 +64,8 @@ puts [format "  synthesised cells    %8d" [llength [$block getInsts]]]
 puts [format "  flops to scan        %8d" $flops]
 puts [format "  synthesised area     %10.1f um2" $cell_area]
 puts [format "  scan flop growth     %10.1f um2" $scan_area]
-puts [format "  repair growth        %10.1f um2 (%.0f%%)" \
-  [expr {$final_area - $cell_area - $scan_area}] [expr {100 * $::env(TILE_GROWTH)}]]
-puts [format "  taps                 %10.1f um2 (%d)" $tap_area $taps]
+puts [format "  routed area at freeze %9.1f um2" $routed_area]
 puts [format "  core                 %10.3f x %.3f um = %.1f um2" $width $height $core_area]
-puts [format "  utilisation now      %10.1f %%" [expr {100 * ($cell_area + $tap_area) / $core_area}]]
-puts [format "  utilisation expected %10.1f %%" [expr {100 * ($final_area + $tap_area) / $core_area}]]
+puts [format "  utilisation at freeze %9.1f %%" [expr {100 * $routed_area / $core_area}]]
 puts "  DIE_AREA  $::env(DIE_AREA)"
 puts "  CORE_AREA $::env(CORE_AREA)"

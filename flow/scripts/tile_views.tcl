@@ -28,11 +28,103 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # ============================================================================
+# Input transitions
+# ============================================================================
+# The view's checks are scalar and hold for one input transition each. Until
+# the top is routed, budgets serve: the 90th percentile and the extremes at
+# the tile pins of run P10c. Once it is, its own transitions at the tile pins
+# replace them: the largest of the eight instances for setup, the smallest
+# for hold.
+if {[info exists ::env(TILE_VIEWS_SLEWS)] && $::env(TILE_VIEWS_SLEWS) ne ""} {
+  set slews [file join $::env(TILE_VIEWS_SLEWS) hsr_tile_slews_$corner.tcl]
+  if {![file readable $slews]} {
+    error "tile_views: no input transitions $slews"
+  }
+  source $slews
+} else {
+  set_input_transition -max 200 [all_inputs -no_clocks]
+  set_input_transition -min 10  [all_inputs -no_clocks]
+  set_input_transition -max 68  [get_ports gclk]
+  set_input_transition -min 40  [get_ports gclk]
+}
+
+# ============================================================================
 # Views
 # ============================================================================
 file mkdir $::env(TILE_VIEWS_DIR)
-write_timing_model $::env(TILE_VIEWS_DIR)/hsr_tile_$corner.lib
+set view $::env(TILE_VIEWS_DIR)/hsr_tile_$corner.lib
+write_timing_model $view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS_DIR)/hsr_tile.lef
 }
 report_checks -path_delay max -format end -group_path_count 5
+
+# ============================================================================
+# Derated checks
+# ============================================================================
+# write_timing_model sets the SDC's derates aside while it times the inputs,
+# and the top derates only delay arcs, so the model's setup and hold values
+# would carry no OCV at all. Each check is timed again with the derates and
+# written over the model's value, formed as write_timing_model forms it.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} { lappend inputs $port }
+}
+set_input_delay 0 -clock gclk $inputs
+
+set margins [dict create]
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach {side type} {max setup_rising min hold_rising} {
+      set worst ""
+      foreach end [find_timing_paths -${edge}_from $port -path_delay $side \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        if {[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]} continue
+        if {[[$end target_clk_edge] transition] ne "^"} {
+          error "tile_views: $name reaches a falling gclk check, which this script does not derate"
+        }
+        set data  [$end data_arrival_time]
+        set clock [$end target_clk_delay]
+        set check [expr {$side eq "max" ? $data - $clock : $clock - $data}]
+        set value [sta::time_sta_ui [expr {$check + [$end margin]}]]
+        if {$worst eq "" || $value > $worst} { set worst $value }
+      }
+      if {$worst ne ""} { dict set margins $name $type $edge $worst }
+    }
+  }
+}
+
+# Model values replaced line by line
+set handle [open $view]
+set lines [split [read $handle] \n]
+close $handle
+set pin ""
+set type ""
+set edge ""
+set replaced 0
+set kept {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*values\(")[-0-9.eE+]+("\);)$} $line -> head tail]} {
+    if {![dict exists $margins $pin $type $edge]} {
+      error "tile_views: no derated $type $edge check for $pin"
+    }
+    set line "$head[format %.5f [dict get $margins $pin $type $edge]]$tail"
+    dict unset margins $pin $type $edge
+    incr replaced
+  }
+  lappend kept $line
+}
+dict for {name types} $margins {
+  dict for {type edges} $types {
+    if {[dict size $edges]} { error "tile_views: $name $type [dict keys $edges] has no arc in the model" }
+  }
+}
+set handle [open $view w]
+puts -nonewline $handle [join $kept \n]
+close $handle
+puts "tile_views: $replaced check values derated in $view"

@@ -238,14 +238,20 @@ module hsr_tile
   // ==========================================================================
   // Every write leaves three cycles after the read of the same block, which
   // holds the bank's read to write-back at three cycles. The check keeps its
-  // own read history because the four-state simulator has no $past.
+  // own read history because the four-state simulator has no $past. It is
+  // armed by the tile's first reset, since the ports carry no meaning before
+  // that reset has ended and a random start can look like a write.
   logic [2:0]                          read_history;
   logic [2:0][ADDR_W-1:0]              read_addr_history;
+  logic                                check_armed = 1'b0;
 
   always @(posedge gclk) begin
     read_history      <= {read_history[1:0], bk_rd_en};
     read_addr_history <= {read_addr_history[1:0], bk_rd_addr};
-    if (rst_n_q && bk_wr_en) begin
+    if (!rst_n_q) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed && rst_n_q && bk_wr_en) begin
       assert (read_history[2] && (read_addr_history[2] == bk_wr_addr));
     end
   end
