@@ -195,7 +195,8 @@ the planes as they were resolved, and the resolve sees no write of the new subpa
 ------------------------
 
 A BIST start holds ``prim_ready`` low until ``done`` is set. The run waits until no slot is CLOSING or RESOLVING, the
-broadcast stages are empty, the tiles' ``ev_busy`` outputs are low and the resolve is idle. Resolves of closed slots are
+broadcast stages are empty, every tile's credits are back, the tiles' ``ev_busy`` outputs are low and the resolve is idle,
+all for four cycles in a row. Resolves of closed slots are
 therefore completed first, and the tag link keeps running until then. OPEN slots lose their contents, because the run
 ends with all slots IDLE and all block maps clear. A packet that was held at the decode stage is decoded after the run
 against the new slot states, and a PRIM, an END or an inheriting BEGIN for a slot that had been OPEN is dropped with its

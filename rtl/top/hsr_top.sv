@@ -50,10 +50,14 @@ module hsr_top
   logic                             drop_inherit_idle;
   logic                             credits_full;
 
-  logic                             bc_valid;
-  logic [BC_DATA_W-1:0]             bc_data;
-  logic                             bc_clear;
-  logic [1:0]                       bc_clear_slot;
+  // One spine stage copy feeds each pair of tile rows
+  localparam int BC_GROUPS       = 2;
+  localparam int TILES_PER_GROUP = TILES / BC_GROUPS;
+
+  logic [BC_GROUPS-1:0]                 bc_valid;
+  logic [BC_GROUPS-1:0][BC_DATA_W-1:0]  bc_data;
+  logic [BC_GROUPS-1:0]                 bc_clear;
+  logic [BC_GROUPS-1:0][1:0]            bc_clear_slot;
   logic                             broadcast_empty;
 
   logic [SLOTS-1:0]                 slot_idle;
@@ -107,6 +111,8 @@ module hsr_top
   // ==========================================================================
   // Decoder and broadcast
   // ==========================================================================
+  // The decoder also holds in the cycle of the BIST's slot reset, so that a
+  // packet held by the run is decoded against the cleared slot states.
   hsr_decoder u_decoder (
     .clk               (gclk),
     .rst_n             (core_rst_n),
@@ -117,7 +123,7 @@ module hsr_top
     .slot_idle         (slot_idle),
     .slot_open         (slot_open),
     .slot_pending      (slot_pending),
-    .bist_busy         (bist_busy),
+    .bist_busy         (bist_busy | bist_slot_reset),
     .credit            (bc_credit),
     .credits_full      (credits_full),
     .launch_valid      (launch_valid),
@@ -132,10 +138,11 @@ module hsr_top
     .drop_inherit_idle (drop_inherit_idle)
   );
 
-  hsr_broadcast u_broadcast (
+  hsr_broadcast #(
+    .GROUPS        (BC_GROUPS)
+  ) u_broadcast (
     .clk           (gclk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
     .launch_valid  (launch_valid),
     .launch_data   (launch_data),
     .bc_valid      (bc_valid),
@@ -264,8 +271,8 @@ module hsr_top
       .gclk             (gclk),
       .rst_n            (tile_rst_n),
       .bc_tile_id       (3'(t)),
-      .bc_valid         (bc_valid),
-      .bc_data          (bc_data),
+      .bc_valid         (bc_valid[t / TILES_PER_GROUP]),
+      .bc_data          (bc_data[t / TILES_PER_GROUP]),
       .bc_credit        (bc_credit[t]),
       .bk_rd_en         (bk_rd_en),
       .bk_rd_addr       (bk_rd_addr),
@@ -302,8 +309,8 @@ module hsr_top
       .bk_wr_depth_mask   (g_tile[t].bk_wr_depth_mask),
       .bk_wr_tag          (g_tile[t].bk_wr_tag),
       .bk_wr_tag_mask     (g_tile[t].bk_wr_tag_mask),
-      .bc_clear           (bc_clear),
-      .bc_clear_slot      (bc_clear_slot),
+      .bc_clear           (bc_clear[t / TILES_PER_GROUP]),
+      .bc_clear_slot      (bc_clear_slot[t / TILES_PER_GROUP]),
       .resolve_read       (resolve_read[t]),
       .resolve_address    (resolve_address),
       .resolve_tags       (resolve_tags[t]),
