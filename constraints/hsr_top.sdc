@@ -2,6 +2,11 @@
 # hsr_top.sdc  Top-level constraints for func, shift and mbist
 # ----------------------------------------------------------------------------
 # Units are ps and fF. SIGNOFF_MODE selects the mode (func, shift or mbist).
+# The flow reads the mode flow: functional clocking with scan_en and
+# scan_mode left free, so that shift paths get hold repair, and with the
+# clock slew limit on the trees. scan_en and scan_mode carry no input delay
+# there: they are static in every sign-off mode, and a tree across the die
+# settles within one 10 ns shift period but not within a functional one.
 
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -10,7 +15,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift mbist}} {
+if {$mode ni {func shift mbist flow}} {
   error "hsr_top.sdc: unknown mode $mode"
 }
 
@@ -40,11 +45,17 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift: clock gates held open by their test enable
   set_case_analysis 1 [get_ports scan_mode]
-} else {
+} elseif {$mode in {func mbist}} {
   # Functional and BIST modes: the chains capture normally
   set_case_analysis 0 [get_ports scan_en]
   # Functional and BIST modes: clock gates follow their enables
   set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Sign-off holds clock pins to 60 ps at the typical corner, which the slow
+# corner's 50 ps covers with margin.
+if {$mode eq "flow"} {
+  set_max_transition 50 -clock_path [all_clocks]
 }
 
 # ============================================================================

@@ -26,9 +26,9 @@ TOP_ORFS         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) 
 TOP_RTL         := rtl/hsr_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SYNTH_IN    := $(TOP_RTL) constraints/hsr_top.sdc $(TOP_CONFIG) $(TOP_SRAM_LIB) $(TILE_VIEWS)/hsr_tile_slow.lib
 TOP_FLOOR_IN    := flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl $(TOP_CONFIG) $(TILE_VIEWS)/hsr_tile.lef
-TOP_CTS_IN      := flow/scripts/top_clock_detach.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_port_skew.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG)
-TOP_GRT_IN      := $(TOP_CONFIG)
-TOP_PLACE_IN    := flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_report.tcl $(TOP_CONFIG)
+TOP_CTS_IN      := flow/scripts/top_tree_procs.tcl flow/scripts/top_clock_detach.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_link_tree.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG)
+TOP_GRT_IN      := flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
+TOP_PLACE_IN    := flow/scripts/top_layer_rc.tcl flow/scripts/top_pre_place.tcl flow/scripts/top_tree_procs.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_report.tcl $(TOP_CONFIG)
 TOP_ROUTE_IN    := $(TOP_CONFIG)
 TOP_ECO_IN      := flow/scripts/top_eco.tcl $(TOP_CONFIG)
 TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
@@ -58,7 +58,7 @@ $(eval $(call top_stamp,final,$(TOP_FINAL_IN),6_1_fill.odb))
 FORCE:
 
 top-dates:
-	@if [ -d $(TOP_RESULTS) ]; then find $(TOP_RESULTS) -type f -print0 | xargs -0 -r touch; fi
+	@if [ -d $(TOP_RESULTS) ]; then find $(TOP_RESULTS) -type f -print0 | xargs -0 -r touch -d @$$(date +%s); fi
 
 # ============================================================================
 # Views
@@ -69,7 +69,7 @@ $(TOP_SRAM_LIB): scripts/zero_power_lib.py
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-final-eco top-ir-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-final-eco top-ir-early top-tile-slews top-clean
 
 top-synth: top-dates $(TOP_SRAM_LIB) $(TOP_STAMPS)/synth.hash
 	$(TOP_ORFS) synth
@@ -117,6 +117,13 @@ top-final: top-route $(TOP_STAMPS)/final.hash
 
 top-final-eco: top-eco $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) finish
+
+# Input transitions at the tile pins, for the tile's sign-off views
+top-tile-slews: top-final
+	for corner in slow fast; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/tile_slews.tcl CORNERS=$$corner \
+	    TILE_SLEWS_DIR=$(TOP_WORK)/tile_slews RUN_LOG_NAME_STEM=6_tile_slews_$$corner || exit 1; \
+	done
 
 # Static drop at 1.25 times the planned peak, fed at the bumps
 top-ir-early: top-place

@@ -39,6 +39,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
 export VERILOG_FILES         ?= rtl/hsr_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 export SYNTH_HDL_FRONTEND     = slang
 export SDC_FILE               = constraints/hsr_top.sdc
+
+# The flow mode leaves scan_en and scan_mode free and limits clock slew
+export SIGNOFF_MODE           = flow
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ABC_AREA               = 1
 export ADDER_MAP_FILE         =
@@ -76,6 +79,7 @@ export SCAN_CHAINS         = 8
 # The placer's congestion estimate counts the tiles' blocked layers as
 # overflow wherever a net crosses a tile row, so its routability loop only
 # inflates cells and never settles. Congestion is judged at global route.
+export PRE_GLOBAL_PLACE_TCL   = flow/scripts/top_pre_place.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = flow/scripts/scan_stitch.tcl
@@ -99,6 +103,7 @@ export TOP_SDC                = constraints/hsr_top.sdc
 # Timing is repaired again on the global route's parasitics, which add about
 # 50 ps to the tag macros' write data over the placement estimate.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/top_layer_rc.tcl
 
 # ============================================================================
 # Route and finish

@@ -6,9 +6,9 @@
 # planned macro lead. Their pins are taken off gclk here and hung on the
 # spine trunk after the tree is built.
 
-# Clock wires are estimated on M5, where the tree is routed, in place of the
+# Wire parasitics fitted to the routed top's extraction, in place of the
 # platform's generic clock resistance of 51 ohm/um
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] top_layer_rc.tcl]
 
 set block [ord::get_db_block]
 set gclk_net [[$block findBTerm gclk] getNet]

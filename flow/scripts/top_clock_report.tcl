@@ -8,7 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_REPORT_DB) 4_cts.sdc
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] top_layer_rc.tcl]
 if {[string match 5_* $::env(TOP_REPORT_DB)]} {
   estimate_parasitics -global_routing
 } else {

@@ -130,6 +130,7 @@ proc sinks_centre {sinks} {
 # the same delay from the port. Every row has one pad more, whose input
 # feeds the bank branch.
 set gclk_net  [[$block findBTerm gclk] getNet]
+set gclk_net_name [$gclk_net getName]
 set port_box  [[$block findBTerm gclk] getBBox]
 set entry_net [clock_net clk_trunk_entry]
 clock_buffer clk_trunk_entry_buf $trunk_master $gclk_net $entry_net \
@@ -180,5 +181,158 @@ for {set row 0} {$row < $row_count} {incr row} {
     }
   }
 }
+
+# ============================================================================
+# Arrival targets
+# ============================================================================
+# The tile's own tree takes 127 ps from its clock pin to its registers at FF
+# (run X2), so the tile pins are clocked that much before the top's
+# registers, and the macros 70 ps before the tile's registers. The trunk
+# above is the fastest path to the far row, so the register tree is delayed
+# behind a chain at the port, and the nearer rows and the bank branches get
+# pads, until each group lies within half a pad of its target at FF.
+set tile_insertion_ps 127.0
+set macro_lead_ps     70.0
+set chain_master      [$db findMaster BUFx4_ASAP7_75t_R]
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Mean gclk arrival in ps at the fast corner by group: the top's registers,
+# each row's tile pins and each row and side's macro pins
+proc group_arrivals {} {
+  set sums [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [[$iterm getNet] getName]
+    if {[string match *u_tile/* $name]} {
+      set key "tile $net"
+    } elseif {[string match *u_macro/* $name]} {
+      set key "macro $net"
+    } else {
+      set key register
+    }
+    dict lappend sums $key [expr {1e12 * [dict get $corners fast]}]
+  }
+  set means [dict create]
+  dict for {key values} $sums {
+    dict set means $key [average $values]
+  }
+  return $means
+}
+
+proc average {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# Pads inserted ahead of the given loads, one after another, each new pad
+# between the source net and the pad before it
+source [file join [file dirname [info script]] top_tree_procs.tcl]
+
+proc insert_pads {net_name load_iterms count x y prefix} {
+  set net [[ord::get_db_block] findNet $net_name]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set name ${prefix}_[incr ::trunk_pad_count]
+    set output [tree_net ${name}_net CLOCK]
+    foreach iterm $load_iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set inst [tree_buffer $name BUFx4_ASAP7_75t_R $net $output [list $x [expr {$y - 0.3 * $pad}]]]
+    set load_iterms [list [$inst findITerm A]]
+  }
+}
+set ::trunk_pad_count 0
+
+proc loads_of {net_name} {
+  set iterms {}
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+set pad_ps 15.5
+set entry_box [[$block findInst clk_trunk_entry_buf] getBBox]
+set port_x [um [$entry_box xMin]]
+set port_y [um [$entry_box yMax]]
+
+# Each round first delays the register tree until the latest row can reach
+# its target, then pads every row and bank branch up to the targets that the
+# register tree's mean sets. Moving the tree's root off the port speeds up
+# the trunk, so the rounds go on until nothing changes.
+for {set round 0} {$round < 5} {incr round} {
+  set means [group_arrivals]
+  set register [dict get $means register]
+  set latest_tile [tcl::mathfunc::max {*}[lmap key [dict keys $means "tile *"] {dict get $means $key}]]
+  utl::info FLW 160 [format "Round %d at FF: registers %.1f ps, tile pins %s, macros %s" $round $register \
+    [join [lmap key [lsort [dict keys $means "tile *"]] {format %.1f [dict get $means $key]}] " "] \
+    [join [lmap key [lsort [dict keys $means "macro *"]] {format %.1f [dict get $means $key]}] " "]]
+
+  # Register tree behind the port chain
+  set chain [expr {int(round(($latest_tile + $tile_insertion_ps - $register) / $pad_ps))}]
+  if {$chain > 0} {
+    set root_loads {}
+    foreach iterm [loads_of $gclk_net_name] {
+      if {[[$iterm getInst] getName] ne "clk_trunk_entry_buf"} {
+        lappend root_loads $iterm
+      }
+    }
+    insert_pads $gclk_net_name $root_loads $chain [expr {$port_x - 4.0}] $port_y clk_register_pad
+    estimate_parasitics -placement
+    continue
+  }
+
+  # Rows up to the registers' mean less the tile's own tree
+  set changed 0
+  set tile_target [expr {$register - $tile_insertion_ps}]
+  foreach key [dict keys $means "tile *"] {
+    set net_name [lindex $key 1]
+    set pads [expr {int(round(($tile_target - [dict get $means $key]) / $pad_ps))}]
+    if {$pads > 0} {
+      set tap [[[$block findNet $net_name] getFirstOutput] getInst]
+      lassign [$tap getLocation] x y
+      insert_pads [[[$tap findITerm A] getNet] getName] [list [$tap findITerm A]] $pads \
+        [expr {[um $x] - 2.0}] [um $y] clk_row_pad
+      set changed 1
+    }
+  }
+
+  # Bank branches to the macro lead
+  set macro_target [expr {$register - $macro_lead_ps}]
+  set branches [dict create]
+  foreach key [dict keys $means "macro *"] {
+    set leaf [[[$block findNet [lindex $key 1]] getFirstOutput] getInst]
+    set branch [[[$leaf findITerm A] getNet] getName]
+    dict lappend branches $branch [dict get $means $key]
+  }
+  dict for {branch values} $branches {
+    set branch_mean [average $values]
+    set pads [expr {int(round(($macro_target - $branch_mean) / $pad_ps))}]
+    if {$pads > 0} {
+      set bank [[[$block findNet $branch] getFirstOutput] getInst]
+      lassign [$bank getLocation] x y
+      insert_pads [[[$bank findITerm A] getNet] getName] [list [$bank findITerm A]] $pads \
+        [expr {[um $x] - 2.0}] [um $y] clk_bank_pad
+      set changed 1
+    } elseif {$pads < 0} {
+      utl::warn FLW 161 [format "Bank branch %s arrives %.1f ps after its target" $branch [expr {$branch_mean - $macro_target}]]
+    }
+  }
+
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 162 "Inserted $::trunk_pad_count pads to the arrival targets."
 
 global_connect

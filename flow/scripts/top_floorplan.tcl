@@ -157,6 +157,49 @@ if {$placed != 48} {
 }
 
 # ============================================================================
+# Spine stage fences
+# ============================================================================
+# Each copy of the broadcast's spine stage is held in the spine at the channel
+# between the two tile rows that it feeds, so that its longest wire spans one
+# row. Left to itself, the placer pulls the stage south to the launch register.
+set stage_width  32.0
+set stage_height 40.5
+set spine_x      [expr {$die_width / 2}]
+set dbu_per_um   [$block getDbUnitsPerMicron]
+set core_bottom  [um [$core yMin]]
+set site_width   0.054
+set row_height   0.27
+
+# Fence edges on the site and row grid
+proc on_grid {value origin pitch} {
+  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+foreach group {0 1} {
+  set centre_y [expr {$stack_base + (2 * $group + 1) * $row_pitch - $tile_channel / 2}]
+  set box [list \
+    [on_grid [expr {$spine_x - $stage_width / 2}] $core_left $site_width] \
+    [on_grid [expr {$centre_y - $stage_height / 2}] $core_bottom $row_height] \
+    [on_grid [expr {$spine_x + $stage_width / 2}] $core_left $site_width] \
+    [on_grid [expr {$centre_y + $stage_height / 2}] $core_bottom $row_height]]
+  set region [odb::dbRegion_create $block bc_stage_$group]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu_per_um)}}]
+  set fence [odb::dbGroup_create $region bc_stage_$group]
+
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_broadcast\\.g_group\\\\?\\\[$group\\\\?\\\]\\." [$inst getName]]} {
+      $fence addInst $inst
+      incr members
+    }
+  }
+  if {$members < 300} {
+    error "top_floorplan: spine stage $group has $members cells, expected at least 300"
+  }
+  puts [format "top_floorplan: spine stage %d, %d cells in %.1f %.1f %.1f %.1f" $group $members {*}$box]
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 puts [format "top_floorplan: tile %.3f x %.3f um, SRAM %.3f x %.3f um" \

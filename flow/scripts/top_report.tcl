@@ -6,6 +6,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+source [file join [file dirname [info script]] top_layer_rc.tcl]
 estimate_parasitics -placement
 
 set report_file $::env(TOP_REPORT)
