@@ -43,7 +43,7 @@ endef
 
 .PHONY: tile-stamps
 tile-stamps:
-	@if [ -d $(TILE_RESULTS) ]; then find $(TILE_RESULTS) -type f -print0 | xargs -0 -r touch; fi
+	@if [ -d $(TILE_RESULTS) ]; then find $(TILE_RESULTS) -type f -print0 | xargs -0 -r touch -d @$$(date +%s); fi
 	$(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC),1_1_yosys_canonicalize.rtlil)
 	$(call tile_stamp,settings,$(TILE_CONFIG),1_1_yosys_canonicalize.rtlil)
 	$(call tile_stamp,floorplan,$(addprefix $(TILE_SCRIPTS)/,tile_floorplan.tcl tile_pins.tcl tile_post_floorplan.tcl tile_vt_limit.tcl scan_swap.tcl),2_1_floorplan.odb)

@@ -19,7 +19,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+# Thirteen M5 pairs span the 64.8 um core from edge to edge. At a 5.4 um pitch
+# the last pair fell 5 um short of the east edge, whose port band has no M6,
+# and the drop there rose to 1.04% at peak (run S8 on T11).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.328 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
