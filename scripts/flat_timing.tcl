@@ -149,12 +149,30 @@ if {[file readable $tile_spef]} {
   failure "no tile SPEF ($tile_spef): the tiles' nets carry no parasitics"
 }
 
-# Every driver must be annotated at each level whose SPEF was read
+# Every driver with a load must be annotated at each level whose SPEF was
+# read. The report also lists drivers that have no load, such as the outputs
+# of the clock tree's dummy loads (clkload*) and input ports that nothing
+# reads. They need no parasitics, so they are counted apart. The report
+# escapes the brackets of instance names (g_tile\[0\].u_tile), which are
+# removed before the level is read from the name.
+proc driver_loads {name} {
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  if {$driver eq ""} { return -1 }
+  set self [get_full_name $driver]
+  set loads 0
+  foreach pin [get_fanout -from $driver -flat -pin_levels 1 -trace_arcs all] {
+    if {[get_full_name $pin] ne $self} { incr loads }
+  }
+  return $loads
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts [join [regexp -all -line -inline {^Found.*$} $annotation] \n]
 set gaps [dict create top 0 tile 0]
+set unloaded [dict create top 0 tile 0]
 set first_gap [dict create]
 set listing 0
 foreach line [split $annotation \n] {
@@ -164,15 +182,25 @@ foreach line [split $annotation \n] {
   }
   set driver [string trim $line]
   if {!$listing || $driver eq ""} continue
-  set level [expr {[string match {g_tile\[*} $driver] ? "tile" : "top"}]
+  set level [expr {[string match {g_tile\[*} [string map {\\ {}} $driver]] ? "tile" : "top"}]
+  set loads [driver_loads $driver]
+  if {$loads < 0} {
+    failure "parasitics: unannotated driver $driver is not in the netlist"
+    continue
+  }
+  if {$loads == 0} {
+    dict incr unloaded $level
+    continue
+  }
   dict incr gaps $level
   if {![dict exists $first_gap $level]} { dict set first_gap $level $driver }
-  if {[dict get $gaps $level] <= 20} { puts "unannotated driver: $driver" }
+  if {[dict get $gaps $level] <= 20} { puts "unannotated driver: $driver ($loads loads)" }
 }
 record unannotated [dict get $gaps top] [dict get $gaps tile]
+note "drivers without a load and without parasitics: [dict get $unloaded top] top, [dict get $unloaded tile] tile"
 foreach {level spef} [list top $top_spef tile $tile_spef] {
   if {[dict get $gaps $level] && [file readable $spef]} {
-    failure "parasitics: [dict get $gaps $level] $level drivers not fully annotated, first [dict get $first_gap $level]"
+    failure "parasitics: [dict get $gaps $level] $level drivers with loads not fully annotated, first [dict get $first_gap $level]"
   }
 }
 
