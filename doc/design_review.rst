@@ -192,3 +192,107 @@ with the same columns.
      - low
      - The table in section 5.3 now follows the tile.
      - tile bench ``hsr_tile_tb`` (checks one credit a pop at a constant lag)
+   * - I9
+     - A packet held at the decode stage by a BIST start was decoded in the cycle in which the run set the slots to
+       IDLE, against the slot states from before the run. A PRIM held there was launched instead of dropped, and an END
+       held behind a launched PRIM raised no error, so that the slot's next END resolved before its tiles had written.
+     - high
+     - The decoder also holds in the cycle of the BIST's slot reset.
+     - ``+test=bist_pass``, which now sweeps a BIST start against the launch of a PRIM and its END (failed before the
+       fix, passes after it)
+
+3. Review of the clocking and broadcast change
+==============================================
+
+The change that gives the spine stage two copies, sets the clock arrival targets of section 14 and widens the tile's
+``bc_`` budget to 400 ps was read by a reviewer who had only the requirements, the specification and the change. The
+findings are listed below with the same columns. Runs named here are listed in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ``bc_`` budget uses 1.45 ps/um while the credit and event row still uses 0.6 ps/um over 700 um. At 1.45 ps/um
+       the credit from a row 3 tile to the decoder would need 945 to 1,135 ps.
+     - high
+     - The 1.45 ps/um was read on the broadcast net of run S5, a 324-bit bus repaired on low layers, and the budget now
+       names that net. Single-bit returns met setup in S5. Each row of section 15.2 is to be measured on its own kind of
+       net on the new top.
+     - top sign-off, credit and event paths at SS (planned)
+   * - C2
+     - Nothing holds the copies at their channels, and S5's placer pulled the single stage to the south end.
+     - high
+     - The floorplan fences each copy in the spine at its channel (30 x 40 um) and stops if a copy has fewer than 300
+       cells.
+     - top placement (run P11)
+   * - C3
+     - The far copy's clock gate takes its enable from the launch register 450 um away and loses the gate's setup and
+       the gated tree's lead, about -30 to -70 ps at SS.
+     - high
+     - The copies load every cycle without a gate. The launch register holds its word between launches, so the copies
+       see no data change between launches and the behaviour at the ports is unchanged.
+     - bench on the changed RTL (all runs pass), top timing (run P11)
+   * - C4
+     - ``rst_n`` is budgeted with ``bc_`` but still comes from one register for all eight tiles.
+     - high
+     - Open. The single reset register stays, and the top's timing of the tile reset pins decides whether it needs a
+       copy per row pair.
+     - top sign-off, tile ``rst_n`` paths (planned)
+   * - C5
+     - Wire delay scales from FF to SS by about 1.5 and cells by 1.9, so wire-heavy branches of the trunk arrive early
+       at SS against padded ones.
+     - medium
+     - The trunk and link subtree report every group's mean arrival at both corners after the tree.
+     - flat timing per group at SS and FF (planned)
+   * - C6
+     - 100 + 230 + 30 ps omits clock OCV, data OCV and the pin position, up to about 490 ps.
+     - medium
+     - The budget only bounds the time that the tile may use inside. The top's timing of the broadcast decides, and a
+       tile whose input paths need less than the bound is not changed by it.
+     - top sign-off, broadcast paths at SS (planned)
+   * - C7
+     - The views mode without driving cells writes the tile's timing model at zero input slew, which reads setup about
+       29 ps too good per 100 ps of slew.
+     - medium
+     - See the view study in runs/.
+     - view against flat timing (planned)
+   * - C8
+     - Each group lands within 8 ps on placement parasitics, so the lead can leave 70 +/- 20 ps.
+     - medium
+     - The lead is measured per bank on routed parasitics by flat timing.
+     - flat timing at FF (planned)
+   * - C9
+     - A BIST start seen at the edge that launches a PRIM may find the broadcast empty while the tiles' ``ev_busy``
+       registers have not yet risen.
+     - medium
+     - The run also waits for every tile's credits and for four quiet cycles, which covers the gap. Sections 10 and
+       interface 5.5 now list those conditions. A directed case sweeps the start against the launch of a PRIM and
+       found no early start, but it found I9.
+     - ``+test=bist_pass``
+   * - C10
+     - ``empty`` read only the first copy's valid.
+     - low
+     - ``empty`` reads every copy's valid.
+     - bench (passes)
+   * - C11
+     - The specification did not say which tile lies in which row, while the RTL groups tiles by t / 4.
+     - low
+     - Section 13.2 states that row r holds tiles 2r and 2r+1.
+     - floorplan check
+   * - C12
+     - The insertion delay at the link ports grows, which an integrator balancing the chip clock at the ``gclk`` port
+       must know.
+     - low
+     - The integration notes give the mean register arrival at FF and SS.
+     - integration notes (planned)
+   * - C13
+     - Stale text: "mid-spine stage" in section 5.3 and the ``scan_en`` budget row "like the broadcast".
+     - low
+     - Both reworded.
+     - document

@@ -1,58 +1,365 @@
-===============================
+============================
 Scilly-HSR integration notes
-===============================
+============================
 
-1. Hand-off views
-=================
-
-The block is delivered as the hardened top ``hsr_top`` with its eight ``hsr_tile`` instances and 40 ``fakeregfile_64x64``
-macros inside. ``make handoff`` collects the GDS, netlist, SPEF and SDC below from the routed top into ``build/handoff/``.
-Until the top is routed the target fails, because its inputs do not exist yet. The top's LEF and Liberty are to be
-written like the tile's (``tile-views``), one corner a session, once the top is routed; that step is not built yet.
-
-==============  ===========================  =====================================================================
-View            File                         Source
-==============  ===========================  =====================================================================
-GDS             ``hsr_top.gds``              the flow's final stream, tiles and macros merged
-LEF             ``hsr_top.lef``              abstract of the routed top, pins on the south edge
-Liberty         ``hsr_top_slow.lib``,        timing models written one corner a session, without a driving cell on
-                ``hsr_top_fast.lib``         the clock ports
-netlist         ``hsr_top.v``                the final netlist with scan stitched
-SPEF            ``hsr_top.spef``             extracted parasitics of the top level
-SDC             ``hsr_top.sdc``              the sign-off constraints, all modes, selected by ``SIGNOFF_MODE``
-==============  ===========================  =====================================================================
-
-The SRAM macros' Liberty is typical only, so every figure that rests on it is an estimate, and the sign-off derates the
-macros' arcs by 10%. The flow reads a view of that Liberty with its power tables set to zero, built at run time by
-``scripts/zero_power_lib.py``, and the sign-off counts each macro at 1.5 mW, as the specification does.
-
-2. Placement in the cluster
-===========================
-
-Both links leave the south edge, the primitive link west of the tag link, each in the bit order of the neighbours' ports
-(section 1.3 of the interface description). The setup unit abuts the block and the shader dispatcher is across the
-cluster, which the 380 ps and 470 ps port budgets assume. The clock, reset, test access port and the top's own scan pins are
-also on the south edge; the tiles' scan pins enter in the channels between the tile rows. M8 and M9 carry only power, so nets of the cluster can cross the block above M7 only.
-
-3. Clocks and resets
-====================
-
-``gclk`` enters on the south edge and is distributed up the spine with one tap per tile row. It runs at 1.06 GHz in
-normal operation and memory BIST and at 100 MHz in scan shift. ``tck`` is asynchronous to ``gclk``. ``rst_n`` may be
-asserted at any time and for any length. The block stretches it to at least 16 ``gclk`` cycles and holds ``prim_ready``
-and ``tag_valid`` low from the moment it falls. ``trst_n`` resets the test access port alone.
-
-4. Power
+1. Block
 ========
 
-The supply bumps alternate VDD and VSS on a 50 um area array starting at (25, 25) um from the die origin, VDD where the
-sum of the array indices is even. The top's grid is fed at those bumps. The static drop budget of 3% at 1.25 times the
-peak workload is shared between the levels as in section 16.2 of the specification, so the cluster's own grid must not
-add to it.
+``hsr_top`` is integrated as one hard block. It contains eight instances of the hardened tile ``hsr_tile`` and 40
+``fakeregfile_64x64`` SRAM macros, and the chip connects only to its ports, which the interface description specifies.
+The block is not signed off yet, and section 8 lists what stands open.
 
-5. Test
+1.1 Views
+---------
+
+``make handoff`` collects the views below from the routed levels and reads each one back with the tool that uses it. The
+read-back times both levels from the delivered netlist, parasitics, constraints and Liberty, and fails when the worst
+setup slack differs from the sign-off run's by more than 1% of the period. No hand-off has been recorded as a run yet.
+
+===============  ==================  ==================  ===========================================================
+View             Top                 Tile                Content
+===============  ==================  ==================  ===========================================================
+GDS              yes                 yes                 the top's stream has the tiles and macros merged in
+LEF abstract     yes                 yes                 every occupied layer is blocked over the whole outline
+Netlist          yes                 yes                 final netlist with the scan chains stitched
+SPEF             SS, TT, FF          SS, TT, FF          parasitics extracted by the sign-off runs
+Liberty          none                SS, TT, FF          the top is timed from its netlist and SPEF over these
+SDC              func, shift, mbist  func, shift         one flat file a mode
+===============  ==================  ==================  ===========================================================
+
+Each flat SDC refers the port delays to the one register nearest the mean clock arrival of its level (section 3.2). The
+SRAM macros are the kit's. Their Liberty has a typical corner only, so their timing arcs are derated by 10% at every
+corner, and every figure that rests on them is an estimate.
+
+2. Footprint and pins
+=====================
+
+2.1 Footprint
+-------------
+
+The top is a rectangle with the bank spine in the middle and four tile rows on each side of it. The decoder, tracker and
+resolve stand in a band at the south end beside the link pins. The sizes are listed below.
+
+==============================  ==========================================================  ============
+Item                            Size                                                        Run
+==============================  ==========================================================  ============
+top die                         244.8 x 628.4 um (0.154 mm2)                                P10, P12
+tile die                        66.96 x 131.76 um, core 64.80 x 129.60 um at 58.3%          S8 on T11
+top signal layers               M1 to M7 (routed on M2 to M7)                               S5
+top power mesh                  M8 and M9, 2 um straps at a 5.2 um pitch, 77% of each       P10
+==============================  ==========================================================  ============
+
+M8 and M9 carry no signal, but the mesh covers them over the whole die, and the abstract blocks every layer. Chip nets
+must therefore be routed around the block.
+
+2.2 Pin map
+-----------
+
+Both links, the clock, the resets, the TAP and the top's own scan chains leave the south edge on M5. The tiles' 64
+chains leave the west and east edges on M4, in the channel below each tile's row. The links' bit order follows the
+neighbours' ports and is fixed at RTL freeze. It is given in the interface description, section 1.3 (Link bit order).
+The pins of the routed top P10c are placed as follows, in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``prim_data[339:0]``, ``prim_valid``, ``prim_ready``
+     - south
+     - x = 5.48 to 120.06 um, 0.336 um pitch, ``prim_data[0]`` at the west end
+   * - ``gclk``, ``rst_n``
+     - south
+     - x = 122.41 and 123.42 um
+   * - ``tag_data[159:0]``, ``tag_valid``, ``tag_ready``
+     - south
+     - x = 124.38 to 178.48 um, 0.336 um pitch, ``tag_data[0]`` at the west end
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``scan_mode``
+     - south
+     - x = 183.18 to 189.18 um, 1 um apart
+   * - ``scan_in`` and ``scan_out`` 64 to 71
+     - south
+     - x = 190.14 to 197.68 um
+   * - ``scan_in`` and ``scan_out`` 8t to 8t + 7
+     - west for even t, east for odd t
+     - in the channel below tile t, 0.48 um pitch
+
+3. Clocks
+=========
+
+3.1 Sources
+-----------
+
+The block needs the two clocks below, which are asynchronous to each other. Every crossing between them is synchronized
+inside the block (specification section 15.3), so the chip need not relate them.
+
+=========  ===============================  ===================  ======================================
+Clock      Frequency                        Modes                Use
+=========  ===============================  ===================  ======================================
+``gclk``   1.06 GHz (943 ps)                func, mbist          all logic but the TAP, and all SRAMs
+``gclk``   100 MHz (10 ns)                  shift                scan shift through every chain
+``tck``    25 MHz (40 ns)                   all                  the TAP
+=========  ===============================  ===================  ======================================
+
+Both clocks are signed off with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. Setup is signed
+off at SS (0.63 V, 100 C), and hold at SS and FF.
+
+3.2 Insertion delay
+-------------------
+
+``gclk`` enters at the centre of the south edge. The top's own registers hang on a tree built from the port behind a
+delay chain, and a trunk up the spine feeds the tile clock pins and the bank macros with one tap per tile row. A tile's
+own tree takes 127 ps from its clock pin to the mean of its registers at FF and 240 ps at SS (runs X2 and S7). The trunk
+clocks the tile pins that much ahead, so that the registers of both levels share one edge (specification section 14).
+The targets are mean arrivals at FF counted from the ``gclk`` pin, with R the mean arrival at the top's registers. They
+are listed below beside the arrivals on the placement of run P12.
+
+==========================================  ===============  ==============================
+Sinks                                       Target at FF     P12, placement (estimate)
+==========================================  ===============  ==============================
+top registers, link registers included      R                486.2 ps
+tile clock pins                             R - 127 ps       354.9 to 359.0 ps
+bank macro clock pins                       R - 70 ps        405.3 to 425.3 ps
+==========================================  ===============  ==============================
+
+R is thus about 486 ps at FF. The link registers then receive a subtree of their own, padded until they meet the mean,
+which moved the mean to 494 ps in P12. These figures rest on placement parasitics. The routed R at FF and at SS is
+reported by the flat timing check (``make flat-timing``) on the final routed top, as the mean arrival at the top's
+registers for each mode and corner. That check has not yet run on a top built to these targets.
+
+The link budgets of the interface description (380 ps and 470 ps) count from R, not from the ``gclk`` pin (design review
+C12). A chip clock tree that is balanced at the block's ``gclk`` pin must therefore count an insertion delay of R behind
+that pin, so that the neighbours' link registers and the block's are clocked together. Sign-off holds every link
+register within 47.2 ps (5% of the period) of R at each corner. ``tck`` needs no balancing with ``gclk``, because the
+TAP pins are timed against ``tck``'s own mean arrival.
+
+4. Reset
+========
+
+``rst_n`` resets the gclk domain and ``trst_n`` the TAP. Both are active low, asserted asynchronously and released
+through synchronizers, and either can be used without the other (specification sections 2.2 and 2.3). The gclk domain
+behaves at its ports as listed below.
+
+==================================  ===================================================================================
+Event                               Behaviour
+==================================  ===================================================================================
+``rst_n`` falls                     ``prim_ready`` and ``tag_valid`` fall at once, without a clock edge
+``rst_n`` low for any time          the internal reset lasts at least 16 gclk cycles after ``rst_n`` rises
+edge 23 after ``rst_n`` rises       ``prim_ready`` rises, and a packet offered in the next cycle is taken at edge 24
+rise inside the sampling window     each event moves one edge later
+==================================  ===================================================================================
+
+``gclk`` must run through the reset, because the tiles and the shared units clear synchronously. All slots are IDLE
+after it, so the first packet must be a cleared BEGIN. Packets taken before the reset are lost. A resolve that the reset
+cuts off ends without the beat that carries the last flag, and the dispatcher must discard its partial beats. The BIST
+fail map and the TAP keep their contents.
+
+Before the first reset the gclk domain has no defined state, and ``prim_ready``, ``tag_valid`` and the other outputs are
+undefined until the reset synchronizer has taken ``rst_n``. This happens when ``rst_n`` is asserted, and at the latest
+at the first gclk edge with ``rst_n`` low. The tiles are cleared at the fourth gclk edge after that, and the shared
+units at the fifth. ``rst_n`` must therefore be asserted at power-up with ``gclk`` running, and the neighbours must
+ignore both links until it has been. The link inputs are ignored until the first reset ends.
+
+``trst_n`` should be asserted at power-up as well, because it alone clears the BIST start level and the TAP's copies of
+``done`` and the fail map. The TAP leaves Test-Logic-Reset at the second rising ``tck`` edge after ``trst_n`` rises and
+ignores ``tms`` until then. The gclk domain keeps running through it.
+
+5. Power
+========
+
+5.1 Peak power
+--------------
+
+The grid is sized for the peak workload of specification section 16.1, in which every tile tests and writes every cycle
+and the resolve streams at the same time. Power is taken at the typical corner and 0.7 V, with each SRAM counted at 1.5
+mW. The figures are listed below.
+
+==================================================  ============================================  ==================
+Figure                                              Value                                         Run
+==================================================  ============================================  ==================
+one tile at peak                                    8.16 mW                                       S8 on T11
+block at peak (top logic, eight tiles, 40 SRAMs)    138.7 mW                                      S5 on P10c
+block at 1.25 x peak                                173.4 mW, 248 mA a rail                       from S5
+==================================================  ============================================  ==================
+
+The kit's SRAM Liberty puts about 5.8 mW on each macro at 1.06 GHz. The block's analysis reads a view of it with the
+power tables set to zero and adds 1.5 mW per macro (specification section 12). A chip-level analysis must do the same,
+or it counts 233 mW for the macros instead of 60 mW.
+
+5.2 Bumps
+---------
+
+The bumps stand on a 50 um area array of 16 um pads centred on the die. Bump (i, j), with i from 0 to 4 and j from 0 to
+12, is at (22.4 + 50i, 14.2 + 50j) um from the south-west corner and is VDD where i + j is even. This gives 33 VDD and
+32 VSS bumps, and same-rail bumps are 70.7 um apart. Each pad feeds the M9 straps of its rail beneath it, at 651 VDD and
+630 VSS points in all (run S6). The bump currents are listed below.
+
+=====================================================  ==================  ==================  ============
+Basis                                                  Per rail            Per VDD bump        Run
+=====================================================  ==================  ==================  ============
+grid sizing, 437.5 mW (1.25 x the 350 mW estimate)     625 mA              19 mA (mean)        P2
+measured peak x 1.25, 173.4 mW                         248 mA              7.5 mA (mean)       from S5
+=====================================================  ==================  ==================  ============
+
+The current of the most loaded bump was not measured.
+
+5.3 Static drop
+---------------
+
+The limit is 3% per rail at 1.25 times peak, counted from the bumps to the cells, and the two levels share it as in
+specification section 16.2. Drop in the package and ahead of the bumps is outside this budget. The shares and the worse
+rail's measured drop are listed below.
+
+================================================  ===============  ==========================  ============
+Level                                             Share            Measured, 1.25 x peak       Run
+================================================  ===============  ==========================  ============
+tile, pins to cells                               1.0%             0.78% (tile T9)             S2
+top, bumps to tile pins and spine cells           1.875%           0.76%                       S6, X3
+tile M6 between the top's M7 landings             0.125%           not analysed                -
+both levels combined                              3.0%             1.18%                       X3
+================================================  ===============  ==========================  ============
+
+The combined figure stacks the tile's drop of S2 on the top's worst drop at each tile's supply pins. The tile on its 58%
+core (T11) read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, over its 0.8% share at peak, because its last M5 strap
+pair ended 5 um short of the port edge. The M5 straps now span the core, and the tile has not been signed off again with
+them. ``make ir-maps-top`` draws the maps of both rails for the top and for both levels combined (run X3).
+
+6. Test
 =======
 
-Scan uses 72 chains (``scan_in[71:0]``, ``scan_out[71:0]``), eight per tile and eight for the top's own logic, each of at
-most 1,000 flops, shifted at 100 MHz with ``scan_en`` and ``scan_mode`` high. Memory BIST is started and read through the
-test access port (section 11 of the specification).
+6.1 Scan
+--------
+
+The block has 72 scan chains (``scan_in[71:0]``, ``scan_out[71:0]``), shifted at 100 MHz with ``scan_en`` and
+``scan_mode`` high and ``rst_n`` held high. ``scan_mode`` holds every clock gate open. The TAP flops and the first stage
+of each synchronizer are kept off the chains. Run X1 shifted a random stream through all 72 chains of the routed top
+P10c with the routed tile T10 in every tile, and each chain returned it. The chains are listed below.
+
+==============  ===========================  ==================  ============
+Chains          Flops of                     Length              Run
+==============  ===========================  ==================  ============
+8t + c          chain c of tile t            577 or 578 flops    X1
+64 to 71        the top's own logic          563 to 566 flops    X1
+==============  ===========================  ==================  ============
+
+One load therefore takes 578 shifts, 5.78 us at 100 MHz.
+
+``scan_en`` and ``scan_mode`` are static in every sign-off mode (section 7). They are 0 in func and mbist and 1 in
+shift, and no path from them is timed at 1.06 GHz. The tester must change ``scan_en`` only while ``gclk`` runs at the
+shift rate or is stopped, and allow one 10 ns period before the next edge. A capture cycle, with ``scan_en`` low and
+``scan_mode`` high, is not one of the signed-off modes. On the top each pin drives a buffer tree of its own (270 and 33
+buffers on the placement of run P12). The routed top P10c predates these trees (section 8).
+
+6.2 TAP and memory BIST
+-----------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose reset instruction is IDCODE. Its instructions are
+listed below. The bit fields and their reset values are given in the interface description, section 3 (TAP registers).
+
+=========  ==============  ======  ==============================================================
+IR         Instruction     Bits    Register
+=========  ==============  ======  ==============================================================
+4'b0001    IDCODE          32      32'h0485_3001
+4'b1000    BIST_CTRL       1       start level, written and read back
+4'b1001    BIST_STATUS     41      [0] done, [40:1] fail map, bit 5t + k + 1 for macro k of tile t
+4'b1010    ERROR_STATUS    5       the five sticky error flags of the link
+others     BYPASS          1       captures 0
+=========  ==============  ======  ==============================================================
+
+A memory BIST run tests all 40 macros with March C- at 1.06 GHz in mbist mode. It is started by writing 0 and then 1 to
+BIST_CTRL, because only a rising start level starts a run. From the start until ``done``, ``prim_ready`` is held low.
+The run first lets closed slots resolve and the tiles drain, then takes about 384 cycles of March C-. BIST_STATUS is
+polled until bit 0 reads 1, and the fail map is then valid. The run ends with every slot IDLE and every block map clear,
+so the setup unit must open slots with a cleared BEGIN afterwards. The order of a run against resets and traffic is
+given in the interface description, sections 5.5 and 5.6.
+
+``make mbist-sim`` runs the BIST on the final netlists of both levels, started and read through the TAP pins alone. It
+reads no delays, so it shows function at the BIST's clock rates, not timing. Its three cases passed on the routed top
+P10c with the tile T10 in every tile, as listed below.
+
+==================  =========================================================================  ===============
+Case                Checks                                                                     Result
+==================  =========================================================================  ===============
+pass                IDCODE, then a run without faults reads done 1 and an empty fail map       11 of 11 pass
+fault               bit 0 of tile 5's first tag macro stuck at 1 sets its fail-map bit alone   11 of 11 pass
+reset_after_done    ``rst_n`` in each of the four windows of interface section 5.6             34 of 34 pass
+==================  =========================================================================  ===============
+
+Every run that reached ``done`` held ``prim_ready`` low for 396 gclk cycles on the idle block. ``make mbist-sim-test``
+ties one macro's write enable low in a copy of the netlist, and the simulation then fails as it must.
+
+7. Timing modes
+===============
+
+The top is signed off in three modes and the tile in two, each from one constraint file per level. What each mode times
+is listed below.
+
+=========  ==========  ==============  =================================================================  ===========
+Mode       gclk        scan_en,        Timed                                                              Levels
+                       scan_mode
+=========  ==========  ==============  =================================================================  ===========
+func       943 ps      0, 0            every register and macro path at speed, the links against their    top, tile
+                                       budgets from R, the crossings to ``tck`` bounded to one gclk
+                                       period, and ``rst_n`` and ``trst_n`` bounded to 943 ps
+shift      10 ns       1, 1            the shift paths of every chain with the clock gates open, the      top, tile
+                                       links at their functional budgets
+mbist      943 ps      0, 0            the same constraints as func, which cover the BIST command,        top
+                                       multiplexer and compare paths at speed
+flow       943 ps      free            used only inside the implementation flow, so that repair also      top, tile
+                                       sees the shift paths, with clock slew held to 50 ps on the top.
+                                       It is never signed off or handed off.
+=========  ==========  ==============  =================================================================  ===========
+
+Inputs are timed with a BUFx2 driver, and outputs with 4 fF of load (10 fF on the tag link). The kit's clock gates carry
+a falling clock arc that is conditional on their enables. Once ``scan_mode`` holds a gate open, OpenSTA drops the gate's
+unconditional arc, and no rising edge reaches the registers behind it in shift. The hand-off's timing read-back reads a
+copy of the sequential Liberty without that condition, and a chip team that times shift with OpenSTA must do the same.
+
+8. Known limits
+===============
+
+The routed top has not passed sign-off. The limits below stand open, each with the run that measured it. Runs P10c, S5
+and X2 predate the clocking of section 3.2 and the two-copy spine stage of specification section 5.2, neither of which
+has yet been routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 32 16
+
+   * - Limit
+     - Figure
+     - Run
+   * - The block does not yet meet 1.06 GHz at SS. The worst path is the broadcast into tile 7.
+     - setup -118.8 ps at SS, -154.8 ps in flat timing
+     - S5, X2
+   * - The scripted timing ECO repaired that setup, but its router took up every net of the top and did not finish.
+     - +0.02 ps after repair, router stopped
+     - P10d, P10e
+   * - Hold fails on one tile scan input, and on tile inputs in flat timing.
+     - -43.1 ps at SS, and -21.3 ps at SS and -4.3 ps at FF in flat timing
+     - S5, X2
+   * - The link registers lie further from R than the link budgets assume.
+     - up to 68.7 ps at FF, limit 47.2 ps
+     - S5
+   * - The clock slew at the TAP reset synchronizer is too high.
+     - 127 ps at TT, limit 60 ps
+     - S5
+   * - ``scan_en`` is unbuffered on the routed top, so shift is not timed with real slew.
+     - 216 ns on 4,583 pins
+     - S5
+   * - Gate-level simulation of the top from random start values fails, because the tile's write-back assertion fired
+       before reset. The tile's netlists now pass every reset case from random start values.
+     - seeds 2 and 3 fail at time 0
+     - S5, S8
+   * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
+       of P10c finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
+     - 1,936 n-wells counted without a tap, 0 of 5,316 in the layer check
+     - S5
+   * - The macro clock lead is outside its target.
+     - 101.9 to 124.8 ps at FF, target 70 +/- 20 ps
+     - X2
+   * - Flat timing finds top drivers whose parasitics are incomplete. They were not examined one by one.
+     - 2,176 drivers
+     - X2

@@ -31,16 +31,16 @@ Port             Dir   Width  Clock       Reset value  Budget               Func
 ``tag_data``     out   160    gclk        undefined    470 ps               beat (specification section 9.2), defined
                                                                             while ``tag_valid`` is high
 ``tck``          in    1      n/a         n/a          40 ns period         TAP clock, asynchronous to ``gclk``
-``tms``          in    1      tck rise    n/a          20 ns                TAP mode select
-``tdi``          in    1      tck rise    n/a          20 ns                TAP data in
+``tms``          in    1      tck rise    n/a          10 ns                TAP mode select
+``tdi``          in    1      tck rise    n/a          10 ns                TAP data in
 ``tdo``          out   1      tck fall    0            10 ns                TAP data out, 0 outside Shift-IR and Shift-DR
 ``trst_n``       in    1      async       n/a          943 ps max delay     TAP reset, active low, release synchronized
                                                                             to ``tck`` (two edges)
-``scan_en``      in    1      gclk        n/a          3.5 ns in shift      scan shift enable, 0 in func and mbist
+``scan_en``      in    1      static      n/a          constant per mode    scan shift enable, 0 in func and mbist
 ``scan_mode``    in    1      static      n/a          constant per mode    holds clock gates open, 1 in shift only
-``scan_in``      in    72     gclk        n/a          3.5 ns in shift      chain inputs, chain 8t + c is chain c of tile
+``scan_in``      in    72     gclk        n/a          2 ns in shift        chain inputs, chain 8t + c is chain c of tile
                                                                             t, chains 64 to 71 the top's flops
-``scan_out``     out   72     gclk        undefined    3.5 ns in shift      chain outputs
+``scan_out``     out   72     gclk        undefined    2 ns in shift        chain outputs
 ===============  ====  =====  ==========  ===========  ===================  ===============================================
 
 ``rst_n`` must be held high and ``scan_en`` and ``scan_mode`` high during scan shift. In func and mbist, ``scan_en`` and
@@ -79,11 +79,11 @@ specification.
 Port                    Dir   Width  Clock    Reset value  Budget            Function
 ======================  ====  =====  =======  ===========  ================  ==============================================
 ``gclk``                in    1      n/a      n/a          0.943 ns period   clock
-``rst_n``               in    1      gclk     n/a          300, 0 ps         synchronous reset from the spine, registered
+``rst_n``               in    1      gclk     n/a          400, 0 ps         synchronous reset from the spine, registered
                                                                              in the tile before use
-``bc_tile_id``          in    3      static   n/a          300, 0 ps         tile index, tied in the top
-``bc_valid``            in    1      gclk     n/a          300, 0 ps         one-cycle strobe, a packet for the queue
-``bc_data``             in    324    gclk     n/a          300, 0 ps         packet bits [323:0]
+``bc_tile_id``          in    3      static   n/a          400, 0 ps         tile index, tied in the top
+``bc_valid``            in    1      gclk     n/a          400, 0 ps         one-cycle strobe, a packet for the queue
+``bc_data``             in    324    gclk     n/a          400, 0 ps         packet bits [323:0]
 ``bc_credit``           out   1      gclk     0            475, 0 ps         one-cycle pulse per entry popped
 ``bk_rd_en``            out   1      gclk     0            300, 0 ps         depth macro and block map read enable (E0)
 ``bk_rd_addr``          out   6      gclk     undefined    300, 0 ps         read address {slot, by} (E0)

@@ -93,6 +93,13 @@ contents. The block maps and macros are not reset, because a slot can only leave
 its block-map bits. The TAP keeps running and keeps its registers, and after the reset its ERROR_STATUS reads zero once the
 synchronizers have passed the cleared flags.
 
+Before the first reset the gclk domain has no defined state. Its outputs are undefined until the reset synchronizer has
+taken ``rst_n``, which happens when ``rst_n`` is asserted and at the latest at the first gclk edge with ``rst_n`` low. The
+tiles are cleared at the fourth gclk edge after ``rst_sync_n`` falls (two spine stages and the tile's input register, then
+its synchronous reset), and the decoder, broadcast, tracker, resolve and BIST sequencer at the fifth. The link inputs are
+ignored until the first reset ends, and a packet taken before ``rst_n`` was first asserted is lost in that reset. The
+tile's assertion on the read to write-back latency is armed at that fourth edge and is not evaluated before it.
+
 2.3 Reset of the tck domain
 ---------------------------
 
@@ -232,10 +239,16 @@ slot state in the same cycle.
 5.2 Broadcast
 -------------
 
-A launched packet passes through the launch register and one mid-spine register stage, and is written into the queue
-entry of all eight tiles at the same edge (two edges after the launch). Each bank takes the packet at the same edge as its
-tile. Only bits [323:0] are sent (``bc_data``). The spine is about 500 um long, and one stage at its middle keeps each
-segment within a cycle.
+A launched packet passes through the launch register and one spine stage, and is written into the queue entry of all
+eight tiles at the same edge (two edges after the launch). Each bank takes the packet at the same edge as its tile. Only
+bits [323:0] are sent (``bc_data``).
+
+The spine stage is built as two equal copies. One stands in the spine at the channel between tile rows 0 and 1 and feeds
+tiles 0 to 3 and their banks. The other stands at the channel between rows 2 and 3 and feeds tiles 4 to 7. From a copy,
+no tile port lies further than about 160 um (one row along the spine and the macro corridor across), and the launch
+register at the south end reaches the far copy over about 450 um in a full cycle. A single stage at the middle of the
+spine, as first planned, left up to 350 um from the stage to a tile, and the placer pulled it to the south end, where the
+far row was 520 um away and missed setup by 119 ps at SS (run S5).
 
 5.3 Credits and queue depth
 ---------------------------
@@ -250,7 +263,7 @@ for a credit. The round trip is counted in edges from the launch.
 ::
 
     launch register loaded, counter decremented        edge 0
-    mid-spine stage                                    edge 1
+    spine stage                                        edge 1
     tile queue entry (bc_ port register)               edge 2
     pop, credit register (bc_credit) loaded            edge 3
     decoder counter incremented                        edge 4
@@ -464,8 +477,10 @@ in a register, compares it with the expected background and sets the macro's fai
 A run is started from the TAP by a 0-to-1 change of the start level, as seen in gclk after its synchronizer. After ``rst_n``
 the level must be seen at 0 before a run can start, so that a start level left at 1 across a reset does not start a second
 run and clear the fail map. On start, ``done`` and the fail map are cleared and the decoder holds ``prim_ready`` low. The
-run then waits until no slot is CLOSING or RESOLVING, the broadcast stages are empty, the tiles' ``ev_busy`` outputs are low
-and the resolve is idle. It then runs March C-, clears all block maps, sets all slots to IDLE and sets ``done``. Slots that
+run then waits until no slot is CLOSING or RESOLVING, the broadcast stages are empty, every tile's credits are back, the
+tiles' ``ev_busy`` outputs are low and the resolve is idle, all for four cycles in a row. It then runs March C-, clears all
+block maps, sets all slots to IDLE and sets ``done``. The decoder holds its packets until the cycle after the slots are set
+to IDLE, so that a packet held by the run is decoded against the cleared slot states. Slots that
 were OPEN lose their contents. A 0-to-1 change of the start level while a run waits or runs is ignored. ``done`` stays set
 until the next start or ``rst_n``. The fail map has no reset, and ``rst_n`` alone leaves it as the last run wrote it.
 
@@ -521,8 +536,9 @@ Without the zeroed view, sign-off would count about 7.3 mW per macro.
 13.1 Tile
 ---------
 
-The tile is a 2:1 rectangle with its long edge vertical. Its size is set so that the routed tile's standard cells, without
-fill and decap, fill 58% of the core, within one point. The outline follows from the routed standard-cell area A, as shown
+The tile is a 2:1 rectangle with its long edge vertical. Its size is set so that the routed tile's standard cells and
+taps, without fill and decap, fill 58% of the core, within one point. The same definition (cells and taps over the core)
+serves the floorplan, the floorplan check and the README. The outline follows from the routed standard-cell area A, as shown
 below. The planned figure uses the estimate of 23,000 cells, of which about 6,800 are flops (section 17) at 0.36 um2 for an
 ASAP7 scan flop, and the rest average about 0.10 um2. This is an estimate. The routed A and the resulting outline are
 measured in the runs, see runs/.
@@ -543,10 +559,11 @@ that 58% gives is as follows.
     width  = sqrt(core / 2)                        = 64.6 um
     height = 2 x width                             = 129.2 um
 
-The floorplan sizes the core from the synthesized area with an allowance for scan flops and repair growth. T8's core of
-68.04 x 136.08 um, sized with 15% growth, came out at 52.8%; the growth from the scan netlist to the routed tile was 5.4%.
-With a 6% allowance run T9 built a core of 65.34 x 130.68 um (die 67.50 x 132.84 um), which the routed tile fills to
-57.2%.
+The floorplan sizes the core from the routed area at RTL freeze, A = 4,843 um2 (run S2), at 58%, on the site and row
+grid: a core of 64.80 x 129.60 um and a die of 66.96 x 131.76 um (8,823 um2), with the 1.08 um ring between core and
+die. Sign-off's area figure leaves out the taps (42 um2 in run T10), so the routed tile's utilisation with its taps lies
+about half a point above the figure from A alone. Earlier runs sized the core from the synthesized area with an allowance for growth. T8's core of
+68.04 x 136.08 um, sized with 15% growth, came out at 52.8%, and T9's core of 65.34 x 130.68 um, with 6%, at 57.2%.
 
 The wide ports (``bc_`` and ``bk_``, about 880 signals) lie on the long east edge, in the order of the bank macros' pins
 opposite it. The pins use the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch). Over 119 um, with pins on every
@@ -558,7 +575,9 @@ straps and is fed by M5, so that the port pins keep their M4 and M6 tracks.
 --------
 
 The top is a rectangle with a vertical spine in the middle and four tiles on each side, stacked with channels of at most
-12 um. Left tiles are placed R0 and right tiles MY, so that each tile's port edge faces the spine. On each side of the
+12 um. Left tiles are placed R0 and right tiles MY, so that each tile's port edge faces the spine. Row r, counted from
+the south, holds tile 2r on the left and tile 2r+1 on the right, so the spine stage copy between rows 0 and 1 feeds tiles
+0 to 3 and the copy between rows 2 and 3 feeds tiles 4 to 7. On each side of the
 spine a column of depth macros (three per tile) faces the tiles directly, and a column of tag macros (two per tile)
 stands behind it, also facing the tiles, with a pin-access gap between the two columns. The macros are R0 on the left
 and MY on the right, because their M4 pins need horizontal access. Three depth macros take 84 um of a tile row of about
@@ -580,9 +599,32 @@ T8.
 14. Clocking
 ============
 
-gclk enters at the south edge and runs up the spine as a trunk with one tap per tile row. Each tap drives the two tile
-clock pins of its row, the row's banks and the row's top registers. The bank macros are clocked ahead of the tile
-registers by 70 +/- 20 ps, set and measured at the fast corner.
+gclk enters at the south edge. The tree builder grows the tree of the top's own registers from the port. The tiles and
+the bank macros hang on a trunk that runs up the spine with one tap per tile row, built by script after that tree. Each
+tap drives the two tile clock pins of its row, and a branch beside it drives the row's bank macros. The bank macros are
+clocked ahead of the tile registers by 70 +/- 20 ps, set and measured at the fast corner.
+
+A tile's own tree takes 127 ps from its clock pin to the mean of its registers at FF and 240 ps at SS (runs X2 and S7).
+The trunk therefore clocks the tile pins that much ahead of the top's registers, so that the registers of both levels
+share one edge. The targets below are mean arrivals at FF, counted from the gclk port, with R the mean arrival at the
+top's registers.
+
+=============================================  ===============  ============================================
+Sinks                                          Target at FF     Reason
+=============================================  ===============  ============================================
+Top registers, link port registers included    R                reference
+Tile clock pins                                R - 127 ps       tile registers at R
+Bank macro clock pins                          R - 70 ps        macro lead over the tile registers
+=============================================  ===============  ============================================
+
+The trunk is the fastest path to the far row, so the far row's tap sets R. The register tree is delayed behind a chain
+of buffers at the port, the nearer rows get pad buffers until their taps match the far row's, and each bank branch gets
+pad buffers until its macros reach their target. A pad takes about 15 ps at FF, so each group lands within about 8 ps of
+its target on the placement's parasitics. The tile's tree and the pads both scale from FF to SS by a factor of about 1.9
+(240 over 127 ps for the tree, 30 over 15.5 ps for a pad), so the two levels' registers stay together at SS as well
+(estimate). The first built top balanced the tile pins with the
+top's registers, which clocked the tile registers 126 ps late at FF (run X2). That made the macro lead 102 to 125 ps and
+put 126 ps of hold at every tile input fed from a top register.
 
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a
@@ -641,8 +683,8 @@ figures use the typical-only macro model and are estimates.
 ==============================  =======  ======  =======  ========================================================
 Ports                           Max      Min     Inside   Outside path (max)
 ==============================  =======  ======  =======  ========================================================
-``bc_valid``, ``bc_data``,      300 ps   0 ps    613 ps   mid-spine register 60, 350 um of repeated wire at
-``bc_tile_id``, ``rst_n``                                 0.6 ps/um 210, top skew 30
+``bc_valid``, ``bc_data``,      400 ps   0 ps    513 ps   spine stage copy 100 at SS, 160 um of repeated wire
+``bc_tile_id``, ``rst_n``                                 at 1.45 ps/um 230 (run S5), top skew 30
 ``bc_credit``, ``ev_*``         475 ps   0 ps    438 ps   700 um of repeated wire to the south end 420, setup 25,
                                                           top skew 30
 ``bk_rd_en``, ``bk_rd_addr``,   300 ps   0 ps    613 ps   macro setup 55 (derated), lead up to 180 at SS,
@@ -651,7 +693,7 @@ Ports                           Max      Min     Inside   Outside path (max)
                                                           channel 15
 ``bk_rd_valid``                 130 ps   0 ps    783 ps   bank register 60, wire 40, top skew 30
 ``scan_in``, ``scan_out``       3.5 ns   0 ns    6.5 ns   35% of the 10 ns shift period, at each end of a hop
-``scan_en``, ``scan_mode``      300 ps   0 ps    613 ps   like the broadcast
+``scan_en``, ``scan_mode``      300 ps   0 ps    613 ps   held static by case analysis in every sign-off mode
 ==============================  =======  ======  =======  ========================================================
 
 The minimum of ``bk_rd_depth`` is the earliest arrival of read data at the tile. The derated 196 ps clock-to-output less the
