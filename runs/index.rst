@@ -454,6 +454,96 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-route
+   * - T11
+     - tile
+     - GDS on the 58% core of 64.80 x 129.60 um
+     - +42.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 4,853
+     - tile-closure
+   * - S8
+     - tile
+     - full sign-off run on T11, FAIL
+     - +42.9
+     - 0
+     - +2.7
+     - -
+     - 0
+     - 4,853
+     - tile-closure
+   * - T12
+     - tile
+     - GDS with M5 straps from edge to edge
+     - +40.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 4,854
+     - tile-closure
+   * - S9
+     - tile
+     - full sign-off run on T12, PASS
+     - +40.3
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 4,854
+     - tile-closure
+   * - S10
+     - tile
+     - S9 repeated with --record, PASS
+     - +40.3
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 4,854
+     - tile-closure
+   * - P11
+     - top
+     - trials of the new placement and clock scripts on T10's views, to the clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - P12
+     - top
+     - global route on T11's views, repaired
+     - -318.9
+     - -844
+     - +1.2
+     - 0
+     - -
+     - -
+     - top-closure
+   * - X4
+     - top
+     - global-route RC against the extraction of P10c
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rc-correlation
+   * - X5
+     - top
+     - well-tap layer check on P10c
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-wells
    * - C3
      - both
      - make test on a clean clone, commit 8be1e0c
@@ -483,6 +573,10 @@ The records below each describe one run or a group of runs.
 * ``top-clock-tree.rst``: P6a to P8b, the top's clock tree and global route.
 * ``top-route.rst``: P9 and P10, the top resized for the T9 tile, through routing, ECO and sign-off, S5 and S6, and the
   own checks X1 and X2 on the routed levels.
+* ``tile-closure.rst``: T11 and T12, the tile on the 58% core, and its sign-off runs S8 and S9.
+* ``top-closure.rst``: P11 and P12, the top with the spine stage copies and the clock arrival targets, and its sign-off.
+* ``top-rc-correlation.rst``: X4, the global route's wire parasitics against the extraction.
+* ``top-wells.rst``: X5, the well-tap finding of S5.
 
 3. Commits
 ==========

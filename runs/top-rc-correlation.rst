@@ -25,9 +25,9 @@ guide length per layer from its ``5_1_grt.odb``. The estimate is ``estimate_para
 Wire delays from each driver to each load are OpenSTA's at SS (RVT and LVT libraries, the slow view of tile T10, the
 SRAM view) with the SDC as the flow wrote it. Elmore delays are computed from both parasitic files with 0.5 fF at each
 load pin. The routed session reproduces S5 at -118.8 ps and TNS -11.37 ns. It counts 333 failing endpoints where S5
-counts 340, because it reads the written SDC rather than the project's constraints with the sign-off helper. The scripts
-are in ``build/rc_study`` (``run_sessions.sh`` runs them all, two single-threaded sessions at a time, in about three
-minutes).
+counts 340, because it reads the written SDC rather than the project's constraints with the sign-off helper. The study's scripts
+ran outside the repository, in about three minutes, and were not kept; the recommended values are committed in
+``flow/scripts/top_layer_rc.tcl``.
 
 2. Per-layer figures
 ====================

@@ -35,7 +35,21 @@ if {$per_chain > 1000} {
   error "scan_stitch: $per_chain flops a chain, more than 1000"
 }
 
-# A buffer placed at the port, between the port's net and the chain's net
+# A buffer between the port's net and the chain's net, at the chain's end or,
+# with SCAN_PORT_BUFFERS = 1, at the port. At the chain's end it leaves the
+# port net a wire that repair does not buffer, which across a die is too long:
+# scan_out[69] missed setup by 319 ps at global route in func mode, its last
+# flop being in a spine stage copy (P12).
+set ::scan_port_buffers [expr {[info exists ::env(SCAN_PORT_BUFFERS)] && $::env(SCAN_PORT_BUFFERS)}]
+
+proc port_location {bterm member} {
+  if {!$::scan_port_buffers} {
+    return [[lindex $member 3] getLocation]
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list $x $y]
+}
+
 proc port_buffer {name port_net chain_net input_side location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
@@ -58,7 +72,7 @@ for {set index 0} {$index < $chains} {incr index} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set in_net  [$in_port getNet]
   set chain_net [odb::dbNet_create $block "scan_chain${chain}_in"]
-  port_buffer "scan_in_buffer$chain" $in_net $chain_net 1 [[lindex $members 0 3] getLocation]
+  port_buffer "scan_in_buffer$chain" $in_net $chain_net 1 [port_location $in_port [lindex $members 0]]
 
   # Flops in order, each SI fed from the previous QN
   foreach member $members {
@@ -82,7 +96,7 @@ for {set index 0} {$index < $chains} {incr index} {
     odb::dbInst_destroy [[lindex [$constant getITerms] 0] getInst]
     odb::dbNet_destroy $constant
   }
-  port_buffer "scan_out_buffer$chain" $out_net $chain_net 0 [[lindex $members end 3] getLocation]
+  port_buffer "scan_out_buffer$chain" $out_net $chain_net 0 [port_location $out_port [lindex $members end]]
   set domains [llength [lsort -unique [lmap member $members {lindex $member 0}]]]
   puts "Scan chain $chain: [llength $members] flops on $domains clock nets"
 }
