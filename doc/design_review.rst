@@ -33,7 +33,7 @@ refer to the run record in runs/.
      - high
      - The flow and sign-off read a view built from the kit's Liberty with zero power tables and unchanged timing, and
        sign-off adds 1.5 mW to each instance.
-     - sign-off ir check of the top, macro power 60 mW (planned)
+     - sign-off power and ir checks of the top with each macro at 1.5 mW (passed, runs S11 and S12)
    * - R3
      - A ``tag_ready`` registered at the pin acts one cycle late. When the dispatcher drops it, the output stage either
        overwrites the beat it holds or sends a beat twice.
@@ -92,7 +92,8 @@ refer to the run record in runs/.
      - medium to high
      - Tile 0.8% and top 1.5% at peak, with 0.1 point left for the tile's M6. A dense M8 and M9 mesh is fed at several
        points under each bump, and M7 lands on each tile M6 strap.
-     - early top IR runs (P2 to P5, within the top's share), sign-off ir check of the tile (passed, run S3) and of the top (planned)
+     - sign-off ir checks of the tile (0.61% and 0.64% at peak, run S9) and of the top (0.51% and 0.58%, run S12), IR
+       maps at 1.25 times peak of both levels combined (1.10% and 1.20%, run X10)
    * - R11
      - The first peak workload kept one slot open, and no resolve ran. The tag read ports, return path, FIFO and tag link
        were idle in the activity that drives the IR analysis.
@@ -104,10 +105,10 @@ refer to the run record in runs/.
      - A macro clock lead of 50 ps set at SS shrinks to about 25 ps at FF and leaves about 9 ps of hold slack at the
        macro inputs.
      - low
-     - The lead is set and measured at FF, at 70 +/- 20 ps. Flat timing of the routed top read 101.9 to 124.8 ps,
-       because the tile's own tree adds about 126 ps after its clock pin; the top's ECO stage delays the bank clocks by
-       about 43 ps, which is not yet in a routed top.
-     - flat timing (``make flat-timing``), run X2 on P10c: fails (open)
+     - The lead is set and measured at FF, at 70 +/- 20 ps. The trunk clocks the tile pins 127 ps, the tile's own
+       tree, ahead of the top's registers and the macros 70 ps ahead (specification section 14). X2 had read 101.9 to
+       124.8 ps on P10c, where the trunk balanced the tile pins with the top's registers.
+     - flat timing (``make flat-timing``), run X9 on P12 over T12: 54.5 to 69.9 ps at the pins (passed)
    * - S1
      - Z0 is the depth at the screen-tile origin, which can lie outside the primitive. A primitive at column 31 with
        depth 100.0 and dZdx = +50.0 has Z0 = -1,450, which an unsigned 24.8 field cannot carry, and its pixels are
@@ -184,8 +185,9 @@ with the same columns.
        from, and the resolve's registers behind ``tag_ready`` missed setup by 60 ps after the tree (run P9). Sign-off
        bounds these registers at 5% of the period from the mean.
      - medium
-     - After the tree, each leaf net's early port registers get a clock buffer of their own (``top_port_skew.tcl``).
-     - top clock tree of run P10 (-10 to +30 ps at SS, +2 to +41 ps at FF)
+     - The link registers hang on a subtree of their own, balanced leaf by leaf and padded to the mean at FF (in place
+       of the buffers after the tree of run P10). The subtree's pads run late at SS.
+     - top sign-off S11: within the limit at FF, up to +124.8 ps at SS and +63.9 ps at TT (open)
    * - I8
      - The specification's credit table placed the credit register one edge after the pop, where the tile loads it at the
        pop, so the loop is four cycles and the sixth queue entry is spare.
@@ -224,49 +226,51 @@ findings are listed below with the same columns. Runs named here are listed in r
      - The 1.45 ps/um was read on the broadcast net of run S5, a 324-bit bus repaired on low layers, and the budget now
        names that net. Single-bit returns met setup in S5. Each row of section 15.2 is to be measured on its own kind of
        net on the new top.
-     - top sign-off, credit and event paths at SS (planned)
+     - top sign-off S11: no credit or event path fails
    * - C2
      - Nothing holds the copies at their channels, and S5's placer pulled the single stage to the south end.
      - high
      - The floorplan fences each copy in the spine at its channel (30 x 40 um) and stops if a copy has fewer than 300
        cells.
-     - top placement (run P11)
+     - top placement (run P12: 325 cells a copy, inside their fences)
    * - C3
      - The far copy's clock gate takes its enable from the launch register 450 um away and loses the gate's setup and
        the gated tree's lead, about -30 to -70 ps at SS.
      - high
      - The copies load every cycle without a gate. The launch register holds its word between launches, so the copies
        see no data change between launches and the behaviour at the ports is unchanged.
-     - bench on the changed RTL (all runs pass), top timing (run P11)
+     - bench on the changed RTL (all runs pass), scan capture against the RTL (run X8), top sign-off S11
    * - C4
      - ``rst_n`` is budgeted with ``bc_`` but still comes from one register for all eight tiles.
      - high
-     - Open. The single reset register stays, and the top's timing of the tile reset pins decides whether it needs a
-       copy per row pair.
-     - top sign-off, tile ``rst_n`` paths (planned)
+     - The single reset register stays. The top's timing of the tile reset pins shows no miss.
+     - top sign-off S11
    * - C5
      - Wire delay scales from FF to SS by about 1.5 and cells by 1.9, so wire-heavy branches of the trunk arrive early
        at SS against padded ones.
      - medium
-     - The trunk and link subtree report every group's mean arrival at both corners after the tree.
-     - flat timing per group at SS and FF (planned)
+     - Open. After global route the tile pins spread over 648 to 732 ps at SS against 386 to 416 ps at FF (P12), and
+       the link registers' subtree, padded at FF, misses hold on ``prim_data`` by 49.6 ps at SS (S11). The targets need
+       a check at SS as well, with pads and wire mixed alike.
+     - global route of P12, top sign-off S11 (fails)
    * - C6
      - 100 + 230 + 30 ps omits clock OCV, data OCV and the pin position, up to about 490 ps.
      - medium
      - The budget only bounds the time that the tile may use inside. The top's timing of the broadcast decides, and a
        tile whose input paths need less than the bound is not changed by it.
-     - top sign-off, broadcast paths at SS (planned)
+     - top sign-off S11 and flat timing X9: no broadcast path fails
    * - C7
      - The views mode without driving cells writes the tile's timing model at zero input slew, which reads setup about
        29 ps too good per 100 ps of slew.
      - medium
-     - See the view study in runs/.
-     - view against flat timing (planned)
+     - The views take the routed top's own transitions at the tile pins for the top's sign-off, budgets before it, and
+       carry the derates that ``write_timing_model`` leaves out.
+     - top sign-off S11 and flat timing X9 both read -49.6 ps at SS
    * - C8
      - Each group lands within 8 ps on placement parasitics, so the lead can leave 70 +/- 20 ps.
      - medium
      - The lead is measured per bank on routed parasitics by flat timing.
-     - flat timing at FF (planned)
+     - flat timing X9: 54.5 to 69.9 ps (passed)
    * - C9
      - A BIST start seen at the edge that launches a PRIM may find the broadcast empty while the tiles' ``ev_busy``
        registers have not yet risen.
@@ -290,7 +294,7 @@ findings are listed below with the same columns. Runs named here are listed in r
        must know.
      - low
      - The integration notes give the mean register arrival at FF and SS.
-     - integration notes (planned)
+     - integration notes, section 3
    * - C13
      - Stale text: "mid-spine stage" in section 5.3 and the ``scan_en`` budget row "like the broadcast".
      - low

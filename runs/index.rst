@@ -524,6 +524,96 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - P12
+     - top
+     - GDS, detailed route clean in 46 min, finish report
+     - -49.6
+     - -10,318
+     - -
+     - 0
+     - 0
+     - -
+     - top-closure
+   * - S11
+     - top
+     - full sign-off run on P12, FAIL
+     - -49.6
+     - -10,320
+     - -49.6
+     - -
+     - 0
+     - 4,942
+     - top-closure
+   * - S12
+     - top
+     - sign-off grid and ir on P12 with the supply pins of two buffers connected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X6
+     - both
+     - scan shift through the 72 chains of P12 over T12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X7
+     - both
+     - memory BIST from the TAP pins on P12 over T12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X8
+     - both
+     - scan load, capture and unload on P12 over T12 against the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X9
+     - both
+     - flat timing of P12 over T12, func at SS and FF
+     - -49.6
+     - -10,365
+     - -44.2
+     - -
+     - -
+     - -
+     - top-closure
+   * - X10
+     - both
+     - IR maps of the tile, the top and both combined from S9 and S12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - C4
+     - both
+     - make test on a clean clone, commit 57bb06d
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -592,9 +682,16 @@ T10 and S4 rest on commit c6648b1, F3 on f2117ac and 47034e9 (the tile bench), P
 change of 264a65d (P10c's route and finish and the ECO P10d on 31af14f, P10e on db000ae's ECO script), S5 on 8a03cbf's
 configuration, S6 and X3 on db000ae's, S7 on 02dd23d's tile files, X1 and X2 on afb3e6d, and C3 on 8be1e0c.
 
+This round's runs rest on these commits: T11 and S8 on cc3d708 (with the spine stage change of 64363cd in the
+bench), T12, S9, S10 and P12 on the tile and top files of 766018b and 48a2142 (P12's placement with the flow mode's
+input delay on ``scan_en`` taken out, and its clock tree with the link subtree's whole-pad balancing, both in 48a2142),
+S11, S12 and X6 to X10 on 57bb06d with P12 and T12, C4 on 57bb06d.
+
 4. RTL freeze
 =============
 
-The RTL is frozen at commit 264a65d. The last RTL change kept one BIST command register a bank (design review I6); the
+The RTL froze at commit 264a65d. Two changes followed, each for a reason named in its commit (64363cd): the
+broadcast's spine stage in two copies, for S5's setup miss, and the decoder held through the BIST's slot reset, for a
+failing bench case (design review I9). The last RTL change kept one BIST command register a bank (design review I6); the
 runs after it called for no RTL change. The links' bit order is written in the interface description, section 1.3. A
 later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit.

@@ -85,3 +85,85 @@ stitcher placed the port's buffer beside that flop, which left the port net a 93
 does not buffer. The next endpoints are a tag macro's read enable (-28.8 ps) and the decoder's launch register
 (-17.6 ps), 20 endpoints in all. The stitcher can now place the port buffers at the ports (``SCAN_PORT_BUFFERS``), which
 takes effect at the next placement. P12 went on to detailed routing as it was.
+
+4. Route, GDS and the checks on the routed levels
+=================================================
+
+P12's detailed route took 46 minutes on 12 threads (33.6 GB at its peak) and ended with no violation. The finish
+stage's own report read -49.6 ps (TNS -10,318 ps) after extraction, against -17.6 ps on the decoder's launch register at
+global route: the routed decoder paths in the south band came out slower than the fitted estimate. The GDS merges T12.
+
+The top's sign-off reads T12's views written at the routed top's own input transitions at the tile pins
+(``top-tile-slews`` and ``tile-views-signoff``). The checks on the routed levels gave the following.
+
+=======  ===========================================================================================================
+Run      Result
+=======  ===========================================================================================================
+X6       ``SCAN PASS: all 72 chains shift``; the cut chain fails as it must
+X7       March C- from the TAP pins passes; a stuck bit in tile 5's tag macro 0 reads as that fail bit alone; every
+         reset window after done behaves as the interface describes; a tied-off write enable fails as it must
+X8       41,837 scan cells compared after one capture in each of two patterns, 0 mismatches, none excluded; an
+         inverter turned into a buffer fails as it must
+X9       setup -49.6 ps at SS, hold -44.2 ps at SS and -8.8 ps at FF between registers; tile and top registers at
+         463.7 and 463.8 ps at FF; macro lead 54.5 to 69.9 ps (pins) and 54.2 to 69.5 ps (strobes)
+X10      drop at 1.25 x peak: tile 0.77%/0.79% of 1.0%, top 0.63%/0.73% of 1.875%, combined 1.10%/1.20% of 3%
+C4       ``make test`` on a clean clone of 57bb06d with an empty HOME passed in 28 minutes
+=======  ===========================================================================================================
+
+X9's worst setup path is inside the decoder (``g_entry[1].packet[1]`` to ``launch_data[12]``). Its worst hold between
+registers is a scan hop from bank 1 into a decoder entry at SS, and the resolve's return path into bank 0 at FF. The
+decoder entries hang on the link subtree, whose pads make it later than the main tree at SS (review finding C5). No broadcast path fails: the spine stage copies removed S5's
+-118.8 ps. The worst path of all at SS is the hold of ``prim_data[0]`` into the decoder's entries (-87.3 ps flat).
+
+Sign-off's grid check found the supply pins of ``scan_en_in_buf`` and ``scan_mode_in_buf`` on no net, which stopped
+its ir check: the placement hook had held both buffers from repair before ``global_connect``, which passes over such
+cells. ``flow/scripts/top_supply_eco.tcl`` connects them on the routed database (the layout is unchanged, the cells abut
+the rails), and fails on the database before the fix. S12 ran grid and ir on that database: both pass, with a drop of
+0.505% (VDD) and 0.580% (VSS) at peak against 1.5%. The placement hook now connects the supplies before it holds the
+buffers, which takes effect at the next placement.
+
+5. Sign-off of P12 (S11)
+========================
+
+S11, the full sign-off run on P12 with T12's views and GDS, failed:
+
+::
+
+    SIGNOFF FAIL hsr_top (not signed off): 22 passed; failed: gatesim, grid, ir; open: lvs, slack, clocks,
+    electrical, record
+
+The table sets its items against S5's on P10c.
+
+================  ==========================================  =========================================================
+Check             S5 (P10c)                                   S11 (P12)
+================  ==========================================  =========================================================
+slack, setup SS   -118.8 ps, broadcast into tile 7            -49.6 ps inside the decoder, 354 endpoints
+slack, hold       -43.1 ps at SS, scan_in[4] into tile 0      -49.6 ps at SS on prim_data[0] into the decoder's
+                                                              entries, -18.8 ps at TT, -8.8 ps at FF
+clocks            link registers +68.7 ps at FF; TAP reset    link registers +124.8 ps at SS and +63.9 ps at TT, within
+                  synchroniser's clock slew 127 ps at TT      47.2 ps at FF; one bank register's clock slew 62.5 ps at TT
+electrical        scan_en unbuffered, 216 ns of slew          root inputs of the scan control trees, 658 ps at SS
+gatesim           time-0 assertion from random starts         passes; only the pending row had nothing left to cover
+grid, ir          passed (ir after S6)                        two buffers' supply pins on no net; passed in S12 after
+                                                              the supply fix
+lvs               wells: 1,936, the tiles' n-wells            wells: 1,920, the tiles' n-wells (fault of the command)
+drc, routing      passed                                      passed
+goals             die area not yet a goal                     passed (153,830 um2 against at most 153,900)
+power             138.7 mW                                    141.7 mW
+================  ==========================================  =========================================================
+
+What limits the top now is the clocking at SS. The trunk, the link subtree and the rows are balanced at FF with pads,
+and pads slow down from FF to SS by about 1.9 while the trunk's and the register tree's wires slow down by about 1.5. The
+link subtree carries about 20 pads ahead of its root, so at SS it arrives 125 ps after the mean, which gives both the
+port skew miss and the hold miss at the decoder's entries. The next placement should balance each group at both
+corners, for example by feeding the link subtree from the register tree's chain rather than from the port, so that its
+delay is mostly shared path, and by mixing wire and cells alike in the pads. The scan control trees need their roots
+next to the ports' buffers. The decoder's setup miss (-49.6 ps, 354 endpoints) met within 18 ps at global route and is
+the size that a routed-database ECO should mend once the router keeps to the touched nets (P10d, P10e).
+
+6. Not run
+==========
+
+The ECO stage was not run on P12. Flat timing ran func only (shift and mbist were not run on P12). No ``--record`` run of
+the top was made, since S11 failed. P12 was built with T11's views, and a top rebuilt from the committed files would
+also carry the stitcher's port buffers and the supply fix at placement, which P12 does not.

@@ -72,6 +72,7 @@ export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export SCAN_KEEP_PLAIN     = u_tap.* *.meta*
 export SCAN_FIRST_CHAIN    = 64
 export SCAN_CHAINS         = 8
+export SCAN_PORT_BUFFERS   = 1
 
 # ============================================================================
 # Placement

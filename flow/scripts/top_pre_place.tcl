@@ -23,6 +23,9 @@ foreach port {scan_en scan_mode} {
   set inst [odb::dbInst_create $block $buffer_master ${port}_in_buf]
   [$inst findITerm A] connect $port_net
   [$inst findITerm Y] connect $load_net
+
+  # Supplies first, since global_connect passes over cells held from repair
+  global_connect
   $load_net setDoNotTouch 1
   $inst setDoNotTouch 1
   utl::info FLW 180 "$port: [llength $loads] loads held on ${port}_loads."

@@ -8,70 +8,81 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top: eight tiles, the bank spine and the south band](runs/img/hsr_top_route.png)
+![Routed top P12: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p12.png)
 
-**The design is not signed off.** The tile passes its full `signoff run` on routed GDS (S4, and S7 with the new benches). The top is routed to GDS
-(P10c), and its full `signoff run` (S5) fails on setup, hold, port skew, the scan enable's slew, gate-level simulation
-from random start values and a well-tap check, each listed below and in `signoff/pending`.
+**The design is not signed off.** The tile passes its full `signoff run` on its final GDS and RTL, recorded (S9, S10).
+The top is routed to GDS (P12) and its full `signoff run` (S11) fails; the misses are listed below and in
+`signoff/pending`. The figures below come from commit 57bb06d and the runs it made (runs/index.rst, section 3).
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figure measured so far, with the run that measured it
-(runs are described in [runs/index.rst](runs/index.rst)).
+The table gives each target of the specification against the figure measured, with the run that measured it (runs are
+described in [runs/index.rst](runs/index.rst)).
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +42.1 ps; top routed -118.8 ps (broadcast into tile 7) | S4, S5 |
-| Hold at SS and FF | tile +5.3 ps at FF, +17.1 ps at SS; top routed -43.1 ps at SS (one tile scan input) | S4, S5 |
-| Modes func, shift, mbist | tile passes all; top: shift meets setup, every mode shares the hold miss above | S4, S5 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S4, S5 |
-| Link delays 380 ps and 470 ps | from the mean clock arrival; the link registers lie up to 68.7 ps from it at FF, against 47.2 ps | S5 |
-| Tile 2:1 at 58% utilization | 2:1 core of 65.34 x 130.68 um at 57.2% | S4 |
-| Wide ports on the long edge facing the spine | every bc_ and bk_ pin on the east edge, in macro pin order | T10 |
-| Top rectangle, channels at most 12 um | 244.8 x 628.4 um, channels 10.8 um | P10 |
-| Both links on the south edge in bit order | pass (floorplan check) | P10 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S4, S5 |
-| SLVT at most 25% of cells | tile 15.1%; top 0% | T10, P10 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.78% of its 1.0% share; top 0.76% of its 1.875% (0.61% at peak, fed at the bumps); both levels combined 1.18% | S2, S6, X3 |
-| Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile | F2 |
-| Back-to-back primitives on one block without a stall | 72 one-block primitives with prim_ready high | F2 |
-| 64 depth tests per clock (goal at least 63) | 64.0 | F2, S5 |
-| Scan chains of at most 1,000 flops | 72 chains of 563 to 578 flops shift through the routed top and tiles | X1 |
-| Memory BIST and its TAP | pass, with an injected fault and resets after done | F2, S5 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 101.9 to 124.8 ps on the routed top | X2 |
-| Sign-off | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 21 checks passed and 9 failed (3 of them passed after S5 in S6) | S7, S5, S6 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top -49.6 ps (decoder, one packet entry to the launch register); flat -49.6 ps | S9, S11, X9 |
+| Hold at SS and FF | tile +4.9 ps; top -49.6 ps at SS on the link input `prim_data` into the decoder's entries, -8.8 ps at FF | S9, S11 |
+| Modes func, shift, mbist | tile passes all; top shift meets setup, every mode shares the hold misses above | S9, S11 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S11 |
+| Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.80 x 129.60 um at 58.3% (cells and taps over the core), die 8,822.6 um2 | S9, `make check-floorplan-routed` |
+| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | P12, S11 |
+| Both links on the south edge in bit order | pass (floorplan check) | P12 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, S11 |
+| SLVT at most 25% of cells | tile 15%; top 0% | T12, P12 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.63%/0.73% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S12, X10 |
+| Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
+| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S11 |
+| Scan chains of at most 1,000 flops | 72 chains of 563 to 578 flops shift through the routed top and tiles | X6 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X7 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.5 to 69.9 ps at the pins, 54.2 to 69.5 ps on the write strobes | X9 |
+| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF FAIL | S9, S10, S11 |
 
 ## Status
 
-Closed: the specification, interface description and design review; the Murphi model checks; the full RTL at eight
-lanes; the self-checking bench with twelve runs and a tile bench (30 of 30 and 20 of 20 of the tile's mutants caught,
-19 of 20 control mutants by the design's own bench alone; 99.7% line and 99.0% branch coverage at the top); the
-constraints of both levels by mode; the tile from RTL to GDS and sign-off, rebuilt from a clean checkout in T10 with the
-same figures; the top from RTL to GDS; the project's own checks at both levels (four-state reset, floorplan and scan
-targets, scan shift through every chain, flat timing and IR maps), which all run, and of which flat timing fails.
+Closed in this round, each at its cause (runs/tile-closure.rst, runs/top-closure.rst):
 
-RTL freeze: the RTL is frozen at commit 264a65d, the last RTL change (the banks' kept BIST command registers, design
-review I6). The links' bit order is given in [doc/interface.rst](doc/interface.rst), section 1.3. A later RTL change needs
-a reason from a report, a review or a failing test.
+- The tile sits on the 58% core of the locked goal and is signed off again on its final GDS and RTL (S9), recorded (S10).
+  Its drop first rose to 1.04% at the east edge, whose port band had lost its last M5 strap pair (S8); thirteen pairs now
+  span the core.
+- Broadcast setup: the spine stage is built as two copies, each fenced at the channel between the rows it feeds. No
+  broadcast path is among the failing ones (S11, X9).
+- Clock arrival across the hierarchy: the trunk is built to targets (tile pins 127 ps and macros 70 ps ahead of the top's
+  registers at FF). Tile and top registers share one edge at FF (flat reference 463.7 ps against the top's mean 463.8 ps,
+  X9), and the macro lead is inside 70 +/- 20 ps.
+- The tile's timing views carry the derates that `write_timing_model` leaves out and the top's own input transitions, so
+  the top's sign-off and flat timing agree: both read -49.6 ps at SS (S11, X9).
+- The scan enable and scan mode get their own buffer trees (the slew at their roots is still open, below), and the TAP
+  reset synchroniser's clock comes from a short wire (no TAP pin over the clock slew limit in S11).
+- Gate-level simulation passes from every start (S11); the tile's write-back assertion is armed by the first reset and
+  still fires on a planted write-back fault (`make assert-test`).
+- The well-tap finding is a fault of the command: it counts the tiles' n-wells but only the top's own tap master. A layer
+  check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P12, X5 on P10c; `make wells-test` fails on a tile without one
+  strip's taps), and the row stays in `signoff/pending` with the reason `tool:`.
+- A new bench case found that a packet held by a BIST start was decoded against the slot states from before the run
+  (design review I9); the decoder now holds through the slot reset.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (S11 on P12, runs/top-closure.rst):
 
-- Top setup -118.8 ps at SS on the broadcast into tile 7 and hold -43.1 ps at SS on one tile scan input (S5). The
-  scripted ECO stage repaired setup on the extracted wires but its router took up every net of the top, also with the
-  untouched nets' guides cleared, and was stopped both times (P10d, P10e; runs/top-route.rst).
-- The link registers lie up to 68.7 ps from the mean clock arrival at FF against the 47.2 ps that sign-off allows (the
-  decoder's pin entries, late), and the TAP reset synchroniser's clock slew is 127 ps at TT against 60 ps.
-- The scan enable is unbuffered at the top (216 ns of slew): the top's SDC holds it constant in every mode, so the flow
-  never buffers the net that scan stitching adds.
-- Gate-level simulation fails from random start values: the tile's read-to-write-back assertion fires at time 0, before
-  reset.
-- The well-tap check finds 1,936 n-wells without a tap; those it lists lie inside tile 5, whose own run passes the same
-  check, and the cause was not analysed.
-- The macro clock lead is 101.9 to 124.8 ps at FF; the ECO stage's bank clock delay (43 ps) is not yet in a routed top.
+- Top setup -49.6 ps at SS inside the decoder (354 endpoints) and hold -49.6 ps at SS on the link input `prim_data`
+  into the decoder's entries. The routed-database ECO, whose router took up every net in P10d and P10e, was not tried
+  again.
+- The link registers lie up to 124.8 ps after the mean clock arrival at SS and 63.9 ps at TT against 47.2 ps, and are
+  within it at FF. Their subtree is padded to the mean at FF with cells, which slow down more from FF to SS than the
+  trunk's wires (design review C5). One bank register's clock slew is 62.5 ps at TT against 60 ps.
+- Slew at the inputs of the scan control trees' roots, up to 658 ps at SS against 320 ps: the roots stand at their
+  sinks' centre, far from the ports' input buffers.
+- Flat timing (X9) fails on the same decoder and link paths; the macro lead is met.
+- The well-tap item of the command (`tool:`), with the layer check standing in for it.
+- No `--record` run of the top, since its full run fails.
+- The first full run S11 also failed grid and ir, because two input buffers' supply pins were on no net; a scripted fix
+  on the routed database (`flow/scripts/top_supply_eco.tcl`) passed both in S12 (drop 0.51% and 0.58% at peak), and the
+  placement hook now connects them first. The full run was not repeated on the fixed database.
 
-The drop maps at 1.25 times the peak workload's power, the top's (`runs/img/hsr_top_ir_*.png`) and both levels combined
-(`runs/img/combined_ir_*.png`), come from S6's and S2's pin voltages (`make ir-maps-top`, run X3).
+RTL: the RTL froze at 264a65d. Two changes followed, each with its reason in its commit: the broadcast's spine stage in
+two copies (S5's setup miss) and the decoder held through the BIST's slot reset (a failing bench case, I9).
 
+## Building and testing
 ## Building and testing
 
 The test command that CI runs is
@@ -81,9 +92,11 @@ The test command that CI runs is
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It took about 20 minutes in
-run C3. The scan shift and flat timing checks need routed levels and run outside CI; their bad-input targets
-(`scan-tile-test`, `scan-top-test`, `flat-timing-test`) were seen to fail as they must, the top's two on the routed top.
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in 28 minutes in
+run C4, on a clean clone of 57bb06d with an empty HOME, beside the top's detailed routing (20 minutes in C3 on an idle
+machine). The checks on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`,
+`scan-capture-test`, `mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`,
+`handoff-check-test`, `assert-test`) were seen to fail as they must.
 
 Other targets:
 
@@ -96,7 +109,30 @@ Other targets:
 | `make scan-tile`, `make scan-top` | scan shift through every chain of the routed tile and of the routed top (with `-test` targets that must fail on a cut chain) |
 | `make flat-timing` | flat timing of the routed top with its eight tiles, every mode at SS and FF, and the macro clock lead |
 | `make ir-maps-tile`, `make ir-maps-top` | IR maps of both rails at 1.25 x peak: the tile, the top, and both levels combined |
+| `make scan-capture` | one scan load, functional capture and unload on the final netlists, compared with the RTL from the same load (with `-test`) |
+| `make mbist-sim` | March C- from the TAP pins on the final netlists: pass, a stuck bit in one macro, and resets after done (with `-test`) |
+| `make assert-test` | the tile's write-back assertion on the unchanged RTL and on a planted write-back fault |
+| `make wells-top`, `make wells-test` | the layer check of n-well taps on the top's GDS, in place of sign-off's wells item |
+| `make check-floorplan-routed` | the routed tile's utilisation against 57 to 59% (with `-test`) |
+| `make handoff` | the hand-off views in `build/handoff`, each read back by `make handoff-check` (with `handoff-check-test`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the checks above at both levels (outside CI) |
+
+The hand-off views are written to `build/handoff/` by `make handoff`, which then runs `make handoff-check`. They stay out
+of git.
+
+| View | File | Made by |
+|---|---|---|
+| GDS of the top, tiles merged | `hsr_top.gds` | `top-final`, copied by `handoff` |
+| GDS of the tile | `hsr_tile.gds` | `tile-final`, copied by `handoff` |
+| LEF abstract of the top | `hsr_top.lef` | `handoff` (`scripts/handoff_views.tcl`) |
+| LEF abstract of the tile | `hsr_tile.lef` | `tile-views`, copied by `handoff` |
+| Liberty of the tile at SS, TT, FF | `hsr_tile_SS.lib`, `hsr_tile_TT.lib`, `hsr_tile_FF.lib` | `tile-views-signoff` (SS, FF) or `tile-views`, copied by `handoff` |
+| Final netlists | `hsr_top.v`, `hsr_tile.v` | `top-final`, `tile-final`, copied by `handoff` |
+| SPEF per corner | `hsr_top_{SS,TT,FF}.spef`, `hsr_tile_{SS,TT,FF}.spef` | `signoff` (parasitics of the sign-off runs), copied by `handoff` |
+| SDC per mode | `hsr_top_{func,shift,mbist}.sdc`, `hsr_tile_{func,shift}.sdc` | `handoff` (`scripts/handoff_views.tcl`) |
+
+`make handoff` was run on the routed levels of P10c and T10 while it was written (the timing read back within 1.5 ps of
+the sign-off figures); it has not been run on P12 and T12.
 
 Results go to `build/`, which may be a link to a folder elsewhere. A stage is redone when the content of its inputs
 changes.
