@@ -604,6 +604,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X11
+     - both
+     - hand-off views of P12 and T12, each read back
+     - -49.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - C4
      - both
      - make test on a clean clone, commit 57bb06d

@@ -131,8 +131,9 @@ of git.
 | SPEF per corner | `hsr_top_{SS,TT,FF}.spef`, `hsr_tile_{SS,TT,FF}.spef` | `signoff` (parasitics of the sign-off runs), copied by `handoff` |
 | SDC per mode | `hsr_top_{func,shift,mbist}.sdc`, `hsr_tile_{func,shift}.sdc` | `handoff` (`scripts/handoff_views.tcl`) |
 
-`make handoff` was run on the routed levels of P10c and T10 while it was written (the timing read back within 1.5 ps of
-the sign-off figures); it has not been run on P12 and T12.
+`make handoff` on P12 and T12 (run X11) read every view back: the timing of both levels in every mode and corner it
+times lies within 1.8 ps of S11's and S9's figures (top -49.6 ps at SS in both), both GDS files are the ones the sign-off
+runs judged, and the top holds eight tiles. `make handoff-check-test` failed on the damaged views as it must.
 
 Results go to `build/`, which may be a link to a folder elsewhere. A stage is redone when the content of its inputs
 changes.
