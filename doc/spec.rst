@@ -586,9 +586,9 @@ the tile. The decoder, tracker and resolve sit at the south end of the spine bes
 on M1 to M7, and M8 and M9 carry power alone.
 
 The die size that the bump count rests on is estimated below. The built die is 244.8 x 628.4 um (0.154 mm2): two tile
-columns of 67.5 um, two bank columns on each side of a 40.6 um spine, four tile rows of 132.84 um with 10.8 um channels,
-and a 62.2 um band at the south end (run P10). Runs P1 to P8 used a die of 250 x 650 um, sized for the larger tile of run
-T8.
+columns of 66.96 um, two bank columns on each side of a 41.5 um spine, four tile rows of 131.76 um with 10.8 um channels,
+and a 66.6 um band at the south end (run P12). P10 had the same die with the larger tile of run T9 and a 62.2 um band.
+Runs P1 to P8 used a die of 250 x 650 um, sized for the larger tile of run T8.
 
 ::
 
