@@ -624,6 +624,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - C5
+     - both
+     - make test on a clean clone, commit 8313c59
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

@@ -109,6 +109,7 @@ X9       setup -49.6 ps at SS, hold -44.2 ps at SS and -8.8 ps at FF between reg
 X10      drop at 1.25 x peak: tile 0.77%/0.79% of 1.0%, top 0.63%/0.73% of 1.875%, combined 1.10%/1.20% of 3%
 X11      ``make handoff``: every view read back, timing within 1.8 ps of S11 and S9 in each mode and corner timed
 C4       ``make test`` on a clean clone of 57bb06d with an empty HOME passed in 28 minutes
+C5       ``make test`` on a clean clone of 8313c59 with an empty HOME passed in 22 minutes
 =======  ===========================================================================================================
 
 X9's worst setup path is inside the decoder (``g_entry[1].packet[1]`` to ``launch_data[12]``). Its worst hold between
