@@ -193,7 +193,6 @@ for {set row 0} {$row < $row_count} {incr row} {
 # pads, until each group lies within half a pad of its target at FF.
 set tile_insertion_ps 127.0
 set macro_lead_ps     70.0
-set chain_master      [$db findMaster BUFx4_ASAP7_75t_R]
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -218,36 +217,12 @@ proc group_arrivals {} {
   }
   set means [dict create]
   dict for {key values} $sums {
-    dict set means $key [average $values]
+    dict set means $key [tree_mean $values]
   }
   return $means
 }
 
-proc average {values} {
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
-  }
-  return [expr {$total / [llength $values]}]
-}
-
-# Pads inserted ahead of the given loads, one after another, each new pad
-# between the source net and the pad before it
 source [file join [file dirname [info script]] top_tree_procs.tcl]
-
-proc insert_pads {net_name load_iterms count x y prefix} {
-  set net [[ord::get_db_block] findNet $net_name]
-  for {set pad 0} {$pad < $count} {incr pad} {
-    set name ${prefix}_[incr ::trunk_pad_count]
-    set output [tree_net ${name}_net CLOCK]
-    foreach iterm $load_iterms {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set inst [tree_buffer $name BUFx4_ASAP7_75t_R $net $output [list $x [expr {$y - 0.3 * $pad}]]]
-    set load_iterms [list [$inst findITerm A]]
-  }
-}
 set ::trunk_pad_count 0
 
 proc loads_of {net_name} {
@@ -286,7 +261,7 @@ for {set round 0} {$round < 5} {incr round} {
         lappend root_loads $iterm
       }
     }
-    insert_pads $gclk_net_name $root_loads $chain [expr {$port_x - 4.0}] $port_y clk_register_pad
+    tree_pads $root_loads $chain [$pad_master getName] [expr {$port_x - 4.0}] $port_y clk_register_pad ::trunk_pad_count
     estimate_parasitics -placement
     continue
   }
@@ -300,8 +275,7 @@ for {set round 0} {$round < 5} {incr round} {
     if {$pads > 0} {
       set tap [[[$block findNet $net_name] getFirstOutput] getInst]
       lassign [$tap getLocation] x y
-      insert_pads [[[$tap findITerm A] getNet] getName] [list [$tap findITerm A]] $pads \
-        [expr {[um $x] - 2.0}] [um $y] clk_row_pad
+      tree_pads [list [$tap findITerm A]] $pads [$pad_master getName] [expr {[um $x] - 2.0}] [um $y] clk_row_pad ::trunk_pad_count
       set changed 1
     }
   }
@@ -315,13 +289,12 @@ for {set round 0} {$round < 5} {incr round} {
     dict lappend branches $branch [dict get $means $key]
   }
   dict for {branch values} $branches {
-    set branch_mean [average $values]
+    set branch_mean [tree_mean $values]
     set pads [expr {int(round(($macro_target - $branch_mean) / $pad_ps))}]
     if {$pads > 0} {
       set bank [[[$block findNet $branch] getFirstOutput] getInst]
       lassign [$bank getLocation] x y
-      insert_pads [[[$bank findITerm A] getNet] getName] [list [$bank findITerm A]] $pads \
-        [expr {[um $x] - 2.0}] [um $y] clk_bank_pad
+      tree_pads [list [$bank findITerm A]] $pads [$pad_master getName] [expr {[um $x] - 2.0}] [um $y] clk_bank_pad ::trunk_pad_count
       set changed 1
     } elseif {$pads < 0} {
       utl::warn FLW 161 [format "Bank branch %s arrives %.1f ps after its target" $branch [expr {$branch_mean - $macro_target}]]

@@ -131,25 +131,14 @@ proc link_arrivals {names} {
       dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $value
     }
   }
-  return [list [tcl::mathop::/ [tcl::mathop::+ {*}$all] [llength $all]] $leaves]
+  return [list [tree_mean $all] $leaves]
 }
 
-# Pads ahead of one buffer's input, each new pad next to the source
+# Pads ahead of one buffer's input, beside it
 proc pad_input {inst count pad_master prefix} {
-  set block [ord::get_db_block]
-  lassign [tree_pin_xy [$inst findITerm A]] x y
-  set loads [list [$inst findITerm A]]
-  set net [[lindex $loads 0] getNet]
-  for {set pad 0} {$pad < $count} {incr pad} {
-    set name ${prefix}_[incr ::link_pad_count]
-    set output [tree_net ${name}_net CLOCK]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set buffer [tree_buffer $name $pad_master $net $output [list [expr {$x - 2.0}] [expr {$y - 0.3 * $pad}]]]
-    set loads [list [$buffer findITerm A]]
-  }
+  set input [$inst findITerm A]
+  lassign [tree_pin_xy $input] x y
+  tree_pads [list $input] $count $pad_master [expr {$x - 2.0}] $y $prefix ::link_pad_count
 }
 set ::link_pad_count 0
 
@@ -162,10 +151,10 @@ proc link_state {names pad_ps round} {
   set leaf_means [dict create]
   set link {}
   dict for {leaf values} $leaves {
-    dict set leaf_means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set leaf_means $leaf [tree_mean $values]
     lappend link {*}$values
   }
-  set link_mean [expr {[tcl::mathop::+ {*}$link] / [llength $link]}]
+  set link_mean [tree_mean $link]
   utl::info FLW 172 [format "Round %d at FF: link registers %.1f to %.1f ps, %+.1f ps from the mean of %.1f ps" \
     $round [tcl::mathfunc::min {*}$link] [tcl::mathfunc::max {*}$link] [expr {$link_mean - $all_mean}] $all_mean]
   return [list $all_mean $link_mean $leaf_means]

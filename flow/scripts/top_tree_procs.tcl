@@ -17,6 +17,10 @@ proc tree_centre {points} {
   return [list $x $y]
 }
 
+proc tree_mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
 proc tree_net {name type} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType $type
@@ -84,4 +88,21 @@ proc tree_build {source_net sinks prefix type levels} {
     error "tree_build: $prefix ends with [llength $top] buffers on its source"
   }
   return $top
+}
+
+# A chain of pads ahead of loads on one net, each new pad between the source
+# net and the pad before it, named prefix_N from the counter variable given
+proc tree_pads {loads count master x y prefix counter} {
+  upvar #0 $counter number
+  set net [[lindex $loads 0] getNet]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set name ${prefix}_[incr number]
+    set output [tree_net ${name}_net CLOCK]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set buffer [tree_buffer $name $master $net $output [list $x [expr {$y - 0.3 * $pad}]]]
+    set loads [list [$buffer findITerm A]]
+  }
 }
