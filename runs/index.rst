@@ -614,6 +614,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X12
+     - top
+     - clock stage again on P12's placement with the shared pad procedure
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - C4
      - both
      - make test on a clean clone, commit 57bb06d

@@ -108,6 +108,9 @@ X9       setup -49.6 ps at SS, hold -44.2 ps at SS and -8.8 ps at FF between reg
          463.7 and 463.8 ps at FF; macro lead 54.5 to 69.9 ps (pins) and 54.2 to 69.5 ps (strobes)
 X10      drop at 1.25 x peak: tile 0.77%/0.79% of 1.0%, top 0.63%/0.73% of 1.875%, combined 1.10%/1.20% of 3%
 X11      ``make handoff``: every view read back, timing within 1.8 ps of S11 and S9 in each mode and corner timed
+X12      the clock stage again on P12's placement after the trunk and the link subtree came to share one pad
+         procedure (5c3f016): 52 trunk pads and 118 link pads as in P12, link rounds equal to 0.1 ps, tile pins
+         within 0.4 ps (T12's views in place of T11's); stopped before its repair
 C4       ``make test`` on a clean clone of 57bb06d with an empty HOME passed in 28 minutes
 C5       ``make test`` on a clean clone of 8313c59 with an empty HOME passed in 22 minutes
 =======  ===========================================================================================================
