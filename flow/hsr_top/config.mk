@@ -98,6 +98,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/top_post_cts.tcl
 export TOP_CLOCK_TRUNK_TCL    = flow/scripts/top_clock_trunk.tcl
 export HOLD_SLACK_MARGIN      = 15
+
+# Repair keeps slew a fifth under Liberty's 320 ps: the routed top read up to
+# 402 ps at SS on nets that met the limit on the global route (run S11).
+export SLEW_MARGIN            = 20
 export SETUP_SLACK_MARGIN     = 0
 export TOP_SDC                = constraints/hsr_top.sdc
 

@@ -42,28 +42,41 @@ detailed_placement
 # Scan control trees
 # ============================================================================
 # Leaves of at most 32 pins in 20 um bins, then buffers of at most 12 inputs
-# in bins four times wider, up to one root behind the port's own buffer. The
-# tree's nets stay out of later repair, like the net they replace.
+# in bins four times wider, up to one root. The port's input buffer moves to
+# its port, and the held net and the tree's nets are handed back to repair,
+# which buffers the long wires from the port to the root and from the root
+# down: held out of repair, the buffer at the sinks' centre drove the wire
+# from the port alone, 658 ps of slew at SS against 320 ps (run S11).
 source [file join [file dirname [info script]] top_tree_procs.tcl]
 
 set scan_levels [list {BUFx4_ASAP7_75t_R 20 32} {BUFx12f_ASAP7_75t_R 80 12} \
   {BUFx16f_ASAP7_75t_R 320 12} {BUFx16f_ASAP7_75t_R 1e4 12}]
+set core [$block getCoreArea]
 foreach port {scan_en scan_mode} {
+  set in_buf [$block findInst ${port}_in_buf]
+  set port_box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$in_buf getMaster] getWidth])}]
+  set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$in_buf getMaster] getHeight])}]
+  $in_buf setLocation $x $y
+  $in_buf setDoNotTouch 0
+
   set load_net [$block findNet ${port}_loads]
   set sinks [lsearch -all -inline -not -exact [$load_net getITerms] [$load_net getFirstOutput]]
   $load_net setDoNotTouch 0
   set root [tree_build $load_net $sinks ${port}_tree SIGNAL $scan_levels]
-  $load_net setDoNotTouch 1
   set buffers 0
-  foreach net [$block getNets] {
-    if {[string match ${port}_tree_net_* [$net getName]]} {
-      $net setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match ${port}_tree_buf_* [$inst getName]]} {
       incr buffers
     }
   }
-  utl::info FLW 14 "$port: tree of $buffers buffers over [llength $sinks] pins below $root."
+  utl::info FLW 14 "$port: tree of $buffers buffers over [llength $sinks] pins below $root, input buffer at its port."
 }
 detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+global_connect
 estimate_parasitics -placement
 
 # ============================================================================
