@@ -345,10 +345,13 @@ FLAT_WORK              ?= build/flat_timing
 FLAT_RUN = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
            FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
            FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) FLAT_SDC=constraints/hsr_top.sdc FLAT_SESSIONS="$(FLAT_SESSIONS)" \
-           FLAT_ALLOW_NO_TOP_SPEF=$(FLAT_ALLOW_NO_TOP_SPEF) tclsh scripts/flat_timing_run.tcl
+           FLAT_SEQ_DIR=$(HANDOFF_SEQ_DIR) FLAT_ALLOW_NO_TOP_SPEF=$(FLAT_ALLOW_NO_TOP_SPEF) tclsh scripts/flat_timing_run.tcl
 
+# The sessions read the sequential Liberty without the clock gates'
+# conditional arc, as the hand-off's timing does (below).
 flat-timing:
 	@test -f $(FLAT_SRAM_LIB) || python3 scripts/zero_power_lib.py --output $(FLAT_SRAM_LIB)
+	$(MAKE) --no-print-directory $(HANDOFF_SEQ_LIBS)
 	FLAT_WORK=$(FLAT_WORK) $(FLAT_RUN)
 
 # One session with gclk at 400 ps and no tile SPEF must fail, naming both.
@@ -357,6 +360,7 @@ flat-timing-test: FLAT_SESSIONS  = func_slow
 
 flat-timing-test:
 	@test -f $(FLAT_SRAM_LIB) || python3 scripts/zero_power_lib.py --output $(FLAT_SRAM_LIB)
+	$(MAKE) --no-print-directory $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(FLAT_WORK)/bad
 	@if FLAT_WORK=$(FLAT_WORK)/bad FLAT_GCLK_PERIOD=400 $(FLAT_RUN) > $(FLAT_WORK)/bad/run.log 2>&1; then \
 	  echo "flat-timing-test: the check passed a 400 ps gclk without tile parasitics"; exit 1; \

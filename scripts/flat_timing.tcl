@@ -4,6 +4,8 @@
 # One mode at one corner per session. Several corners in one session mix the
 # latencies of generated clocks, so the driver runs each corner alone.
 
+source [file join [file dirname [info script]] kit_liberty.tcl]
+
 set mode         $::env(FLAT_MODE)
 set corner       $::env(FLAT_CORNER)
 set section_file $::env(FLAT_SECTION)
@@ -63,22 +65,12 @@ proc file_present {label path} {
 # flavours (RVT and LVT in the top, LVT, RVT and SLVT in the tile).
 suppress_msg 1212
 
-set library_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] \
-  platforms asap7 lib NLDM]
 set process [dict get {slow SS fast FF} $corner]
 
-foreach vt {R L SL} {
-  foreach pattern {
-    asap7sc7p5t_AO_%sVT_%s_nldm_211120.lib.gz
-    asap7sc7p5t_INVBUF_%sVT_%s_nldm_220122.lib.gz
-    asap7sc7p5t_OA_%sVT_%s_nldm_211120.lib.gz
-    asap7sc7p5t_SIMPLE_%sVT_%s_nldm_211120.lib.gz
-    asap7sc7p5t_SEQ_%sVT_%s_nldm_220123.lib
-  } {
-    set path [file join $library_dir [format $pattern $vt $process]]
-    if {[file_present "standard cell Liberty" $path]} {
-      load_step "liberty [file tail $path]" [list read_liberty $path]
-    }
+set seq_dir [expr {[info exists ::env(FLAT_SEQ_DIR)] ? $::env(FLAT_SEQ_DIR) : ""}]
+foreach path [kit_liberty {RVT LVT SLVT} $process $seq_dir] {
+  if {[file_present "standard cell Liberty" $path]} {
+    load_step "liberty [file tail $path]" [list read_liberty $path]
   }
 }
 

@@ -2,11 +2,12 @@
 # handoff_timing.tcl  Hand-off timing views against the sign-off run
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] kit_liberty.tcl]
+
 set design  $::env(CHECK_DESIGN)
 set mode    $::env(CHECK_MODE)
 set corner  $::env(CHECK_CORNER)
 set figure  setup_slack_${mode}_${corner}_ns
-set nldm    [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 set seq     $::env(CHECK_SEQ_DIR)
 set faults  0
 
@@ -64,17 +65,7 @@ if {![regexp "\"period_ns\":\\s*$number" $report -> period]} {
 # copy with the clock gates mended.
 suppress_msg 1212
 
-foreach vt {RVT LVT SLVT} {
-  foreach pattern {
-    asap7sc7p5t_AO_%s_%s_nldm_211120.lib.gz
-    asap7sc7p5t_INVBUF_%s_%s_nldm_220122.lib.gz
-    asap7sc7p5t_OA_%s_%s_nldm_211120.lib.gz
-    asap7sc7p5t_SIMPLE_%s_%s_nldm_211120.lib.gz
-  } {
-    set path [file join $nldm [format $pattern $vt $corner]]
-    read_step [file tail $path] [list read_liberty $path]
-  }
-  set path [file join $seq asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+foreach path [kit_liberty {RVT LVT SLVT} $corner $seq] {
   read_step [file tail $path] [list read_liberty $path]
 }
 foreach view $::env(CHECK_LIBERTY) {

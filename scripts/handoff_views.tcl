@@ -2,10 +2,11 @@
 # handoff_views.tcl  Flat SDC of one mode, and abstract LEF
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] kit_liberty.tcl]
+
 set design  $::env(HANDOFF_DESIGN)
 set mode    $::env(HANDOFF_MODE)
 set corners {SS TT FF}
-set nldm    [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 set seq     $::env(HANDOFF_SEQ_DIR)
 
 # ============================================================================
@@ -22,17 +23,9 @@ suppress_message STA 1140
 # plain reference pin that serves each of them.
 define_corners {*}$corners
 foreach corner $corners {
-  foreach vt {RVT LVT SLVT} {
-    foreach pattern {
-      asap7sc7p5t_AO_%s_%s_nldm_211120.lib.gz
-      asap7sc7p5t_INVBUF_%s_%s_nldm_220122.lib.gz
-      asap7sc7p5t_OA_%s_%s_nldm_211120.lib.gz
-      asap7sc7p5t_SIMPLE_%s_%s_nldm_211120.lib.gz
-    } {
-      read_liberty -corner $corner [file join $nldm [format $pattern $vt $corner]]
-    }
-    # Sequential cells from the copy with the clock gates mended
-    read_liberty -corner $corner [file join $seq asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+  # Sequential cells from the copy with the clock gates mended
+  foreach path [kit_liberty {RVT LVT SLVT} $corner $seq] {
+    read_liberty -corner $corner $path
   }
   foreach view $::env(HANDOFF_LIBS_$corner) {
     read_liberty -corner $corner $view
