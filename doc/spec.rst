@@ -626,6 +626,14 @@ its target on the placement's parasitics. The tile's tree and the pads both scal
 top's registers, which clocked the tile registers 126 ps late at FF (run X2). That made the macro lead 102 to 125 ps and
 put 126 ps of hold at every tile input fed from a top register.
 
+The registers on the link ports must lie within 5% of the period (47.2 ps) of the mean arrival at every corner. They
+leave the tree builder's leaves for a subtree of their own at the south pins: leaves of up to 20 registers in 15 um bins,
+mid buffers of up to eight leaves and one root. Its root joins the register tree itself rather than the port, because a
+chain of pads from the port that met the mean at FF ran 125 ps late at SS (run S11), pads slowing down by 1.9 from FF to
+SS against about 1.6 for the tree's buffers and wires. The flow measures a few nets of the register tree, each joined
+straight or through a buffer, keeps the join whose larger error of the two corners is least, and then pads early
+leaves by whole pads that pass the latest leaf at neither corner.
+
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a
 macro input is shown below.

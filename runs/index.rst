@@ -554,6 +554,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - S13
+     - top
+     - sign-off lvs again on P12 with the supply fix (signoff 1.6d): wells 1,920 as in S11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-wells
    * - X6
      - both
      - scan shift through the 72 chains of P12 over T12

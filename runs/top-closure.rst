@@ -172,3 +172,27 @@ the size that a routed-database ECO should mend once the router keeps to the tou
 The ECO stage was not run on P12. Flat timing ran func only (shift and mbist were not run on P12). No ``--record`` run of
 the top was made, since S11 failed. P12 was built with T11's views, and a top rebuilt from the committed files would
 also carry the stitcher's port buffers and the supply fix at placement, which P12 does not.
+
+7. Clocks balanced at both corners (X13, P13)
+=============================================
+
+The link subtree now joins the register tree instead of the port (``top_link_tree.tcl``), and every join is judged at
+SS and FF at once. X13 ran the clock stage on P12's placement, first with the old pads and then with the new joins.
+The subtree's own delay from its root to its registers is 101.5 ps at FF and 197.7 ps at SS. The joins measured, on the
+placement's parasitics, were these (gap of the link registers' mean after the mean of all registers):
+
+=================================  ==========  ==========  ==========
+Join                               Distance    FF          SS
+=================================  ==========  ==========  ==========
+Port, 22 pads (P12)                -           +3.6 ps     not read
+Tree root net, buffer              261 um      +26.1 ps    +11.6 ps
+Tree root net, straight            261 um      +5.2 ps     -27.0 ps
+First tree level, buffer           254 um      +37.8 ps    +36.8 ps
+First tree level, straight         254 um      +14.5 ps    -6.5 ps
+Second tree level, straight        219 um      +11.3 ps    -1.1 ps
+=================================  ==========  ==========  ==========
+
+P12's subtree, read on its global route, was -21.8 ps at FF and +52.5 ps at SS from the same mean. The second level's straight join keeps both
+corners within 12 ps. The scan control trees in the same trial took their input buffers to the ports and were repaired
+with the rest: ``repair_design`` with a 20% slew margin found 492 slew violations after the trees and inserted 304
+buffers.

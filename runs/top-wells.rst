@@ -95,3 +95,10 @@ The figures above come from KLayout reads of the P10c and T10 GDS files and from
 n-wells, 28919 n-tap diffusions, 0 n-wells without a tap``). ``make wells-test`` removes the six taps of one strip from
 the routed tile and must fail (on T10: ``removed 6 tap cells``, ``1 n-wells without a tap``). Both run in
 ``make signoff``. No sign-off run followed S5 with this finding.
+
+6. Try again (S13)
+==================
+
+S13 ran the command's lvs group alone on P12 with the supply fix, with the same command version as S11 (signoff 1.6d):
+``fail wells: 1920 n-wells reach no tap (fill every row)``, at the same places as in S11 (the first at 208.728, 371.454
+um, inside an east tile instance); the other six items passed. The finding and the pending row stand.
