@@ -232,9 +232,11 @@ utl::info FLW 176 [format "The link subtree takes %.1f ps at FF and %.1f ps at S
   [dict get $own fast] [dict get $own slow]]
 
 # Candidate taps: the outputs of the register tree's buffers on the way from
-# the port to the registers that the tree builder clocks without a gate
+# the port to the registers that the tree builder clocks without a gate. A
+# net that every such register's clock passes through is common to them all.
 set taps [dict create]
-set ungated [dict create]
+set through [dict create]
+set paths 0
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_full_name $pin] in $sink_names} {
     continue
@@ -243,7 +245,7 @@ foreach pin [sta::all_registers -clock_pins] {
   set found {}
   set reached 0
   for {set step 0} {$step < 64} {incr step} {
-    if {[llength [$net getBTerms]] || [dict exists $ungated [$net getName]]} {
+    if {[llength [$net getBTerms]]} {
       set reached 1
       break
     }
@@ -251,13 +253,13 @@ foreach pin [sta::all_registers -clock_pins] {
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       break
     }
-    set inst [$driver getInst]
     lappend found [$net getName] $driver
-    set net [[$inst findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$reached} {
+    incr paths
     foreach {name driver} $found {
-      dict set ungated $name 1
+      dict incr through $name
       set inst_name [[$driver getInst] getName]
       if {[string match clkbuf_* $inst_name] || [string match clk_register_pad_* $inst_name]} {
         dict set taps $name $driver
@@ -295,9 +297,11 @@ dict for {name driver} $taps {
 }
 set ranked [lsort -real -index 0 $ranked]
 
-# Each try joins the root to a tap, straight or through a buffer beside the
-# tap that keeps the wire off the register tree's net, and measures the
-# result; the best measured join stays
+# Each try joins the root to a tap through a buffer beside the tap, which
+# keeps the wire off the register tree's net, and on a common net also
+# straight, and measures the result; the best measured join stays. A
+# straight join on a branch loads that branch alone: in P13 it set the
+# broadcast registers below it 54 ps later at SS on the global route.
 set tap_master BUFx12f_ASAP7_75t_R
 set feed_net [tree_net clk_link_feed_net CLOCK]
 set tried {}
@@ -311,7 +315,8 @@ foreach candidate $ranked {
     break
   }
   lappend tried $name
-  foreach join {buffer straight} {
+  set joins [expr {[dict get $through $name] == $paths ? {buffer straight} : {buffer}}]
+  foreach join $joins {
     $root_input disconnect
     if {$join eq "buffer"} {
       lassign [tree_pin_xy [dict get $taps $name]] x y
