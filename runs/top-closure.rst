@@ -196,3 +196,25 @@ P12's subtree, read on its global route, was -21.8 ps at FF and +52.5 ps at SS f
 corners within 12 ps. The scan control trees in the same trial took their input buffers to the ports and were repaired
 with the rest: ``repair_design`` with a 20% slew margin found 492 slew violations after the trees and inserted 304
 buffers.
+
+P13 is the top built from the committed files of f9d4a67 on T12's views, with the link subtree joined by that rule, the
+scan control trees handed back to repair and a slew margin of 20% in repair. Its placement read +2.0 ps of setup at SS
+with ideal clocks (``scan_out[69]`` no longer fails). The clock stage joined the link subtree straight to a first-level
+net of the register tree, at +9.7 ps (FF) and -7.9 ps (SS) from the mean. On its global route the link registers lay
+-1.2 ps (FF) and -17 ps (SS) from the mean of all registers, against -21.8 and +52.5 ps in P12, but setup repair stalled:
+
+==================================  ===============  ===============
+Global route, after repair          P12              P13
+==================================  ===============  ===============
+Setup WNS at SS                     -318.9 ps        -73.9 ps
+Setup TNS at SS                     -844 ps          -10,467 ps
+Endpoints over at SS                20               1,306
+Hold WNS at FF                      +14.2 ps         -12.4 ps
+==================================  ===============  ===============
+
+P12's only large miss was ``scan_out[69]``, which the stitcher's port buffers now remove. The straight join had loaded
+one half of the register tree with 225 um of wire. Read on the global route (X15), the registers below that first-level
+net lay 73 ps after those of the other half at SS (31 ps in P12), and the broadcast stage copies, the resolve's bank
+address and the tag macros' read ports straddle the two halves: the worst paths after repair were the tag macros' read
+address and enable in banks 6 and 7 (-73.9 ps) and the tiles' ``rst_n`` (-42.9 ps). P13 was stopped before detailed
+routing, and a straight join is now tried only on a net that every register's clock passes through.

@@ -246,7 +246,7 @@ foreach pin [sta::all_registers -clock_pins] {
   set reached 0
   for {set step 0} {$step < 64} {incr step} {
     if {[llength [$net getBTerms]]} {
-      set reached 1
+      set reached [expr {$net eq $gclk_net}]
       break
     }
     set driver [$net getFirstOutput]
