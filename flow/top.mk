@@ -69,7 +69,7 @@ $(TOP_SRAM_LIB): scripts/zero_power_lib.py
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-final-eco top-ir-early top-tile-slews top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-ir-early top-tile-slews top-clean
 
 top-synth: top-dates $(TOP_SRAM_LIB) $(TOP_STAMPS)/synth.hash
 	$(TOP_ORFS) synth
@@ -98,12 +98,11 @@ top-grt: top-cts $(TOP_STAMPS)/grt.hash
 top-route: top-grt $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) route
 
-# The ECO stage (top_eco.tcl) repairs what the extracted routed top still
-# misses and routes the change. It reads the router's result,
-# 5_3_fillcell.odb, and its own result replaces 5_route.odb, which the finish
-# stage reads. It is redone when the route is newer than its result or its
-# inputs change. Its router took up every net of the top in runs P10d and
-# P10e, so top-final does not run it; top-final-eco does.
+# The ECO stage (top_eco.tcl) swaps cells on the paths that the extracted
+# routed top still misses at SS to LVT masters of the same footprint, so no
+# wire changes. It reads the router's result, 5_3_fillcell.odb, and its own
+# result replaces 5_route.odb, which the finish stage reads. It is redone
+# when the route is newer than its result or its inputs change.
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
@@ -112,10 +111,7 @@ top-eco: top-route $(TOP_STAMPS)/eco.hash
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
-top-final: top-route $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) finish
-
-top-final-eco: top-eco $(TOP_STAMPS)/final.hash
+top-final: top-eco $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) finish
 
 # Input transitions at the tile pins, for the tile's sign-off views

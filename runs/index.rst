@@ -654,6 +654,66 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X13
+     - top
+     - clock stage on P12's placement: the link subtree's joins to the register tree, measured at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - P13
+     - top
+     - global route, stopped before detailed routing (link subtree joined straight to a first-level net)
+     - -73.9
+     - -10,467
+     - -12.4
+     - 0
+     - -
+     - -
+     - top-closure
+   * - X14
+     - both
+     - flat timing on P12 over T12, all six sessions, clock gates without the conditional arc
+     - -49.6
+     - -10,365
+     - -44.2
+     - -
+     - -
+     - -
+     - top-closure
+   * - X15
+     - top
+     - clock arrivals by register tree branch on the global routes of P12 and P13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X16
+     - top
+     - P14's tree on a fresh global route: link registers against the mean, the ports' reference register
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - P14
+     - top
+     - global route (re-chosen reference), then detailed route and finish
+     - -35.9
+     - -1,649
+     - +12.5
+     - 0
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

@@ -218,3 +218,46 @@ net lay 73 ps after those of the other half at SS (31 ps in P12), and the broadc
 address and the tag macros' read ports straddle the two halves: the worst paths after repair were the tag macros' read
 address and enable in banks 6 and 7 (-73.9 ps) and the tiles' ``rst_n`` (-42.9 ps). P13 was stopped before detailed
 routing, and a straight join is now tried only on a net that every register's clock passes through.
+
+Flat timing of P12 in every mode (X14). X9 timed func only, and its sessions read the kit's clock gate, whose falling arc
+is conditional, so that no rising edge passes a gate held open in shift. ``make flat-timing`` now reads the sequential
+Liberty without that condition, as the hand-off's timing does, and X14 ran all six sessions on P12 over T12:
+
+=======  ======  =========  ==========  ========  ===============
+Mode     Corner  Setup WNS  Setup TNS   Hold WNS  Lead, pins
+=======  ======  =========  ==========  ========  ===============
+func     SS      -49.6      -10,365     -44.2     72.0 to 89.9
+func     FF      +302.8     0           -8.8      54.5 to 69.9
+shift    SS      +705.0     0           -44.2     72.0 to 89.9
+shift    FF      +834.3     0           -8.8      54.5 to 69.9
+mbist    SS      -49.6      -10,365     -44.2     72.0 to 89.9
+mbist    FF      +302.8     0           -8.8      54.5 to 69.9
+=======  ======  =========  ==========  ========  ===============
+
+Shift adds no miss of its own; every mode shares func's decoder setup and link-input hold at SS and the -8.8 ps hold
+into bank 0's resolve register at FF.
+
+P14 is the top built from the committed files of 5406ef6: P13's placement again, and the link subtree joined through a
+buffer to the net of the register tree's root buffer, at +23.3 ps (FF) and +3.2 ps (SS) from the mean after the tree.
+A straight join was not tried, since the TAP's registers on ``tck`` counted among the register paths and left no net
+common to all (mended in eb6732c; X13 had measured that join at +5.2 and -27.0 ps). The tree, the global route and the
+checks on them read as follows:
+
+====================================  ===============  ===============  ===============
+Stage, at SS unless named             P12              P13              P14
+====================================  ===============  ===============  ===============
+Tree: setup WNS                       -164.2 ps        -27.1 ps         -2.1 ps
+Tree: hold WNS at FF                  +14.1 ps         -10.0 ps         -6.2 ps
+Global route: setup WNS               -318.9 ps        -73.9 ps         -35.9 ps
+Global route: setup TNS               -844 ps          -10,467 ps       -1,649 ps
+Global route: hold WNS, SS / FF       +1.2 / +14.2 ps  +11.9 / -12.4 ps +15.0 / +12.5 ps
+Hold buffers                          8,923            6,822            5,647
+====================================  ===============  ===============  ===============
+
+P14's misses at global route all lie on the ``tag_ready`` paths into the resolve's FIFO pointers, block counter and
+output register (20 endpoints listed, the worst -35.9 ps). The global route stage's own repair read them about 25 ps
+worse (-59.3 ps at its end): it times the ports against the reference register chosen on the placement's parasitics,
+whose arrival at SS rose to 976 to 1,002 ps on the global route against a mean of 914 ps (X16), while the report after
+the stage chooses the reference again. The link registers were -23.7 ps (SS) and -3.2 ps (FF) from the mean on a fresh
+global route of P14's tree (X16), so that their clocks moved about 27 ps earlier from the tree's estimate to the global
+route's at both corners. P14 went on to detailed routing.

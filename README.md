@@ -104,8 +104,7 @@ Other targets:
 |---|---|
 | `make model` | Murphi model checks of the slot protocol and the tile pipeline (outside CI; needs the Debian package rumur) |
 | `make -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views` | the tile's flow stage by stage, and its timing views for the top, one corner a session |
-| `make -f flow/top.mk top-final top-ir-early` | the top's flow to GDS, and the early IR run at the bumps that writes the bump fragment of its sign-off configuration |
-| `make -f flow/top.mk top-final-eco` | the same with the scripted timing ECO on the routed top (`flow/scripts/top_eco.tcl`) |
+| `make -f flow/top.mk top-final top-ir-early` | the top's flow to GDS, with the scripted timing ECO on the routed top (`flow/scripts/top_eco.tcl`, threshold swaps only), and the early IR run at the bumps that writes the bump fragment of its sign-off configuration |
 | `make scan-tile`, `make scan-top` | scan shift through every chain of the routed tile and of the routed top (with `-test` targets that must fail on a cut chain) |
 | `make flat-timing` | flat timing of the routed top with its eight tiles, every mode at SS and FF, and the macro clock lead |
 | `make ir-maps-tile`, `make ir-maps-top` | IR maps of both rails at 1.25 x peak: the tile, the top, and both levels combined |
