@@ -714,6 +714,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X17
+     - top
+     - threshold-swap ECO on P12's routed database (not finished to GDS)
+     - +1.7
+     - 0
+     - -49.3
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

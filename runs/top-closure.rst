@@ -261,3 +261,23 @@ whose arrival at SS rose to 976 to 1,002 ps on the global route against a mean o
 the stage chooses the reference again. The link registers were -23.7 ps (SS) and -3.2 ps (FF) from the mean on a fresh
 global route of P14's tree (X16), so that their clocks moved about 27 ps earlier from the tree's estimate to the global
 route's at both corners. P14 went on to detailed routing.
+
+8. ECO by threshold swaps (X17)
+===============================
+
+The ECO stage used to repair timing with new and moved cells and route the changed nets again, and its router took up
+every net of the top (P10d, P10e). ``top_eco.tcl`` now changes no wire: after extracting the routed top it swaps the RVT
+cells on each path that misses setup at SS to the LVT master of the same footprint, round by round, and takes back the
+swaps on any path that then misses hold at SS or FF. X17 ran it on P12's routed database:
+
+======  ======  ===========  ===========  ========
+Stage   Corner  Setup WNS    Setup TNS    Hold WNS
+======  ======  ===========  ===========  ========
+before  SS      -49.6 ps     -10,318 ps   -49.3 ps
+before  FF      +185.0 ps    0            -14.0 ps
+after   SS      +1.7 ps      0            -49.3 ps
+after   FF      +185.0 ps    0            -14.0 ps
+======  ======  ===========  ===========  ========
+
+Two rounds swapped 790 cells (783 for the 353 failing endpoints, then 7), none taken back. The stage mends setup only:
+P12's hold misses come from the link subtree's clock and stay. ``top-final`` now runs the stage before the finish.

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 # Run by make top-eco on the router's result. Cells on the paths that still
 # miss setup at SS after extraction take the LVT master of the same
-# footprint, so that no cell moves and no wire changes. A swap that leaves a
-# hold miss at either corner is taken back. The reroute of earlier ECOs took
-# up every net of the top (runs P10d and P10e), which this stage avoids.
+# footprint, and cells on paths that miss hold take the RVT one, so that no
+# cell moves and no wire changes. A swap or a round of swaps that leaves a
+# new miss of the other kind is taken back. The reroute of earlier ECOs took up every net of the
+# top (runs P10d and P10e), which this stage avoids.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 2_floorplan.sdc
@@ -122,6 +123,63 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 puts $report "swapped $swapped cells to LVT, $restored taken back for hold"
+
+# ============================================================================
+# Hold by slower masters
+# ============================================================================
+# The reverse swap, LVT to RVT, on the paths that miss hold at SS or FF.
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $slower]
+}
+
+set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -scene slow -max]]
+set slowed 0
+for {set round 0} {$round < 10 && [worst_hold] < 0} {incr round} {
+  set hold_before [worst_hold]
+  set round_swaps {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max 0 -sort_by_slack \
+        -group_path_count 400 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $round_swaps [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [slower_master $inst]
+        if {$master eq "NULL"} {
+          continue
+        }
+        dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+      }
+    }
+  }
+  # A round that leaves a new setup miss, or no better hold, goes back whole
+  if {[sta::worst_slack -scene slow -max] < $setup_floor || [worst_hold] <= $hold_before} {
+    dict for {name entry} $round_swaps {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    set round_swaps {}
+  }
+  incr slowed [dict size $round_swaps]
+  set line [format "hold round %d: %d cells to RVT, hold WNS %.1f ps, setup WNS %.1f ps at SS" \
+    $round [dict size $round_swaps] [worst_hold] [sta::worst_slack -scene slow -max]]
+  puts "top_eco: $line"
+  puts $report $line
+  if {![dict size $round_swaps]} {
+    break
+  }
+}
+puts $report "swapped $slowed cells to RVT for hold"
 figures after
 
 close $report

@@ -83,7 +83,6 @@ RTL: the RTL froze at 264a65d. Two changes followed, each with its reason in its
 two copies (S5's setup miss) and the decoder held through the BIST's slot reset (a failing bench case, I9).
 
 ## Building and testing
-## Building and testing
 
 The test command that CI runs is
 
