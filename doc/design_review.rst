@@ -300,3 +300,75 @@ findings are listed below with the same columns. Runs named here are listed in r
      - low
      - Both reworded.
      - document
+
+4. Review of the link subtree's join
+====================================
+
+The change that joins the link registers' subtree to the register tree at a measured tap, judged at SS and FF (section
+14), and hands the scan control trees back to repair was read by a reviewer who had only the requirements, the
+specification and the change. The findings are listed below with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The flow scores a join by the subtree's mean only. A leaf left just short of a pad at both corners, plus a root
+       pad, can put its registers past 47.15 ps while the flow reports success.
+     - high
+     - Open in the flow: it logs the link registers' range at both corners after each try but does not stop on it. The
+       sign-off run judges every register at SS, TT and FF.
+     - top sign-off S14 (port skew at every corner)
+   * - D2
+     - Registers anywhere in the 47.15 ps window lose hold at the link ports, whose minimum budget is 0 ps: a late input
+       register or an early output register fails hold at FF.
+     - medium
+     - Hold repair at the link ports is part of the flow (hold margin 15 ps), and its buffers sit inside the 533 and
+       443 ps budgets. Section 15.1 does not yet state the hold check at the ports.
+     - top sign-off S14 (hold at SS and FF), flat timing
+   * - D3
+     - A straight join loads the register tree and moves R against the tile and macro clocks, which were set before it.
+     - medium
+     - Straight joins are no longer tried; the join is a buffer beside the tap. P13's straight join put the loaded half
+       of the register tree 73 ps after the other at SS on its global route (X15).
+     - global route of P13 (X15), clock stage of P14
+   * - D4
+     - Section 14 still said that the levels stay together at SS because the tile's tree and the pads both scale by
+       1.9, while the register tree scales by about 1.6.
+     - medium
+     - The sentence now gives the measured offsets: on P12 the tile registers' mean lies 111 ps before to 29 ps after
+       the top's at SS (X14). A trunk balanced at both corners is not built.
+     - flat timing X14
+   * - D5
+     - Every join and pad is chosen on the placement's parasitics, and routing moves the arrivals.
+     - medium
+     - Open. P14's link registers moved about 27 ps earlier against the mean from the tree's estimate to a global
+       route's (X16). The routed result is judged by sign-off; no re-padding step after routing exists.
+     - top sign-off S14
+   * - D6
+     - The skew rule did not define R (which registers, which corners) and wrote 47.2 ps for 47.15 ps.
+     - medium
+     - Section 14 now defines R as the mean at the top's own registers, link port registers included, macro and tile
+       clock pins left out, at every corner, with 47.15 ps.
+     - document
+   * - D7
+     - The ``tag_ready`` derivation of 443 ps ignores the skew that the window allows at the capture registers.
+     - low
+     - Open: the ``tag_ready`` paths into the resolve were the only misses on P14's global route (-35.9 ps at SS).
+     - global route of P14, top sign-off S14
+   * - D8
+     - The new paragraph described a different order from the script, no root pads, and pad delays that differ from the
+       script's.
+     - low
+     - The paragraph follows the script and gives the pad delays of run X15.
+     - document
+   * - D9
+     - Nothing checks the scan control trees' slew where they are built.
+     - low
+     - Open in the flow; the sign-off run's slew check covers the routed top.
+     - top sign-off S14 (electrical)

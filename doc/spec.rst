@@ -620,19 +620,25 @@ Bank macro clock pins                          R - 70 ps        macro lead over 
 The trunk is the fastest path to the far row, so the far row's tap sets R. The register tree is delayed behind a chain
 of buffers at the port, the nearer rows get pad buffers until their taps match the far row's, and each bank branch gets
 pad buffers until its macros reach their target. A pad takes about 15 ps at FF, so each group lands within about 8 ps of
-its target on the placement's parasitics. The tile's tree and the pads both scale from FF to SS by a factor of about 1.9
-(240 over 127 ps for the tree, 30 over 15.5 ps for a pad), so the two levels' registers stay together at SS as well
-(estimate). The first built top balanced the tile pins with the
-top's registers, which clocked the tile registers 126 ps late at FF (run X2). That made the macro lead 102 to 125 ps and
+its target on the placement's parasitics. The targets hold at FF only. The tile's tree and the pads scale from FF to SS
+by about 1.9, the trunk's and the register tree's buffers and wires by about 1.6, so at SS the rows part: on P12 the
+tile registers' mean lay from 111 ps before the top's (the far row, with no pads) to 29 ps after it (the near row) at SS
+(run X14). The paths across the tile boundary carry this in their slack; the worst paths at SS in S11 and X14 lie inside the
+decoder and on its link inputs, not across the boundary.
+The first built top balanced the tile pins with the top's registers, which clocked the tile registers 126 ps late at FF (run X2). That made the macro lead 102 to 125 ps and
 put 126 ps of hold at every tile input fed from a top register.
 
-The registers on the link ports must lie within 5% of the period (47.2 ps) of the mean arrival at every corner. They
-leave the tree builder's leaves for a subtree of their own at the south pins: leaves of up to 20 registers in 15 um bins,
-mid buffers of up to eight leaves and one root. Its root joins the register tree itself rather than the port, because a
-chain of pads from the port that met the mean at FF ran 125 ps late at SS (run S11), pads slowing down by 1.9 from FF to
-SS against about 1.6 for the tree's buffers and wires. The flow measures a few nets of the register tree, each joined
-straight or through a buffer, keeps the join whose larger error of the two corners is least, and then pads early
-leaves by whole pads that pass the latest leaf at neither corner.
+The registers on the link ports must lie within 5% of the period (47.15 ps) of R at every corner, R being the mean
+arrival at the top's own registers, link port registers included and macro and tile clock pins left out. They leave the
+tree builder's leaves for a subtree of their own at the south pins: leaves of up to 20 registers in 15 um bins, mid
+buffers of up to eight leaves and one root. Early leaves are first padded by whole pads that pass the latest leaf at
+neither corner. The root then joins the register tree itself rather than the port, because a chain of pads from the
+port that met R at FF ran 125 ps late at SS (run S11): a pad slows down by about 1.9 from FF to SS (16.7 to 32.4 ps), the
+register tree's buffers and wires by about 1.6 (run X15). The flow tries the join, through a buffer beside the tap, on
+the four nets of the register tree whose arrival promises the smallest error, measures each at SS and FF, and keeps the
+one whose larger error of the two corners is least, with root pads where they lower it. A straight join is not used,
+because it loads the tap's branch and moves the top's registers against the tile and macro clocks set before it (run
+P13).
 
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a

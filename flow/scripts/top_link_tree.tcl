@@ -120,7 +120,7 @@ utl::info FLW 175 "Removed $removed tree leaves left without a load."
 # Leaf balance and root tap
 # ============================================================================
 # Pads are cells, which slow down by about 1.9 from FF to SS, while the
-# register tree's buffers and wires slow down by about 1.6 (run X13). A
+# register tree's buffers and wires slow down by about 1.6 (run X15). A
 # subtree that reached the mean through a long chain of pads from the port
 # met it at FF and ran 125 ps late at SS (run S11). Its root is therefore fed
 # from the register tree itself, at the net whose arrival leaves the subtree
@@ -194,7 +194,8 @@ proc pads_within {gap pad_ps} {
     expr {int(floor([dict get $gap $corner] / [dict get $pad_ps $corner]))}}]]
 }
 
-# Pad delay in ps at each corner, from the first pad added
+# Pad delay in ps at each corner, as read on the register chain's pads of P12
+# on its global route (32.4 and 16.7 ps, run X15)
 set pad_ps [dict create slow 32.5 fast 16.5]
 
 # Early leaves are padded towards the latest, by whole pads that pass it at
@@ -232,21 +233,24 @@ utl::info FLW 176 [format "The link subtree takes %.1f ps at FF and %.1f ps at S
   [dict get $own fast] [dict get $own slow]]
 
 # Candidate taps: the outputs of the register tree's buffers on the way from
-# the port to the registers that the tree builder clocks without a gate. A
-# net that every such register's clock passes through is common to them all.
+# the port to the registers that the tree builder clocks without a gate
 set taps [dict create]
-set through [dict create]
-set paths 0
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_full_name $pin] in $sink_names} {
     continue
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
   set found {}
-  set reached 0
   for {set step 0} {$step < 64} {incr step} {
     if {[llength [$net getBTerms]]} {
-      set reached [expr {$net eq $gclk_net}]
+      if {$net eq $gclk_net} {
+        foreach {name driver} $found {
+          set inst_name [[$driver getInst] getName]
+          if {[string match clkbuf_* $inst_name] || [string match clk_register_pad_* $inst_name]} {
+            dict set taps $name $driver
+          }
+        }
+      }
       break
     }
     set driver [$net getFirstOutput]
@@ -255,16 +259,6 @@ foreach pin [sta::all_registers -clock_pins] {
     }
     lappend found [$net getName] $driver
     set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$reached} {
-    incr paths
-    foreach {name driver} $found {
-      dict incr through $name
-      set inst_name [[$driver getInst] getName]
-      if {[string match clkbuf_* $inst_name] || [string match clk_register_pad_* $inst_name]} {
-        dict set taps $name $driver
-      }
-    }
   }
 }
 utl::info FLW 177 "[dict size $taps] candidate taps on the register tree."
@@ -298,12 +292,15 @@ dict for {name driver} $taps {
 set ranked [lsort -real -index 0 $ranked]
 
 # Each try joins the root to a tap through a buffer beside the tap, which
-# keeps the wire off the register tree's net, and on a common net also
-# straight, and measures the result; the best measured join stays. A
-# straight join on a branch loads that branch alone: in P13 it set the
-# broadcast registers below it 54 ps later at SS on the global route.
+# keeps the wire off the register tree's net, and measures the result; the
+# best measured tap stays. A straight join loads the tap's branch, or with
+# it every register, and so moves the top's registers against the tile and
+# macro clocks set before it: in P13 it put the loaded half of the register
+# tree 73 ps after the other at SS on the global route.
 set tap_master BUFx12f_ASAP7_75t_R
 set feed_net [tree_net clk_link_feed_net CLOCK]
+$root_input disconnect
+$root_input connect $feed_net
 set tried {}
 set best {}
 foreach candidate $ranked {
@@ -315,58 +312,41 @@ foreach candidate $ranked {
     break
   }
   lappend tried $name
-  set joins [expr {[dict get $through $name] == $paths ? {buffer straight} : {buffer}}]
-  foreach join $joins {
-    $root_input disconnect
-    if {$join eq "buffer"} {
-      lassign [tree_pin_xy [dict get $taps $name]] x y
-      set tap_buffer [tree_buffer clk_link_tap_buf $tap_master [$block findNet $name] $feed_net \
-        [list [expr {$x + 1.0}] $y]]
-      $root_input connect $feed_net
-    } else {
-      $root_input connect [$block findNet $name]
+  lassign [tree_pin_xy [dict get $taps $name]] x y
+  set tap_buffer [tree_buffer clk_link_tap_buf $tap_master [$block findNet $name] $feed_net \
+    [list [expr {$x + 1.0}] $y]]
+  lassign [link_state $sink_names $round] all_means link_means leaf_means
+  incr round
+  set gap [dict map {corner value} $link_means {expr {[dict get $all_means $corner] - $value}}]
+
+  # Measured best pad count for this tap
+  set choice {}
+  for {set count 0} {$count < 12} {incr count} {
+    set worst 0.0
+    foreach corner $corners {
+      set worst [expr {max($worst, abs([dict get $gap $corner] - $count * [dict get $pad_ps $corner]))}]
     }
-    lassign [link_state $sink_names $round] all_means link_means leaf_means
-    incr round
-    set gap [dict map {corner value} $link_means {expr {[dict get $all_means $corner] - $value}}]
-    # Measured best pad count for this join
-    set choice {}
-    for {set count 0} {$count < 12} {incr count} {
-      set worst 0.0
-      foreach corner $corners {
-        set worst [expr {max($worst, abs([dict get $gap $corner] - $count * [dict get $pad_ps $corner]))}]
-      }
-      if {$choice eq "" || $worst < [lindex $choice 0]} {
-        set choice [list $worst $count]
-      }
-    }
-    utl::info FLW 178 [format "Tap %s %s at %.0f um: predicted %.1f ps, measured gaps %.1f ps at FF and %.1f ps at SS, best %d pads for %.1f ps" \
-      $name $join $distance $predicted [dict get $gap fast] [dict get $gap slow] [lindex $choice 1] [lindex $choice 0]]
-    if {$best eq "" || [lindex $choice 0] < [lindex $best 0]} {
-      set best [list {*}$choice $name $join]
-    }
-    if {$join eq "buffer"} {
-      [$tap_buffer findITerm A] disconnect
-      [$tap_buffer findITerm Y] disconnect
-      odb::dbInst_destroy $tap_buffer
+    if {$choice eq "" || $worst < [lindex $choice 0]} {
+      set choice [list $worst $count]
     }
   }
+  utl::info FLW 178 [format "Tap %s at %.0f um: predicted %.1f ps, measured gaps %.1f ps at FF and %.1f ps at SS, best %d pads for %.1f ps" \
+    $name $distance $predicted [dict get $gap fast] [dict get $gap slow] [lindex $choice 1] [lindex $choice 0]]
+  if {$best eq "" || [lindex $choice 0] < [lindex $best 0]} {
+    set best [list {*}$choice $name]
+  }
+  [$tap_buffer findITerm A] disconnect
+  [$tap_buffer findITerm Y] disconnect
+  odb::dbInst_destroy $tap_buffer
 }
 if {$best eq ""} {
   error "top_link_tree: no tap on the register tree"
 }
-lassign $best worst pads name join
-$root_input disconnect
-if {$join eq "buffer"} {
-  lassign [tree_pin_xy [dict get $taps $name]] x y
-  tree_buffer clk_link_tap_buf $tap_master [$block findNet $name] $feed_net [list [expr {$x + 1.0}] $y]
-  $root_input connect $feed_net
-} else {
-  odb::dbNet_destroy $feed_net
-  $root_input connect [$block findNet $name]
-}
+lassign $best worst pads name
+lassign [tree_pin_xy [dict get $taps $name]] x y
+tree_buffer clk_link_tap_buf $tap_master [$block findNet $name] $feed_net [list [expr {$x + 1.0}] $y]
 if {$pads > 0} {
   pad_input $root_inst $pads $pad_master clk_link_root_pad
 }
 link_state $sink_names $round
-utl::info FLW 174 "Link subtree fed from $name ($join) with $::link_pad_count pads in all."
+utl::info FLW 174 "Link subtree fed from $name with $::link_pad_count pads in all."
