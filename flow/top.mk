@@ -20,6 +20,10 @@ TOP_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_ORFS         = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                    NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS_FILE) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_ARGS)
 
+# The ECO stage may swap cells to SLVT, so it and every stage after it load
+# all three threshold flavours (LEF, Liberty and GDS).
+TOP_ORFS_ECO     = $(TOP_ORFS) ASAP7_USE_VT="RVT LVT SLVT"
+
 # ============================================================================
 # Stage inputs
 # ============================================================================
@@ -99,25 +103,25 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) route
 
 # The ECO stage (top_eco.tcl) swaps cells on the paths that the extracted
-# routed top still misses at SS to LVT masters of the same footprint, so no
-# wire changes. It reads the router's result, 5_3_fillcell.odb, and its own
+# routed top still misses at SS to faster threshold flavours of the same
+# footprint, so no wire changes. It reads the router's result, 5_3_fillcell.odb, and its own
 # result replaces 5_route.odb, which the finish stage reads. It is redone
 # when the route is newer than its result or its inputs change.
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    TOP_ECO_REPORT=$(TOP_WORK)/eco_report.txt || exit 1; \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 top-final: top-eco $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) finish
+	$(TOP_ORFS_ECO) finish
 
 # Input transitions at the tile pins, for the tile's sign-off views
 top-tile-slews: top-final
 	for corner in slow fast; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/tile_slews.tcl CORNERS=$$corner \
+	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/tile_slews.tcl CORNERS=$$corner \
 	    TILE_SLEWS_DIR=$(TOP_WORK)/tile_slews RUN_LOG_NAME_STEM=6_tile_slews_$$corner || exit 1; \
 	done
 

@@ -2,9 +2,9 @@
 # top_eco.tcl  Threshold-swap timing ECO on the routed top
 # ----------------------------------------------------------------------------
 # Run by make top-eco on the router's result. Cells on the paths that still
-# miss setup at SS after extraction take the LVT master of the same
-# footprint, and cells on paths that miss hold take the RVT one, so that no
-# cell moves and no wire changes. A swap or a round of swaps that leaves a
+# miss setup at SS after extraction take the next faster threshold flavour
+# of the same footprint (RVT to LVT, LVT to SLVT), and cells on paths that
+# miss hold the slower one, so that no cell moves and no wire changes. A swap or a round of swaps that leaves a
 # new miss of the other kind is taken back. The reroute of earlier ECOs took up every net of the
 # top (runs P10d and P10e), which this stage avoids.
 
@@ -44,7 +44,34 @@ proc worst_hold {} {
 }
 
 figures before
-set hold_floor [tcl::mathfunc::min 0.0 [worst_hold]]
+
+# Endpoints that miss hold before the swaps; a swap that makes any other
+# endpoint miss hold is taken back
+proc hold_failing {} {
+  set ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max 0 -group_path_count 5000 \
+        -endpoint_path_count 1] {
+      dict set ends [get_full_name [get_property $path endpoint]] $path
+    }
+  }
+  return $ends
+}
+set hold_known [hold_failing]
+
+# SLVT stays under a tenth of the standard cells, well inside the
+# specification's quarter
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isFiller]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+}
+set slvt_limit [expr {$cells / 10}]
 
 # ============================================================================
 # Threshold swaps
@@ -53,7 +80,7 @@ set hold_floor [tcl::mathfunc::min 0.0 [worst_hold]]
 # RVT cells on each one's worst path, clock tree and tile boundary aside.
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
+  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
     return NULL
   }
   return [[ord::get_db] findMaster $faster]
@@ -82,6 +109,12 @@ for {set round 0} {$round < 20} {incr round} {
       if {$master eq "NULL" || [[$inst getMaster] isBlock]} {
         continue
       }
+      if {[string match *_SL [$master getName]]} {
+        if {$slvt >= $slvt_limit} {
+          continue
+        }
+        incr slvt
+      }
       dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
       $inst swapMaster $master
     }
@@ -91,30 +124,30 @@ for {set round 0} {$round < 20} {incr round} {
   }
 
   # Swaps on paths that now miss hold go back
-  if {[worst_hold] < $hold_floor} {
-    set failing {}
-    foreach corner {slow fast} {
-      foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $hold_floor \
-          -group_path_count 1000 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-          set iterm [sta::sta_to_db_pin [get_property $point pin]]
-          if {$iterm ne "NULL"} {
-            dict set failing [[$iterm getInst] getName] 1
-          }
+  set failing {}
+  dict for {endpoint path} [hold_failing] {
+    if {![dict exists $hold_known $endpoint]} {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm ne "NULL"} {
+          dict set failing [[$iterm getInst] getName] 1
         }
       }
     }
-    dict for {name entry} $round_swaps {
-      if {[dict exists $failing $name]} {
-        lassign $entry inst master
-        $inst swapMaster $master
-        dict unset round_swaps $name
-        incr restored
+  }
+  dict for {name entry} $round_swaps {
+    if {[dict exists $failing $name]} {
+      lassign $entry inst master
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr slvt -1
       }
+      $inst swapMaster $master
+      dict unset round_swaps $name
+      incr restored
     }
   }
   incr swapped [dict size $round_swaps]
-  set line [format "round %d: %d failing endpoints, %d cells to LVT, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
+  set line [format "round %d: %d failing endpoints, %d cells swapped, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
     $round [llength $paths] [dict size $round_swaps] [sta::worst_slack -scene slow -max] [worst_hold]]
   puts "top_eco: $line"
   puts $report $line
@@ -122,7 +155,7 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
-puts $report "swapped $swapped cells to LVT, $restored taken back for hold"
+puts $report "swapped $swapped cells to a faster flavour, $restored taken back for hold; $slvt SLVT of $cells cells"
 
 # ============================================================================
 # Hold by slower masters
