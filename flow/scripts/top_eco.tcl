@@ -14,6 +14,17 @@ set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
+
+# The routed database holds only the flavours that the flow placed; the
+# others' abstracts are read in so that their masters can be swapped in.
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[string match *asap7sc7p5t_28_*_1x_*.lef $lef] && [$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
+if {[$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  error "top_eco: no SLVT masters in the database"
+}
 set report [open $::env(TOP_ECO_REPORT) w]
 
 # The SDC written before the tree has no reference pins, which OpenSTA
