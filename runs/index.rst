@@ -724,6 +724,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X18
+     - top
+     - ECO stage with LVT swaps alone on P14's routed database (not finished to GDS)
+     - -39.5
+     - -3,317
+     - -29.6
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

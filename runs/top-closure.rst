@@ -281,3 +281,11 @@ after   FF      +185.0 ps    0            -14.0 ps
 
 Two rounds swapped 790 cells (783 for the 353 failing endpoints, then 7), none taken back. The stage mends setup only:
 P12's hold misses come from the link subtree's clock and stay. ``top-final`` now runs the stage before the finish.
+
+P14's detailed route took 40 minutes on 12 threads (34.4 GB at its peak) and ended with no violation. The ECO stage with
+LVT swaps alone (X18) read P14's extracted route at -50.5 ps setup at SS (TNS -4,174 ps) and -29.7 ps hold, and took
+setup to -39.5 ps with 222 swaps: every endpoint left was a ``tag_ready`` path into the resolve (155 endpoints), whose
+cells the global route's repair had already made LVT. Its hold misses were a tag macro's read data into the bank's
+``resolve_tags`` (48 endpoints, -16.8 ps at SS), the decoder's entries into the launch register (41, -12.5 ps at FF) and
+single scan hops (the worst -29.7 ps). The stage now also swaps LVT cells to SLVT, under a tenth of the cells, and takes
+back any swap that makes an endpoint miss hold that met it before.

@@ -57,13 +57,13 @@ proc worst_hold {} {
 figures before
 
 # Endpoints that miss hold before the swaps; a swap that makes any other
-# endpoint miss hold is taken back
+# endpoint miss hold, or one of these miss it by more, is taken back
 proc hold_failing {} {
   set ends {}
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -scene $corner -slack_max 0 -group_path_count 5000 \
         -endpoint_path_count 1] {
-      dict set ends [get_full_name [get_property $path endpoint]] $path
+      dict set ends "$corner [get_full_name [get_property $path endpoint]]" [list [get_property $path slack] $path]
     }
   }
   return $ends
@@ -87,8 +87,11 @@ set slvt_limit [expr {$cells / 10}]
 # ============================================================================
 # Threshold swaps
 # ============================================================================
-# Each round takes the failing endpoints at SS, worst first, and swaps the
-# RVT cells on each one's worst path, clock tree and tile boundary aside.
+# Each round takes the endpoints within 5 ps of failing at SS, worst first,
+# and swaps the cells on each one's worst path, clock tree and tile boundary
+# aside. The margin covers the difference between this extraction and
+# sign-off's.
+set setup_margin 5e-12
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
@@ -100,7 +103,7 @@ proc faster_master {inst} {
 set swapped 0
 set restored 0
 for {set round 0} {$round < 20} {incr round} {
-  set paths [find_timing_paths -path_delay max -scene slow -slack_max 0 -sort_by_slack \
+  set paths [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin -sort_by_slack \
     -group_path_count 400 -endpoint_path_count 1]
   if {![llength $paths]} {
     break
@@ -136,8 +139,9 @@ for {set round 0} {$round < 20} {incr round} {
 
   # Swaps on paths that now miss hold go back
   set failing {}
-  dict for {endpoint path} [hold_failing] {
-    if {![dict exists $hold_known $endpoint]} {
+  dict for {endpoint entry} [hold_failing] {
+    lassign $entry slack path
+    if {![dict exists $hold_known $endpoint] || $slack < [lindex [dict get $hold_known $endpoint] 0] - 1e-12} {
       foreach point [get_property $path points] {
         set iterm [sta::sta_to_db_pin [get_property $point pin]]
         if {$iterm ne "NULL"} {
