@@ -27,13 +27,12 @@ if {[$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
 }
 set report [open $::env(TOP_ECO_REPORT) w]
 
-# The SDC written before the tree has no reference pins, which OpenSTA
-# cannot replace once set, so the port budgets are set here from the mean
-# arrival on the extracted wires, as sign-off sets them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The parasitics come from top_eco_extract.tcl, since extraction in this
+# session would drop the router's patches from the database it writes. The
+# SDC written before the tree has no reference pins, which OpenSTA cannot
+# replace once set, so the port budgets are set here from the mean arrival
+# on the extracted wires, as sign-off sets them.
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
 read_spef $spef
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
