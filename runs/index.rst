@@ -734,6 +734,36 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X19
+     - top
+     - hold buffers and an incremental route on P14's database, stopped: the router took up every net
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - S14
+     - top
+     - full sign-off run on P14 after the first ECO stage, stopped in DRC: the ECO had dropped the router's patches
+     - -2.2
+     - -3
+     - -32.8
+     - -
+     - -
+     - -
+     - top-closure
+   * - C6
+     - both
+     - make test on a clean clone, commit 457847c
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

@@ -289,3 +289,34 @@ cells the global route's repair had already made LVT. Its hold misses were a tag
 ``resolve_tags`` (48 endpoints, -16.8 ps at SS), the decoder's entries into the launch register (41, -12.5 ps at FF) and
 single scan hops (the worst -29.7 ps). The stage now also swaps LVT cells to SLVT, under a tenth of the cells, and takes
 back any swap that makes an endpoint miss hold that met it before.
+
+The stage with SLVT swaps and a 5 ps setup margin then read P14's extracted route at +0.2 ps setup at SS after 531
+swaps (315 SLVT cells of 53,286, under the tenth that the stage allows), and left hold at -29.7 ps, as no swap can add
+delay. The finish stage then ran on that database.
+
+X19 tried the hold misses by buffers on a copy of P14's database: fillers out, ``global_route -start_incremental``,
+``repair_timing -hold`` (165 endpoints, 179 cells changed, hold +3.1 ps on the extraction), the old cells locked through
+``detailed_placement``, the wires of the 362 touched nets destroyed, ``global_route -end_incremental`` and
+``detailed_route``. The router again assigned tracks to every net of the top (167,904 vertical wires) and counted
+699,688 violations at 30% of its first pass, as in P10d and P10e, and the trial was stopped at 33 GB. The script was not
+kept. Routing only the touched nets needs the others held as special nets in a scratch session, which was not tried.
+
+9. Sign-off of P14 (S14, S15)
+=============================
+
+S14 ran the full sign-off on P14 after the ECO stage and was stopped in its DRC check, because its routing check had
+found the cause of a fault in the ECO itself:
+
+::
+
+    FAIL  routing      5 of 18 items passed, 2002 s
+            fail rules/Min_Area/M2: 26277 in .../routing/violations.txt
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO session extracted parasitics on the database that it then wrote, and extraction drops the router's min-area
+patches, so the routed top lost them (34,209 min-area and 4,058 corner-spacing violations in S14, where the router had
+ended clean). The lvs group also found one M2 shape of the database missing from the GDS. Extraction now runs in a
+session of its own (``top_eco_extract.tcl``), and the ECO and the finish were run again on P14's route for S15. The
+timing figures of S14 do not depend on the patches: setup -2.2 ps at SS on three link inputs (``prim_data`` into the
+decoder's first entry), hold -29.6 ps (SS), -31.0 ps (TT) and -32.8 ps (FF), the link registers 94.3 ps (SS), 64.6 ps
+(TT) and 48.7 ps (FF) before the mean, 16 pins over the slew limit at SS, and one register's clock slew of 70.4 ps at TT.

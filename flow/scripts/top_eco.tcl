@@ -107,30 +107,34 @@ for {set round 0} {$round < 20} {incr round} {
   if {![llength $paths]} {
     break
   }
-  set round_swaps {}
+  # Cells of every path first: a swap retimes the design, which leaves the
+  # path objects found before it invalid
+  set candidates {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm eq "NULL"} {
-        continue
+      if {$iterm ne "NULL" && [lsearch -exact $candidates [$iterm getInst]] < 0} {
+        lappend candidates [$iterm getInst]
       }
-      set inst [$iterm getInst]
-      if {[dict exists $round_swaps [$inst getName]] || [$inst isDoNotTouch]} {
-        continue
-      }
-      set master [faster_master $inst]
-      if {$master eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[string match *_SL [$master getName]]} {
-        if {$slvt >= $slvt_limit} {
-          continue
-        }
-        incr slvt
-      }
-      dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
-      $inst swapMaster $master
     }
+  }
+  set round_swaps {}
+  foreach inst $candidates {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set master [faster_master $inst]
+    if {$master eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match *_SL [$master getName]]} {
+      if {$slvt >= $slvt_limit} {
+        continue
+      }
+      incr slvt
+    }
+    dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
+    $inst swapMaster $master
   }
   if {![dict size $round_swaps]} {
     break
@@ -187,27 +191,29 @@ set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -scene slow -max]]
 set slowed 0
 for {set round 0} {$round < 10 && [worst_hold] < 0} {incr round} {
   set hold_before [worst_hold]
-  set round_swaps {}
+  set candidates {}
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -scene $corner -slack_max 0 -sort_by_slack \
         -group_path_count 400 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "NULL"} {
-          continue
+        if {$iterm ne "NULL" && [lsearch -exact $candidates [$iterm getInst]] < 0} {
+          lappend candidates [$iterm getInst]
         }
-        set inst [$iterm getInst]
-        if {[dict exists $round_swaps [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        set master [slower_master $inst]
-        if {$master eq "NULL"} {
-          continue
-        }
-        dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
-        $inst swapMaster $master
       }
     }
+  }
+  set round_swaps {}
+  foreach inst $candidates {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [slower_master $inst]
+    if {$master eq "NULL"} {
+      continue
+    }
+    dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
+    $inst swapMaster $master
   }
   # A round that leaves a new setup miss, or no better hold, goes back whole
   if {[sta::worst_slack -scene slow -max] < $setup_floor || [worst_hold] <= $hold_before} {
