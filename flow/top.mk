@@ -34,7 +34,7 @@ TOP_CTS_IN      := flow/scripts/top_tree_procs.tcl flow/scripts/top_clock_detach
 TOP_GRT_IN      := flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_PLACE_IN    := flow/scripts/top_layer_rc.tcl flow/scripts/top_pre_place.tcl flow/scripts/top_tree_procs.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_report.tcl $(TOP_CONFIG)
 TOP_ROUTE_IN    := $(TOP_CONFIG)
-TOP_ECO_IN      := flow/scripts/top_eco_extract.tcl flow/scripts/top_eco.tcl $(TOP_CONFIG)
+TOP_ECO_IN      := flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_CONFIG)
 TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
 
 # A stage is redone when the content of its inputs, or the make arguments,
@@ -110,9 +110,9 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract || exit 1; \
 	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    TOP_ECO_REPORT=$(TOP_WORK)/eco_report.txt || exit 1; \
+	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply || exit 1; \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 

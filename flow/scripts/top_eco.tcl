@@ -27,12 +27,16 @@ if {[$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
 }
 set report [open $::env(TOP_ECO_REPORT) w]
 
-# The parasitics come from top_eco_extract.tcl, since extraction in this
-# session would drop the router's patches from the database it writes. The
-# SDC written before the tree has no reference pins, which OpenSTA cannot
-# replace once set, so the port budgets are set here from the mean arrival
-# on the extracted wires, as sign-off sets them.
+# The SDC written before the tree has no reference pins, which OpenSTA
+# cannot replace once set, so the port budgets are set here from the mean
+# arrival on the extracted wires, as sign-off sets them. Extraction drops
+# the router's patches from the database in memory, so this session writes
+# only the list of swaps, and top_eco_apply.tcl applies it to the router's
+# database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
 read_spef $spef
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -54,6 +58,10 @@ proc worst_hold {} {
 }
 
 figures before
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 # Endpoints that miss hold before the swaps; a swap that makes any other
 # endpoint miss hold, or one of these miss it by more, is taken back
@@ -236,4 +244,13 @@ puts $report "swapped $slowed cells to RVT for hold"
 figures after
 
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Swap list: instance and new master, one a line
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] ne $master} {
+    puts $swaps "[$inst getName] $master"
+  }
+}
+close $swaps

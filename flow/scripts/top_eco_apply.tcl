@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# top_eco_apply.tcl  Threshold swaps of the ECO on the router's database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 2_floorplan.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[string match *asap7sc7p5t_28_*_1x_*.lef $lef] && [$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
+
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+  lassign $line name master_name
+  set inst   [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "top_eco_apply: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+  incr count
+}
+close $swaps
+utl::info FLW 190 "Swapped $count cells to the ECO's masters."
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
