@@ -16,7 +16,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
-  lassign $line name master_name
+  lassign [split $line " "] name master_name
   set inst   [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
