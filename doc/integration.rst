@@ -113,26 +113,25 @@ off at SS (0.63 V, 100 C), and hold at SS and FF.
 delay chain, and a trunk up the spine feeds the tile clock pins and the bank macros with one tap per tile row. A tile's
 own tree takes 127 ps from its clock pin to the mean of its registers at FF and 240 ps at SS (runs X2 and S7). The trunk
 clocks the tile pins that much ahead, so that the registers of both levels share one edge (specification section 14).
-The targets are mean arrivals at FF counted from the ``gclk`` pin, with R the mean arrival at the top's registers. They
-are listed below beside the arrivals on the placement of run P12.
+The targets are mean arrivals at FF counted from the ``gclk`` pin, with R the mean arrival at the top's registers. The
+routed top P14 gives the arrivals below (flat timing, run X20, and sign-off, run S14).
 
 ==========================================  ===============  ==============================
-Sinks                                       Target at FF     P12, placement (estimate)
+Sinks                                       Target at FF     P14, routed, at FF
 ==========================================  ===============  ==============================
-top registers, link registers included      R                486.2 ps
-tile clock pins                             R - 127 ps       354.9 to 359.0 ps
-bank macro clock pins                       R - 70 ps        405.3 to 425.3 ps
+top registers, link registers included      R                454.5 ps (785.5 ps at SS)
+tile registers (mean of each tile)          R                446.2 to 468.5 ps
+bank macro clock pins                       R - 70 ps        lead 54.8 to 70.2 ps
+link port registers                         R +/- 47.15 ps   up to 48.7 ps before R
 ==========================================  ===============  ==============================
 
-R is thus about 486 ps at FF. The link registers then receive a subtree of their own, padded until they meet the mean,
-which moved the mean to 494 ps in P12. These figures rest on placement parasitics. The routed R at FF and at SS is
-reported by the flat timing check (``make flat-timing``) on the final routed top, as the mean arrival at the top's
-registers for each mode and corner. That check has not yet run on a top built to these targets.
+The link port registers lie up to 94.3 ps before R at SS and 64.6 ps at TT, which is outside the 47.15 ps that sign-off
+allows (listed in the known limits).
 
 The link budgets of the interface description (380 ps and 470 ps) count from R, not from the ``gclk`` pin (design review
 C12). A chip clock tree that is balanced at the block's ``gclk`` pin must therefore count an insertion delay of R behind
 that pin, so that the neighbours' link registers and the block's are clocked together. Sign-off holds every link
-register within 47.2 ps (5% of the period) of R at each corner. ``tck`` needs no balancing with ``gclk``, because the
+register within 47.15 ps (5% of the period) of R at each corner. ``tck`` needs no balancing with ``gclk``, because the
 TAP pins are timed against ``tck``'s own mean arrival.
 
 4. Reset
@@ -234,23 +233,23 @@ them. ``make ir-maps-top`` draws the maps of both rails for the top and for both
 
 The block has 72 scan chains (``scan_in[71:0]``, ``scan_out[71:0]``), shifted at 100 MHz with ``scan_en`` and
 ``scan_mode`` high and ``rst_n`` held high. ``scan_mode`` holds every clock gate open. The TAP flops and the first stage
-of each synchronizer are kept off the chains. Run X1 shifted a random stream through all 72 chains of the routed top
-P10c with the routed tile T10 in every tile, and each chain returned it. The chains are listed below.
+of each synchronizer are kept off the chains. Run X23 shifted a random stream through all 72 chains of the routed top
+P14 with the routed tile T12 in every tile, and each chain returned it. The chains are listed below.
 
 ==============  ===========================  ==================  ============
 Chains          Flops of                     Length              Run
 ==============  ===========================  ==================  ============
-8t + c          chain c of tile t            577 or 578 flops    X1
-64 to 71        the top's own logic          563 to 566 flops    X1
+8t + c          chain c of tile t            577 or 578 flops    X23
+64 to 71        the top's own logic          604 to 607 flops    X23
 ==============  ===========================  ==================  ============
 
-One load therefore takes 578 shifts, 5.78 us at 100 MHz.
+One load therefore takes 607 shifts, 6.07 us at 100 MHz.
 
 ``scan_en`` and ``scan_mode`` are static in every sign-off mode (section 7). They are 0 in func and mbist and 1 in
 shift, and no path from them is timed at 1.06 GHz. The tester must change ``scan_en`` only while ``gclk`` runs at the
 shift rate or is stopped, and allow one 10 ns period before the next edge. A capture cycle, with ``scan_en`` low and
-``scan_mode`` high, is not one of the signed-off modes. On the top each pin drives a buffer tree of its own (270 and 33
-buffers on the placement of run P12). The routed top P10c predates these trees (section 8).
+``scan_mode`` high, is not one of the signed-off modes. On the top each pin drives a buffer tree of its own, built
+after placement (273 and 30 buffers in P14) and repaired with the rest of the logic.
 
 6.2 TAP and memory BIST
 -----------------------
@@ -277,7 +276,7 @@ given in the interface description, sections 5.5 and 5.6.
 
 ``make mbist-sim`` runs the BIST on the final netlists of both levels, started and read through the TAP pins alone. It
 reads no delays, so it shows function at the BIST's clock rates, not timing. Its three cases passed on the routed top
-P10c with the tile T10 in every tile, as listed below.
+P14 with the tile T12 in every tile (run X23), as listed below.
 
 ==================  =========================================================================  ===============
 Case                Checks                                                                     Result
@@ -287,8 +286,8 @@ fault               bit 0 of tile 5's first tag macro stuck at 1 sets its fail-m
 reset_after_done    ``rst_n`` in each of the four windows of interface section 5.6             34 of 34 pass
 ==================  =========================================================================  ===============
 
-Every run that reached ``done`` held ``prim_ready`` low for 396 gclk cycles on the idle block. ``make mbist-sim-test``
-ties one macro's write enable low in a copy of the netlist, and the simulation then fails as it must.
+Every run that reached ``done`` held ``prim_ready`` low for 397 gclk cycles on the idle block (396 on P10c). ``make
+mbist-sim-test`` ties one macro's write enable low in a copy of the netlist, and the simulation then fails as it must.
 
 7. Timing modes
 ===============
@@ -320,9 +319,8 @@ copy of the sequential Liberty without that condition, and a chip team that time
 8. Known limits
 ===============
 
-The routed top has not passed sign-off. The limits below stand open, each with the run that measured it. Runs P10c, S5
-and X2 predate the clocking of section 3.2 and the two-copy spine stage of specification section 5.2, neither of which
-has yet been routed.
+The routed top has not passed sign-off. The limits below stand open on the routed top P14, each with the run that
+measured it.
 
 .. list-table::
    :header-rows: 1
@@ -331,35 +329,21 @@ has yet been routed.
    * - Limit
      - Figure
      - Run
-   * - The block does not yet meet 1.06 GHz at SS. The worst path is the broadcast into tile 7.
-     - setup -118.8 ps at SS, -154.8 ps in flat timing
-     - S5, X2
-   * - The scripted timing ECO repaired that setup, but its router took up every net of the top and did not finish.
-     - +0.02 ps after repair, router stopped
-     - P10d, P10e
-   * - Hold fails on one tile scan input, and on tile inputs in flat timing.
-     - -43.1 ps at SS, and -21.3 ps at SS and -4.3 ps at FF in flat timing
-     - S5, X2
-   * - The link registers lie further from R than the link budgets assume.
-     - up to 68.7 ps at FF, limit 47.2 ps
-     - S5
-   * - The clock slew at the TAP reset synchronizer is too high.
-     - 127 ps at TT, limit 60 ps
-     - S5
-   * - ``scan_en`` is unbuffered on the routed top, so shift is not timed with real slew.
-     - 216 ns on 4,583 pins
-     - S5
-   * - Gate-level simulation of the top from random start values fails, because the tile's write-back assertion fired
-       before reset. The tile's netlists now pass every reset case from random start values.
-     - seeds 2 and 3 fail at time 0
-     - S5, S8
+   * - Hold fails after routing on a few dozen paths out of the link registers and macros: a scan hop from the
+       decoder's count into the tracker, the tag macros' read data into the banks' resolve registers, and the decoder's
+       entries into its launch register. The routed-database ECO swaps threshold flavours only and cannot add delay.
+     - @HOLDFIG@
+     - @HOLDRUN@
+   * - Setup at SS is met by the ECO's threshold swaps with no margin, on the ``tag_ready`` and ``prim_data`` inputs.
+     - @SETUPFIG@
+     - @SETUPRUN@
+   * - The link registers' clock subtree, balanced on the estimated parasitics, arrives before R after routing.
+     - @SKEWFIG@
+     - @SKEWRUN@
+   * - A few pins exceed the 320 ps slew limit at SS, and one register's clock slew exceeds 60 ps at TT.
+     - @SLEWFIG@
+     - @SLEWRUN@
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
-       of P10c finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
-     - 1,936 n-wells counted without a tap, 0 of 5,316 in the layer check
-     - S5
-   * - The macro clock lead is outside its target.
-     - 101.9 to 124.8 ps at FF, target 70 +/- 20 ps
-     - X2
-   * - Flat timing finds top drivers whose parasitics are incomplete. They were not examined one by one.
-     - 2,176 drivers
-     - X2
+       finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
+     - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check
+     - S15, ``make wells-top``

@@ -764,6 +764,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X21
+     - top
+     - sign-off routing check alone on P14's router result before the ECO: pass
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

@@ -320,3 +320,6 @@ session of its own (``top_eco_extract.tcl``), and the ECO and the finish were ru
 timing figures of S14 do not depend on the patches: setup -2.2 ps at SS on three link inputs (``prim_data`` into the
 decoder's first entry), hold -29.6 ps (SS), -31.0 ps (TT) and -32.8 ps (FF), the link registers 94.3 ps (SS), 64.6 ps
 (TT) and 48.7 ps (FF) before the mean, 16 pins over the slew limit at SS, and one register's clock slew of 70.4 ps at TT.
+
+X21 ran the routing check alone on P14's router result before the ECO: ``PASS routing 6 of 6 items passed``, which
+places the violations of S14 in the ECO's database.
