@@ -332,18 +332,18 @@ measured it.
    * - Hold fails after routing on a few dozen paths out of the link registers and macros: a scan hop from the
        decoder's count into the tracker, the tag macros' read data into the banks' resolve registers, and the decoder's
        entries into its launch register. The routed-database ECO swaps threshold flavours only and cannot add delay.
-     - @HOLDFIG@
-     - @HOLDRUN@
+     - -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (55, 4 and 82 endpoints)
+     - S14, X20
    * - Setup at SS is met by the ECO's threshold swaps with no margin, on the ``tag_ready`` and ``prim_data`` inputs.
-     - @SETUPFIG@
-     - @SETUPRUN@
+     - -2.2 ps at SS on three ``prim_data`` inputs; +0.2 ps in flat timing
+     - S14, X20
    * - The link registers' clock subtree, balanced on the estimated parasitics, arrives before R after routing.
-     - @SKEWFIG@
-     - @SKEWRUN@
+     - 94.3 ps (SS), 64.6 ps (TT) and 48.7 ps (FF) before R, limit 47.15 ps
+     - S14
    * - A few pins exceed the 320 ps slew limit at SS, and one register's clock slew exceeds 60 ps at TT.
-     - @SLEWFIG@
-     - @SLEWRUN@
+     - 16 pins over 320 ps at SS (460 ps at worst), 1 at TT and FF; 70.4 ps of clock slew at TT
+     - S14
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
        finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
      - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check
-     - S15, ``make wells-top``
+     - S14, ``make wells-top``

@@ -8,11 +8,13 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P12: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p12.png)
+![Routed top P14: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p14.png)
 
 **The design is not signed off.** The tile passes its full `signoff run` on its final GDS and RTL, recorded (S9, S10).
-The top is routed to GDS (P12) and its full `signoff run` (S11) fails; the misses are listed below and in
-`signoff/pending`. The figures below come from commit 57bb06d and the runs it made (runs/index.rst, section 3).
+The top is routed to GDS with its ECO (P14). Its full `signoff run` S14 was stopped in its DRC check once its routing
+check had found a fault of the first ECO stage, which dropped the router's patches and has since been mended; its other
+misses are listed below and in `signoff/pending`. The figures below come from the runs named beside them
+(runs/index.rst, section 3, gives each run's commit).
 
 ## Targets and measured results
 
@@ -21,66 +23,66 @@ described in [runs/index.rst](runs/index.rst)).
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top -49.6 ps (decoder, one packet entry to the launch register); flat -49.6 ps | S9, S11, X9 |
-| Hold at SS and FF | tile +4.9 ps; top -49.6 ps at SS on the link input `prim_data` into the decoder's entries, -8.8 ps at FF | S9, S11 |
-| Modes func, shift, mbist | tile passes all; top shift meets setup, every mode shares the hold misses above | S9, S11 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S11 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top -2.2 ps on three `prim_data` inputs (S14); +0.2 ps in the ECO's own extraction; flat +0.2 ps (X20) | S9, S14, X20 |
+| Hold at SS and FF | tile +4.9 ps; top -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (S14), out of the link registers and the tag macros | S9, S14 |
+| Modes func, shift, mbist | tile passes all; top: every mode shares the misses above | S9, S14 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S14 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.80 x 129.60 um at 58.3% (cells and taps over the core), die 8,822.6 um2 | S9, `make check-floorplan-routed` |
-| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | P12, S11 |
-| Both links on the south edge in bit order | pass (floorplan check) | P12 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, S11 |
-| SLVT at most 25% of cells | tile 15%; top 0% | T12, P12 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.63%/0.73% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S12, X10 |
+| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | P14 |
+| Both links on the south edge in bit order | pass (floorplan check) | P14 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, P14 |
+| SLVT at most 25% of cells | tile 15%; top 0.6% (315 of 53,286 cells, from the ECO) | T12, P14 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.63%/0.73% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS); sign-off's own ir check passes on P14 | S9, S12, X10, S14 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
-| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S11 |
-| Scan chains of at most 1,000 flops | 72 chains of 563 to 578 flops shift through the routed top and tiles | X6 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X7 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.5 to 69.9 ps at the pins, 54.2 to 69.5 ps on the write strobes | X9 |
-| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF FAIL | S9, S10, S11 |
+| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S14 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X23 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X23 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.2 ps at the pins, 54.5 to 69.8 ps on the write strobes | X20 |
+| Sign-off | tile: SIGNOFF PASS, recorded; top: not signed off (S14 stopped; see below) | S9, S10, S14 |
 
 ## Status
 
-Closed in this round, each at its cause (runs/tile-closure.rst, runs/top-closure.rst):
+Closed in this round, each at its cause (runs/top-closure.rst):
 
-- The tile sits on the 58% core of the locked goal and is signed off again on its final GDS and RTL (S9), recorded (S10).
-  Its drop first rose to 1.04% at the east edge, whose port band had lost its last M5 strap pair (S8); thirteen pairs now
-  span the core.
-- Broadcast setup: the spine stage is built as two copies, each fenced at the channel between the rows it feeds. No
-  broadcast path is among the failing ones (S11, X9).
-- Clock arrival across the hierarchy: the trunk is built to targets (tile pins 127 ps and macros 70 ps ahead of the top's
-  registers at FF). Tile and top registers share one edge at FF (flat reference 463.7 ps against the top's mean 463.8 ps,
-  X9), and the macro lead is inside 70 +/- 20 ps.
-- The tile's timing views carry the derates that `write_timing_model` leaves out and the top's own input transitions, so
-  the top's sign-off and flat timing agree: both read -49.6 ps at SS (S11, X9).
-- The scan enable and scan mode get their own buffer trees (the slew at their roots is still open, below), and the TAP
-  reset synchroniser's clock comes from a short wire (no TAP pin over the clock slew limit in S11).
-- Gate-level simulation passes from every start (S11); the tile's write-back assertion is armed by the first reset and
-  still fires on a planted write-back fault (`make assert-test`).
-- The well-tap finding is a fault of the command: it counts the tiles' n-wells but only the top's own tap master. A layer
-  check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P12, X5 on P10c; `make wells-test` fails on a tile without one
-  strip's taps), and the row stays in `signoff/pending` with the reason `tool:`.
-- A new bench case found that a packet held by a BIST start was decoded against the slot states from before the run
-  (design review I9); the decoder now holds through the slot reset.
+- The scan control trees: their input buffers now stand at the ports and the trees are repaired with the rest of the
+  logic, which took the root slew of 658 ps at SS (S11) under the limit; repair keeps a 20% slew margin (203 pins over
+  the limit at SS in S11, 16 in S14).
+- Setup at SS: the routed-database ECO is a scripted stage of `top-final` again. It swaps threshold flavours of the same
+  footprint only (RVT to LVT to SLVT, under a tenth of the cells), so no wire changes, and a second session applies the
+  swaps to the router's database so that the router's patches stay. On P14 it took setup from -50.5 ps to +0.2 ps in its own extraction (-2.2 ps on three link inputs in S14)
+  with 530 swaps; on P12 it took the decoder from -49.6 ps to +1.7 ps (X17).
+- The link subtree no longer hangs on a chain of pads from the port, which ran 125 ps late at SS (S11): it joins the
+  register tree through a buffer at the net chosen by measuring both corners, and the fresh review of that change (D1 to
+  D9 in doc/design_review.rst) is entered with its covering runs.
+- Flat timing reads the clock gates without their conditional arc, so the shift sessions time the registers behind the
+  gates; X14 ran all six sessions on P12 and X20 on P14.
+- One Liberty list of the kit serves the hand-off and flat timing (scripts/kit_liberty.tcl).
 
-Open, each listed in `signoff/pending` with its figure (S11 on P12, runs/top-closure.rst):
+Closed earlier and still holding on P14: the tile on the 58% core, signed off on its final GDS and RTL (S9, S10); the
+broadcast's spine stage in two fenced copies (no broadcast path fails in S14 or X20); the clock arrival targets at FF
+(tile and top registers within 14 ps of each other at FF, macro lead inside 70 +/- 20 ps, X20); tile views that carry
+the derates and the routed top's input transitions; gate-level simulation from every start (S14); the decoder held
+through the BIST's slot reset (design review I9).
 
-- Top setup -49.6 ps at SS inside the decoder (354 endpoints) and hold -49.6 ps at SS on the link input `prim_data`
-  into the decoder's entries. The routed-database ECO, whose router took up every net in P10d and P10e, was not tried
-  again.
-- The link registers lie up to 124.8 ps after the mean clock arrival at SS and 63.9 ps at TT against 47.2 ps, and are
-  within it at FF. Their subtree is padded to the mean at FF with cells, which slow down more from FF to SS than the
-  trunk's wires (design review C5). One bank register's clock slew is 62.5 ps at TT against 60 ps.
-- Slew at the inputs of the scan control trees' roots, up to 658 ps at SS against 320 ps: the roots stand at their
-  sinks' centre, far from the ports' input buffers.
-- Flat timing (X9) fails on the same decoder and link paths; the macro lead is met.
-- The well-tap item of the command (`tool:`), with the layer check standing in for it.
-- No `--record` run of the top, since its full run fails.
-- The first full run S11 also failed grid and ir, because two input buffers' supply pins were on no net; a scripted fix
-  on the routed database (`flow/scripts/top_supply_eco.tcl`) passed both in S12 (drop 0.51% and 0.58% at peak), and the
-  placement hook now connects them first. The full run was not repeated on the fixed database.
+Open, each listed in `signoff/pending` with its figure:
+
+- Top hold after routing: -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (S14), on paths out of the link registers and the tag macros. The ECO cannot add delay, and hold buffers with an incremental route made the router take up every net (X19). Setup at SS is met by the ECO with no margin (-2.2 ps on three `prim_data` inputs in S14).
+- The link registers lie up to 94.3 ps before the mean clock arrival at SS, 64.6 ps at TT and 48.7 ps at FF against 47.15 ps (S14). Their subtree was balanced at both corners on the placement's parasitics and moved earlier on the global route (X16) and after extraction. One register's clock slew is 70.4 ps at TT against 60 ps.
+- Slew over 320 ps on 16 pins at SS and one at TT and FF (S14).
+- The well-tap item of the command (`tool:`), tried again with the same result (S13, S14); the layer check stands in
+  for it (`make wells-top`: 0 of 5,308 n-wells untied on P14).
+- The ECO's first version dropped the router's patches (S14's routing check); the mended stage has not been signed
+  off yet. One M2 shape of S14's database was missing from its GDS.
+- No `--record` run of the top, since its full run does not pass.
+
+Attempts on the top's slack, each well founded and each recorded in runs/top-closure.rst: the link subtree padded from
+the port (P12, S11: -49.6 ps setup and hold at SS), joined straight to a tree branch (P13, stopped at global route at
+-73.9 ps), joined through a buffer with the threshold-swap ECO (P14, S14); hold buffers with an incremental route on
+the routed top (X19) made the router take up every net and were stopped.
 
 RTL: the RTL froze at 264a65d. Two changes followed, each with its reason in its commit: the broadcast's spine stage in
-two copies (S5's setup miss) and the decoder held through the BIST's slot reset (a failing bench case, I9).
+two copies (S5's setup miss) and the decoder held through the BIST's slot reset (a failing bench case, I9). No RTL
+change was made in this round.
 
 ## Building and testing
 
