@@ -214,16 +214,16 @@ rail's measured drop are listed below.
 ================================================  ===============  ==========================  ============
 Level                                             Share            Measured, 1.25 x peak       Run
 ================================================  ===============  ==========================  ============
-tile, pins to cells                               1.0%             0.78% (tile T9)             S2
-top, bumps to tile pins and spine cells           1.875%           0.76%                       S6, X3
+tile, pins to cells                               1.0%             0.79% (tile T12)            S9, X10
+top, bumps to tile pins and spine cells           1.875%           0.78% (top P14)             S15, X24
 tile M6 between the top's M7 landings             0.125%           not analysed                -
-both levels combined                              3.0%             1.18%                       X3
+both levels combined                              3.0%             1.20%                       X24
 ================================================  ===============  ==========================  ============
 
-The combined figure stacks the tile's drop of S2 on the top's worst drop at each tile's supply pins. The tile on its 58%
-core (T11) read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, over its 0.8% share at peak, because its last M5 strap
-pair ended 5 um short of the port edge. The M5 straps now span the core, and the tile has not been signed off again with
-them. ``make ir-maps-top`` draws the maps of both rails for the top and for both levels combined (run X3).
+The combined figure stacks the tile's drop of S9 on the top's worst drop at each tile's supply pins. The tile on its 58%
+core first read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, because its last M5 strap pair ended 5 um short of the
+port edge; the M5 straps now span the core, and the signed-off tile T12 reads 0.61% and 0.64% at peak (S9). ``make
+ir-maps-top`` draws the maps of both rails for the top and for both levels combined (run X24).
 
 6. Test
 =======

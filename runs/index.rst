@@ -774,6 +774,36 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - 0
      - -
      - top-closure
+   * - X20
+     - both
+     - flat timing on P14 over T12, all six sessions
+     - +0.2
+     - 0
+     - -32.8
+     - -
+     - -
+     - -
+     - top-closure
+   * - X23
+     - both
+     - scan shift through 72 chains, scan capture against the RTL and memory BIST on P14 over T12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X24
+     - both
+     - IR maps at 1.25 x peak from S15 (P14) and S9 (T12)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -851,8 +881,8 @@ The last round's runs rest on these commits: S13 on P12 with the command of S11;
 placement and tree from it, its global route the last stage run); X14 and X15 on b624df2's flat timing and analysis
 scripts over P12 and P13; P14 on 5406ef6 up to its detailed route, with T12's views, and X16 on P14's tree; X17 on
 da3e029's ECO script over P12; X18 on P14 with da3e029's ECO script; S14, X20 and X23 on P14 after a28ba7d's ECO
-script; X19 on P14 with a script that was not kept; C6 on 457847c. S15, X21 and X22 rest on P14 with the ECO scripts
-of 48812c3.
+script; X19 on P14 with a script that was not kept; C6 on 457847c; X21 on P14's router result. S15 and X22 rest on P14
+with the ECO scripts of fcb3cff.
 
 4. RTL freeze
 =============

@@ -323,3 +323,32 @@ decoder's first entry), hold -29.6 ps (SS), -31.0 ps (TT) and -32.8 ps (FF), the
 
 X21 ran the routing check alone on P14's router result before the ECO: ``PASS routing 6 of 6 items passed``, which
 places the violations of S14 in the ECO's database.
+
+10. Checks on P14 (X20, X23)
+============================
+
+X20 ran ``make flat-timing`` on P14 after S14's ECO, over T12, in all six sessions:
+
+=======  ======  =========  =========  ========  ===============
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Lead, pins
+=======  ======  =========  =========  ========  ===============
+func     SS      +0.2       0          -29.6     71.0 to 92.5
+func     FF      +306.6     0          -32.8     54.8 to 70.2
+shift    SS      +720.5     0          -29.6     71.0 to 92.5
+shift    FF      +840.5     0          -32.8     54.8 to 70.2
+mbist    SS      +0.2       0          -29.6     71.0 to 92.5
+mbist    FF      +306.6     0          -32.8     54.8 to 70.2
+=======  ======  =========  =========  ========  ===============
+
+The worst hold in every session is the scan hop from ``u_decoder.count[1]`` into ``u_tracker.collected[1][0]``. The
+top's registers have their mean at 454.5 ps at FF and 785.5 ps at SS, and the tiles' registers at 446.2 to 468.5 ps at
+FF, so both levels share one edge at FF within 14 ps.
+
+X23 ran the netlist simulations on the same netlists: ``make scan-top`` shifted all 72 chains (577 to 607 flops), ``make
+scan-capture`` compared 41,837 scan cells after one capture in each of two patterns with 0 mismatches, and ``make
+mbist-sim`` passed its three cases (``pass``, ``fault``, ``reset_after_done``). Each ``-test`` target failed as it must.
+The final ECO changes threshold flavours only, so the netlists' function is that of X23.
+
+X24 drew the IR maps of both rails at 1.25 x peak from S15's drop analysis of P14 (``make ir-maps-top``) and the
+tile's from S9: the top drops 0.673% (VDD) and 0.776% (VSS) against its 1.875% share, and both levels combined 1.104% and
+1.197% against 3%. The maps in runs/img now show P14.

@@ -32,7 +32,7 @@ described in [runs/index.rst](runs/index.rst)).
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
 | Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, P14 |
 | SLVT at most 25% of cells | tile 15%; top 0.6% (315 of 53,286 cells, from the ECO) | T12, P14 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.63%/0.73% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS); sign-off's own ir check passes on P14 | S9, S12, X10, S14 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S15, X24 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
 | 64 depth tests per clock (goal at least 63) | 64.0 | S9, S14 |
 | Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X23 |
