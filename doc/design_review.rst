@@ -323,14 +323,14 @@ specification and the change. The findings are listed below with the same column
      - high
      - Open in the flow: it logs the link registers' range at both corners after each try but does not stop on it. The
        sign-off run judges every register at SS, TT and FF.
-     - top sign-off S14 (port skew at every corner)
+     - top sign-off S15: up to 94.3 ps before the mean at SS (open)
    * - D2
      - Registers anywhere in the 47.15 ps window lose hold at the link ports, whose minimum budget is 0 ps: a late input
        register or an early output register fails hold at FF.
      - medium
      - Hold repair at the link ports is part of the flow (hold margin 15 ps), and its buffers sit inside the 533 and
        443 ps budgets. Section 15.1 does not yet state the hold check at the ports.
-     - top sign-off S14 (hold at SS and FF), flat timing
+     - top sign-off S15: hold -29.6 ps (SS) and -32.8 ps (FF) on paths out of the link registers (open); flat timing X22
    * - D3
      - A straight join loads the register tree and moves R against the tile and macro clocks, which were set before it.
      - medium
@@ -348,8 +348,8 @@ specification and the change. The findings are listed below with the same column
      - Every join and pad is chosen on the placement's parasitics, and routing moves the arrivals.
      - medium
      - Open. P14's link registers moved about 27 ps earlier against the mean from the tree's estimate to a global
-       route's (X16). The routed result is judged by sign-off; no re-padding step after routing exists.
-     - top sign-off S14
+       route's (X16) and lies 49 to 94 ps before it after extraction (S15); no re-padding step after routing exists.
+     - top sign-off S15 (open)
    * - D6
      - The skew rule did not define R (which registers, which corners) and wrote 47.2 ps for 47.15 ps.
      - medium
@@ -360,7 +360,7 @@ specification and the change. The findings are listed below with the same column
      - The ``tag_ready`` derivation of 443 ps ignores the skew that the window allows at the capture registers.
      - low
      - Open: the ``tag_ready`` paths into the resolve were the only misses on P14's global route (-35.9 ps at SS).
-     - global route of P14, top sign-off S14
+     - global route of P14; S15: -2.2 ps on three ``prim_data`` inputs after the ECO (open)
    * - D8
      - The new paragraph described a different order from the script, no root pads, and pad delays that differ from the
        script's.
@@ -371,4 +371,4 @@ specification and the change. The findings are listed below with the same column
      - Nothing checks the scan control trees' slew where they are built.
      - low
      - Open in the flow; the sign-off run's slew check covers the routed top.
-     - top sign-off S14 (electrical)
+     - top sign-off S15: the trees' pins within the limit; 16 other pins over at SS (open)

@@ -114,7 +114,7 @@ delay chain, and a trunk up the spine feeds the tile clock pins and the bank mac
 own tree takes 127 ps from its clock pin to the mean of its registers at FF and 240 ps at SS (runs X2 and S7). The trunk
 clocks the tile pins that much ahead, so that the registers of both levels share one edge (specification section 14).
 The targets are mean arrivals at FF counted from the ``gclk`` pin, with R the mean arrival at the top's registers. The
-routed top P14 gives the arrivals below (flat timing, run X20, and sign-off, run S14).
+routed top P14 gives the arrivals below (flat timing, run X22, and sign-off, run S15).
 
 ==========================================  ===============  ==============================
 Sinks                                       Target at FF     P14, routed, at FF
@@ -179,8 +179,8 @@ mW. The figures are listed below.
 Figure                                              Value                                         Run
 ==================================================  ============================================  ==================
 one tile at peak                                    8.16 mW                                       S8 on T11
-block at peak (top logic, eight tiles, 40 SRAMs)    138.7 mW                                      S5 on P10c
-block at 1.25 x peak                                173.4 mW, 248 mA a rail                       from S5
+block at peak (top logic, eight tiles, 40 SRAMs)    141.2 mW                                      S15 on P14
+block at 1.25 x peak                                176.5 mW, 252 mA a rail                       from S15
 ==================================================  ============================================  ==================
 
 The kit's SRAM Liberty puts about 5.8 mW on each macro at 1.06 GHz. The block's analysis reads a view of it with the
@@ -199,7 +199,7 @@ The bumps stand on a 50 um area array of 16 um pads centred on the die. Bump (i,
 Basis                                                  Per rail            Per VDD bump        Run
 =====================================================  ==================  ==================  ============
 grid sizing, 437.5 mW (1.25 x the 350 mW estimate)     625 mA              19 mA (mean)        P2
-measured peak x 1.25, 173.4 mW                         248 mA              7.5 mA (mean)       from S5
+measured peak x 1.25, 176.5 mW                         252 mA              7.6 mA (mean)       from S15
 =====================================================  ==================  ==================  ============
 
 The current of the most loaded bump was not measured.
@@ -333,17 +333,17 @@ measured it.
        decoder's count into the tracker, the tag macros' read data into the banks' resolve registers, and the decoder's
        entries into its launch register. The routed-database ECO swaps threshold flavours only and cannot add delay.
      - -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (55, 4 and 82 endpoints)
-     - S14, X20
+     - S15, X22
    * - Setup at SS is met by the ECO's threshold swaps with no margin, on the ``tag_ready`` and ``prim_data`` inputs.
      - -2.2 ps at SS on three ``prim_data`` inputs; +0.2 ps in flat timing
-     - S14, X20
+     - S15, X22
    * - The link registers' clock subtree, balanced on the estimated parasitics, arrives before R after routing.
      - 94.3 ps (SS), 64.6 ps (TT) and 48.7 ps (FF) before R, limit 47.15 ps
-     - S14
+     - S15
    * - A few pins exceed the 320 ps slew limit at SS, and one register's clock slew exceeds 60 ps at TT.
      - 16 pins over 320 ps at SS (460 ps at worst), 1 at TT and FF; 70.4 ps of clock slew at TT
-     - S14
+     - S15
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
        finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
      - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check
-     - S14, ``make wells-top``
+     - S15, ``make wells-top``

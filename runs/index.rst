@@ -804,6 +804,26 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - S15
+     - top
+     - full sign-off run on P14 after the mended ECO, FAIL (routing and lvs on stale pending rows; slack, clocks, electrical open)
+     - -2.2
+     - -3
+     - -32.8
+     - -
+     - 0
+     - 4,764
+     - top-closure
+   * - X22
+     - both
+     - flat timing on P14 over T12 after the mended ECO, all six sessions
+     - +0.2
+     - 0
+     - -32.8
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

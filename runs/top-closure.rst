@@ -352,3 +352,30 @@ The final ECO changes threshold flavours only, so the netlists' function is that
 X24 drew the IR maps of both rails at 1.25 x peak from S15's drop analysis of P14 (``make ir-maps-top``) and the
 tile's from S9: the top drops 0.673% (VDD) and 0.776% (VSS) against its 1.875% share, and both levels combined 1.104% and
 1.197% against 3%. The maps in runs/img now show P14.
+
+11. Sign-off of P14 with the mended ECO (S15)
+=============================================
+
+S15 is the full sign-off run of P14 after the mended ECO stage (swap list applied to the router's database) and the
+finish, with T12's views at P14's own input transitions. Its items read as follows.
+
+===========  =================================================================================================
+Check        S15
+===========  =================================================================================================
+slack        setup -2.2 ps at SS on three ``prim_data`` inputs; hold -29.6 ps (SS, 55 endpoints), -31.0 ps (TT,
+             4), -32.8 ps (FF, 82), the worst the scan hop from ``u_decoder.count[1]`` into the tracker
+clocks       link registers up to 94.3 ps (SS), 64.6 ps (TT) and 48.7 ps (FF) before the mean, limit 47.15 ps;
+             one register's clock slew 70.4 ps at TT, limit 60 ps
+electrical   16 pins over 320 ps of slew at SS (460 ps at worst), one at TT and one at FF
+routing      passes (the pending row written after S14 had nothing left under it)
+lvs          passes but for the command's wells item (1,920, ``tool:``); the missing M2 shape of S14 is gone
+ir, grid     pass
+drc          passes (0 violations judged)
+goals        pass (die 153,832 um2 against at most 153,900 um2); power 141.2 mW at peak
+===========  =================================================================================================
+
+The run ended ``SIGNOFF FAIL hsr_top (not signed off): 24 passed; failed: routing, lvs; open: slack, clocks,
+electrical, record``. Every other check passed. The two rows that S14 had put in ``signoff/pending`` (the routing violations and the
+missing M2 shape) had nothing left under them, which the command counts as a failure; both rows were removed after S15,
+and no run was made with the list as it now stands. The timing of S15 equals S14's and the flat timing of X22, so the
+setup and hold misses and the link registers' early clock are properties of P14's route, not of the ECO's database.

@@ -11,10 +11,11 @@ test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports a
 ![Routed top P14: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p14.png)
 
 **The design is not signed off.** The tile passes its full `signoff run` on its final GDS and RTL, recorded (S9, S10).
-The top is routed to GDS with its ECO (P14). Its full `signoff run` S14 was stopped in its DRC check once its routing
-check had found a fault of the first ECO stage, which dropped the router's patches and has since been mended; its other
-misses are listed below and in `signoff/pending`. The figures below come from the runs named beside them
-(runs/index.rst, section 3, gives each run's commit).
+The top is routed to GDS with its ECO (P14), and its full `signoff run` S15 ends `SIGNOFF FAIL hsr_top (not signed
+off): 24 passed; failed: routing, lvs; open: slack, clocks, electrical, record`. Routing and lvs failed only on two
+pending rows that S15 found empty, since removed, and on the command's own wells fault (`tool:`); the open misses are
+listed below and in `signoff/pending`. The figures below come from the runs named beside them (runs/index.rst, section
+3, gives each run's commit).
 
 ## Targets and measured results
 
@@ -23,10 +24,10 @@ described in [runs/index.rst](runs/index.rst)).
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top -2.2 ps on three `prim_data` inputs (S14); +0.2 ps in the ECO's own extraction; flat +0.2 ps (X20) | S9, S14, X20 |
-| Hold at SS and FF | tile +4.9 ps; top -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (S14), out of the link registers and the tag macros | S9, S14 |
-| Modes func, shift, mbist | tile passes all; top: every mode shares the misses above | S9, S14 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S14 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top -2.2 ps on three `prim_data` inputs; flat +0.2 ps | S9, S15, X22 |
+| Hold at SS and FF | tile +4.9 ps; top -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF, out of the link registers and the tag macros | S9, S15 |
+| Modes func, shift, mbist | tile passes all; top: every mode shares the misses above | S9, S15 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S15 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.80 x 129.60 um at 58.3% (cells and taps over the core), die 8,822.6 um2 | S9, `make check-floorplan-routed` |
 | Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | P14 |
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
@@ -34,11 +35,11 @@ described in [runs/index.rst](runs/index.rst)).
 | SLVT at most 25% of cells | tile 15%; top 0.6% (315 of 53,286 cells, from the ECO) | T12, P14 |
 | Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S15, X24 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
-| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S14 |
+| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S15 |
 | Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X23 |
 | Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X23 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.2 ps at the pins, 54.5 to 69.8 ps on the write strobes | X20 |
-| Sign-off | tile: SIGNOFF PASS, recorded; top: not signed off (S14 stopped; see below) | S9, S10, S14 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.2 ps at the pins, 54.5 to 69.8 ps on the write strobes | X22 |
+| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF FAIL (above) | S9, S10, S15 |
 
 ## Status
 
@@ -46,38 +47,42 @@ Closed in this round, each at its cause (runs/top-closure.rst):
 
 - The scan control trees: their input buffers now stand at the ports and the trees are repaired with the rest of the
   logic, which took the root slew of 658 ps at SS (S11) under the limit; repair keeps a 20% slew margin (203 pins over
-  the limit at SS in S11, 16 in S14).
-- Setup at SS: the routed-database ECO is a scripted stage of `top-final` again. It swaps threshold flavours of the same
-  footprint only (RVT to LVT to SLVT, under a tenth of the cells), so no wire changes, and a second session applies the
-  swaps to the router's database so that the router's patches stay. On P14 it took setup from -50.5 ps to +0.2 ps in its own extraction (-2.2 ps on three link inputs in S14)
-  with 530 swaps; on P12 it took the decoder from -49.6 ps to +1.7 ps (X17).
+  the limit at SS in S11, 16 in S15).
+- Setup at SS, to within 2.2 ps: the routed-database ECO is a scripted stage of `top-final` again. It swaps threshold
+  flavours of the same footprint only (RVT to LVT to SLVT, under a tenth of the cells), so no wire changes, and a
+  second session applies the swaps to the router's database so that the router's patches stay. On P14 it took setup
+  from -50.5 ps to +0.2 ps in its own extraction (-2.2 ps on three link inputs in S15) with 530 swaps; on P12 it took
+  the decoder from -49.6 ps to +1.7 ps (X17). Its first version dropped the router's patches (S14's routing check);
+  the mended stage passes routing in S15.
 - The link subtree no longer hangs on a chain of pads from the port, which ran 125 ps late at SS (S11): it joins the
-  register tree through a buffer at the net chosen by measuring both corners, and the fresh review of that change (D1 to
-  D9 in doc/design_review.rst) is entered with its covering runs.
+  register tree through a buffer at the net chosen by measuring both corners, and the fresh review of that change (D1
+  to D9 in doc/design_review.rst) is entered with its covering runs.
 - Flat timing reads the clock gates without their conditional arc, so the shift sessions time the registers behind the
-  gates; X14 ran all six sessions on P12 and X20 on P14.
+  gates; X14 ran all six sessions on P12 and X22 on P14.
 - One Liberty list of the kit serves the hand-off and flat timing (scripts/kit_liberty.tcl).
 
 Closed earlier and still holding on P14: the tile on the 58% core, signed off on its final GDS and RTL (S9, S10); the
-broadcast's spine stage in two fenced copies (no broadcast path fails in S14 or X20); the clock arrival targets at FF
-(tile and top registers within 14 ps of each other at FF, macro lead inside 70 +/- 20 ps, X20); tile views that carry
-the derates and the routed top's input transitions; gate-level simulation from every start (S14); the decoder held
+broadcast's spine stage in two fenced copies (no broadcast path fails in S15 or X22); the clock arrival targets at FF
+(tile and top registers within 14 ps of each other at FF, macro lead inside 70 +/- 20 ps, X22); tile views that carry
+the derates and the routed top's input transitions; gate-level simulation from every start (S15); the decoder held
 through the BIST's slot reset (design review I9).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top hold after routing: -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (S14), on paths out of the link registers and the tag macros. The ECO cannot add delay, and hold buffers with an incremental route made the router take up every net (X19). Setup at SS is met by the ECO with no margin (-2.2 ps on three `prim_data` inputs in S14).
-- The link registers lie up to 94.3 ps before the mean clock arrival at SS, 64.6 ps at TT and 48.7 ps at FF against 47.15 ps (S14). Their subtree was balanced at both corners on the placement's parasitics and moved earlier on the global route (X16) and after extraction. One register's clock slew is 70.4 ps at TT against 60 ps.
-- Slew over 320 ps on 16 pins at SS and one at TT and FF (S14).
-- The well-tap item of the command (`tool:`), tried again with the same result (S13, S14); the layer check stands in
+- Top hold after routing: -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (S15), on paths out of the link registers and
+  the tag macros. The ECO cannot add delay, and hold buffers with an incremental route made the router take up every
+  net (X19). Setup at SS is met by the ECO with no margin (-2.2 ps on three `prim_data` inputs in S15).
+- The link registers lie up to 94.3 ps before the mean clock arrival at SS, 64.6 ps at TT and 48.7 ps at FF against
+  47.15 ps (S15). Their subtree was balanced at both corners on the placement's parasitics and moved earlier on the
+  global route (X16) and after extraction. One register's clock slew is 70.4 ps at TT against 60 ps.
+- Slew over 320 ps on 16 pins at SS and one at TT and FF (S15).
+- The well-tap item of the command (`tool:`), tried again with the same result (S13, S15); the layer check stands in
   for it (`make wells-top`: 0 of 5,308 n-wells untied on P14).
-- The ECO's first version dropped the router's patches (S14's routing check); the mended stage has not been signed
-  off yet. One M2 shape of S14's database was missing from its GDS.
 - No `--record` run of the top, since its full run does not pass.
 
 Attempts on the top's slack, each well founded and each recorded in runs/top-closure.rst: the link subtree padded from
 the port (P12, S11: -49.6 ps setup and hold at SS), joined straight to a tree branch (P13, stopped at global route at
--73.9 ps), joined through a buffer with the threshold-swap ECO (P14, S14); hold buffers with an incremental route on
+-73.9 ps), joined through a buffer with the threshold-swap ECO (P14, S15); hold buffers with an incremental route on
 the routed top (X19) made the router take up every net and were stopped.
 
 RTL: the RTL froze at 264a65d. Two changes followed, each with its reason in its commit: the broadcast's spine stage in
@@ -93,11 +98,11 @@ The test command that CI runs is
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in 28 minutes in
-run C4, on a clean clone of 57bb06d with an empty HOME, beside the top's detailed routing (20 minutes in C3 on an idle
-machine). The checks on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`,
-`scan-capture-test`, `mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`,
-`handoff-check-test`, `assert-test`) were seen to fail as they must.
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 19
+minutes in run C6, on a clean clone of 457847c with an empty HOME, beside the top's runs. The checks
+on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`,
+`mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`)
+were seen to fail as they must.
 
 Other targets:
 
