@@ -379,3 +379,17 @@ electrical, record``. Every other check passed. The two rows that S14 had put in
 missing M2 shape) had nothing left under them, which the command counts as a failure; both rows were removed after S15,
 and no run was made with the list as it now stands. The timing of S15 equals S14's and the flat timing of X22, so the
 setup and hold misses and the link registers' early clock are properties of P14's route, not of the ECO's database.
+
+12. What limits the top now
+===========================
+
+P14's remaining misses share one cause: the link registers' clock. Their subtree was balanced at SS and FF on the
+placement's parasitics (+23.3 and +3.2 ps from the mean), arrived about 27 ps earlier on the global route (X16), and
+lies 49 ps (FF) to 94 ps (SS) before the mean after extraction (S15). Launched early, the link registers miss hold into
+the rest of the top (the decoder's count into the tracker, its entries into the launch register), and the subtree
+misses the port skew limit. The join should be measured again on the global route's or the extraction's parasitics
+before detailed routing, or trimmed after routing with cells of the same footprint, as the ECO already does for data
+paths. The tag macros' read data into the banks' ``resolve_tags`` miss hold by up to 16.8 ps at SS, which needs delay
+cells and therefore a routed-database ECO that routes only its own nets (the others held as special nets); X19 showed
+that the plain incremental route takes up every net. Setup at SS is 2.2 ps short on three ``prim_data`` inputs whose
+cells the ECO had already swapped.
