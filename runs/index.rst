@@ -824,6 +824,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - C7
+     - both
+     - make test on a clean clone, commit d65e55f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -901,7 +911,7 @@ The last round's runs rest on these commits: S13 on P12 with the command of S11;
 placement and tree from it, its global route the last stage run); X14 and X15 on b624df2's flat timing and analysis
 scripts over P12 and P13; P14 on 5406ef6 up to its detailed route, with T12's views, and X16 on P14's tree; X17 on
 da3e029's ECO script over P12; X18 on P14 with da3e029's ECO script; S14, X20 and X23 on P14 after a28ba7d's ECO
-script; X19 on P14 with a script that was not kept; C6 on 457847c; X21 on P14's router result. S15 and X22 rest on P14
+script; X19 on P14 with a script that was not kept; C6 on 457847c, C7 on d65e55f; X21 on P14's router result. S15 and X22 rest on P14
 with the ECO scripts of fcb3cff.
 
 4. RTL freeze
