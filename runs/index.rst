@@ -907,12 +907,12 @@ bench), T12, S9, S10 and P12 on the tile and top files of 766018b and 48a2142 (P
 input delay on ``scan_en`` taken out, and its clock tree with the link subtree's whole-pad balancing, both in 48a2142),
 S11, S12 and X6 to X10 on 57bb06d with P12 and T12, C4 on 57bb06d.
 
-The last round's runs rest on these commits: S13 on P12 with the command of S11; X13 and P13 on f9d4a67 (P13's
-placement and tree from it, its global route the last stage run); X14 and X15 on b624df2's flat timing and analysis
-scripts over P12 and P13; P14 on 5406ef6 up to its detailed route, with T12's views, and X16 on P14's tree; X17 on
-da3e029's ECO script over P12; X18 on P14 with da3e029's ECO script; S14, X20 and X23 on P14 after a28ba7d's ECO
-script; X19 on P14 with a script that was not kept; C6 on 457847c, C7 on d65e55f; X21 on P14's router result. S15 and X22 rest on P14
-with the ECO scripts of fcb3cff.
+The last round's runs rest on these commits: S13 on P12 with the command of S11; X13 and P13 on f9d4a67 (P13's placement
+and tree from it, its global route the last stage run); X14 and X15 on b624df2's flat timing and analysis scripts over
+P12 and P13; P14 on 5406ef6 up to its detailed route, with T12's views, and X16 on P14's tree; X17 on da3e029's ECO
+script over P12; X18 on P14 with da3e029's ECO script; S14, X20 and X23 on P14 after a28ba7d's ECO script; X19 on P14
+with a script that was not kept; C6 on 457847c, C7 on d65e55f; X21 on P14's router result. S15 and X22 rest on P14 with
+the ECO scripts of fcb3cff.
 
 4. RTL freeze
 =============
