@@ -4,9 +4,10 @@
 # Run by make top-eco on the router's result. Cells on the paths that still
 # miss setup at SS after extraction take the next faster threshold flavour
 # of the same footprint (RVT to LVT, LVT to SLVT), and cells on paths that
-# miss hold the slower one, so that no cell moves and no wire changes. A swap or a round of swaps that leaves a
-# new miss of the other kind is taken back. The reroute of earlier ECOs took up every net of the
-# top (runs P10d and P10e), which this stage avoids.
+# miss hold the slower one, so that no cell moves and no wire changes. A
+# swap or a round of swaps that leaves a new miss of the other kind is taken
+# back. The reroute of earlier ECOs took up every net of the top (runs P10d
+# and P10e), which this stage avoids.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 2_floorplan.sdc
@@ -57,25 +58,70 @@ proc worst_hold {} {
   return [tcl::mathfunc::min [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
 }
 
+# Instances on the given paths, each once, in path order. A swap retimes the
+# design and leaves the path objects found before it invalid, so callers
+# collect the cells of all their paths before the first swap.
+proc path_cells {paths} {
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm ne "NULL"} {
+        dict set cells [$iterm getInst] 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# The master of the same cell in the flavour that steps maps the cell's
+# flavour to, or NULL
+proc flavour_master {inst steps} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour] ||
+      ![dict exists $steps $flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem[dict get $steps $flavour]]
+}
+
 figures before
 set original [dict create]
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]
 }
 
-# Endpoints that miss hold before the swaps; a swap that makes any other
-# endpoint miss hold, or one of these miss it by more, is taken back
-proc hold_failing {} {
-  set ends {}
+# Endpoints that miss hold before the swaps, with their slack at each
+# corner; a swap that makes any other endpoint miss hold, or one of these
+# miss it by more, is taken back. Each search for paths frees the paths of
+# the search before it, so cells are read from one corner's paths before the
+# next corner is searched.
+proc hold_paths {corner} {
+  return [find_timing_paths -path_delay min -scene $corner -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+}
+proc hold_slacks {} {
+  set slacks {}
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max 0 -group_path_count 5000 \
-        -endpoint_path_count 1] {
-      dict set ends "$corner [get_full_name [get_property $path endpoint]]" [list [get_property $path slack] $path]
+    foreach path [hold_paths $corner] {
+      dict set slacks "$corner [get_full_name [get_property $path endpoint]]" [get_property $path slack]
     }
   }
-  return $ends
+  return $slacks
 }
-set hold_known [hold_failing]
+proc hold_worse_cells {known} {
+  set cells {}
+  foreach corner {slow fast} {
+    set worse {}
+    foreach path [hold_paths $corner] {
+      set endpoint "$corner [get_full_name [get_property $path endpoint]]"
+      if {![dict exists $known $endpoint] || [get_property $path slack] < [dict get $known $endpoint] - 1e-12} {
+        lappend worse $path
+      }
+    }
+    lappend cells {*}[path_cells $worse]
+  }
+  return $cells
+}
+set hold_known [hold_slacks]
 
 # SLVT stays under a tenth of the standard cells, well inside the
 # specification's quarter
@@ -99,13 +145,6 @@ set slvt_limit [expr {$cells / 10}]
 # aside. The margin covers the difference between this extraction and
 # sign-off's.
 set setup_margin 5e-12
-proc faster_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $faster]
-}
 
 set swapped 0
 set restored 0
@@ -115,23 +154,12 @@ for {set round 0} {$round < 20} {incr round} {
   if {![llength $paths]} {
     break
   }
-  # Cells of every path first: a swap retimes the design, which leaves the
-  # path objects found before it invalid
-  set candidates {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm ne "NULL" && [lsearch -exact $candidates [$iterm getInst]] < 0} {
-        lappend candidates [$iterm getInst]
-      }
-    }
-  }
   set round_swaps {}
-  foreach inst $candidates {
+  foreach inst [path_cells $paths] {
     if {[$inst isDoNotTouch]} {
       continue
     }
-    set master [faster_master $inst]
+    set master [flavour_master $inst {R L L SL}]
     if {$master eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
@@ -149,17 +177,9 @@ for {set round 0} {$round < 20} {incr round} {
   }
 
   # Swaps on paths that now miss hold go back
-  set failing {}
-  dict for {endpoint entry} [hold_failing] {
-    lassign $entry slack path
-    if {![dict exists $hold_known $endpoint] || $slack < [lindex [dict get $hold_known $endpoint] 0] - 1e-12} {
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm ne "NULL"} {
-          dict set failing [[$iterm getInst] getName] 1
-        }
-      }
-    }
+  set failing [dict create]
+  foreach inst [hold_worse_cells $hold_known] {
+    dict set failing [$inst getName] 1
   }
   dict for {name entry} $round_swaps {
     if {[dict exists $failing $name]} {
@@ -187,36 +207,23 @@ puts $report "swapped $swapped cells to a faster flavour, $restored taken back f
 # Hold by slower masters
 # ============================================================================
 # The reverse swap, LVT to RVT, on the paths that miss hold at SS or FF.
-proc slower_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $slower]
-}
-
 set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -scene slow -max]]
 set slowed 0
 for {set round 0} {$round < 10 && [worst_hold] < 0} {incr round} {
   set hold_before [worst_hold]
-  set candidates {}
+  set candidates [dict create]
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max 0 -sort_by_slack \
-        -group_path_count 400 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm ne "NULL" && [lsearch -exact $candidates [$iterm getInst]] < 0} {
-          lappend candidates [$iterm getInst]
-        }
-      }
+    foreach inst [path_cells [find_timing_paths -path_delay min -scene $corner -slack_max 0 -sort_by_slack \
+        -group_path_count 400 -endpoint_path_count 1]] {
+      dict set candidates $inst 1
     }
   }
   set round_swaps {}
-  foreach inst $candidates {
+  foreach inst [dict keys $candidates] {
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set master [slower_master $inst]
+    set master [flavour_master $inst {L R}]
     if {$master eq "NULL"} {
       continue
     }
