@@ -393,3 +393,7 @@ paths. The tag macros' read data into the banks' ``resolve_tags`` miss hold by u
 cells and therefore a routed-database ECO that routes only its own nets (the others held as special nets); X19 showed
 that the plain incremental route takes up every net. Setup at SS is 2.2 ps short on three ``prim_data`` inputs whose
 cells the ECO had already swapped.
+
+After S15 the ECO script was restructured (one procedure for a path set's cells, one for a cell's other flavour, and
+each corner's hold paths read before the next search, whose reuse of freed paths had crashed OpenSTA in a trial). Run
+again on P14's router result, it gave the same 530 swaps and the same report as the run behind S15.
