@@ -34,7 +34,9 @@ TOP_CTS_IN      := flow/scripts/top_tree_procs.tcl flow/scripts/top_clock_detach
 TOP_GRT_IN      := flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_PLACE_IN    := flow/scripts/top_layer_rc.tcl flow/scripts/top_pre_place.tcl flow/scripts/top_tree_procs.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_report.tcl $(TOP_CONFIG)
 TOP_ROUTE_IN    := $(TOP_CONFIG)
-TOP_ECO_IN      := flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_CONFIG)
+TOP_ECO_IN      := flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl \
+                   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl \
+                   flow/scripts/top_link_procs.tcl flow/scripts/top_tree_procs.tcl flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
 
 # A stage is redone when the content of its inputs, or the make arguments,
@@ -102,18 +104,42 @@ top-grt: top-cts $(TOP_STAMPS)/grt.hash
 top-route: top-grt $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) route
 
-# The ECO stage (top_eco.tcl) swaps cells on the paths that the extracted
-# routed top still misses at SS to faster threshold flavours of the same
-# footprint, so no wire changes. It reads the router's result, 5_3_fillcell.odb, and its own
-# result replaces 5_route.odb, which the finish stage reads. It is redone
-# when the route is newer than its result or its inputs change.
+# The ECO stage runs in steps, each redone when its input is newer than its
+# result (a change of the stage's inputs removes the first result):
+#   1. top_eco.tcl swaps the cells on the paths that the extracted router
+#      result misses at SS to faster threshold flavours of the same
+#      footprint, and top_eco_apply.tcl applies the list (5_4_eco).
+#   2. top_eco_clock.tcl pads the link subtree's leaves and gives a far
+#      register its own leaf, timed on step 1's extraction, and routes
+#      (5_5_eco_clock); top_eco_extract.tcl extracts the result.
+#   3. top_eco_route.tcl mends slew and inserts hold cells on that
+#      extraction, and routes (5_6_eco_route).
+#   4. top_eco.tcl and top_eco_apply.tcl again (5_7_eco), which replaces
+#      5_route.odb for the finish stage.
+TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) TOP_ECO_REPORT=$(TOP_WORK)/$(2)_report.txt
+
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    TOP_ECO_REPORT=$(TOP_WORK)/eco_report.txt || exit 1; \
-	  $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply || exit 1; \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	  $(call TOP_ECO_RUN,top_eco,5_4_eco) TOP_ECO_IN=5_3_fillcell.odb TOP_ECO_OUT=5_4_eco || exit 1; \
+	  $(call TOP_ECO_RUN,top_eco_apply,5_4_eco_apply) TOP_ECO_IN=5_3_fillcell.odb TOP_ECO_OUT=5_4_eco || exit 1; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_5_eco_clock.spef ] || [ $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_5_eco_clock.spef ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco_clock,5_5_eco_clock) TOP_ECO_IN=5_4_eco.odb \
+	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef TOP_ECO_OUT=5_5_eco_clock || exit 1; \
+	  $(call TOP_ECO_RUN,top_eco_extract,5_5_eco_extract) TOP_ECO_IN=5_5_eco_clock.odb || exit 1; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_6_eco_route.odb ] || [ $(TOP_RESULTS)/5_5_eco_clock.spef -nt $(TOP_RESULTS)/5_6_eco_route.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco_route,5_6_eco_route) TOP_ECO_IN=5_5_eco_clock.odb \
+	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_5_eco_clock.spef TOP_ECO_OUT=5_6_eco_route || exit 1; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_7_eco.odb ] || [ $(TOP_RESULTS)/5_6_eco_route.odb -nt $(TOP_RESULTS)/5_7_eco.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco,5_7_eco) TOP_ECO_IN=5_6_eco_route.odb TOP_ECO_OUT=5_7_eco || exit 1; \
+	  $(call TOP_ECO_RUN,top_eco_apply,5_7_eco_apply) TOP_ECO_IN=5_6_eco_route.odb TOP_ECO_OUT=5_7_eco || exit 1; \
+	  cp $(TOP_RESULTS)/5_7_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 top-final: top-eco $(TOP_STAMPS)/final.hash

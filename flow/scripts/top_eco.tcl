@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # top_eco.tcl  Threshold-swap timing ECO on the routed top
 # ----------------------------------------------------------------------------
-# Run by make top-eco on the router's result. Cells on the paths that still
+# Run by make top-eco twice: on the router's result (TOP_ECO_IN =
+# 5_3_fillcell.odb, TOP_ECO_OUT = 5_4_eco) and again on the result of
+# top_eco_route.tcl (5_5_eco_route.odb, 5_6_eco). Cells on the paths that still
 # miss setup at SS after extraction take the next faster threshold flavour
 # of the same footprint (RVT to LVT, LVT to SLVT), and cells on paths that
 # miss hold the slower one, so that no cell moves and no wire changes. A
@@ -10,7 +12,8 @@
 # and P10e), which this stage avoids.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 2_floorplan.sdc
+load_design $::env(TOP_ECO_IN) 2_floorplan.sdc
+source [file join [file dirname [info script]] top_link_procs.tcl]
 set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
@@ -36,7 +39,7 @@ set report [open $::env(TOP_ECO_REPORT) w]
 # database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set spef $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT).spef
 write_spef $spef
 read_spef $spef
 set ::clock_tree_built 1
@@ -85,6 +88,11 @@ proc flavour_master {inst steps} {
 }
 
 figures before
+set link_regs [link_registers [link_root]]
+foreach line [link_lines "link" [link_spread $link_regs]] {
+  puts "top_eco: $line"
+  puts $report $line
+}
 set original [dict create]
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]
@@ -253,7 +261,7 @@ figures after
 close $report
 
 # Swap list: instance and new master, one a line
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set swaps [open $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT)_swaps.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] ne $master} {

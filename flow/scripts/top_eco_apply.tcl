@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# top_eco_apply.tcl  Threshold swaps of the ECO on the router's database
+# top_eco_apply.tcl  Threshold swaps of the ECO on the database they were found on
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 2_floorplan.sdc
+load_design $::env(TOP_ECO_IN) 2_floorplan.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -13,7 +13,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   }
 }
 
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
+set swaps [open $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT)_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
   lassign [split $line " "] name master_name
@@ -27,4 +27,4 @@ while {[gets $swaps line] >= 0} {
 }
 close $swaps
 utl::info FLW 190 "Swapped $count cells to the ECO's masters."
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT).odb

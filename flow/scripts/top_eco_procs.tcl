@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# top_eco_procs.tcl  Shared steps of the routed-top ECO passes
+# ----------------------------------------------------------------------------
+
+set ::eco_scripts [file dirname [info script]]
+
+proc eco_note {text} {
+  puts "$::eco_name: $text"
+  puts $::eco_report $text
+  flush $::eco_report
+}
+
+proc eco_figures {label} {
+  foreach corner {slow fast} {
+    eco_note [format "%-7s %-4s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+}
+
+# Database and extraction of the pass's input, fillers out, and the global
+# router tracking the nets that change from here on, so that they alone get
+# new guides. Returns each cell's master and location before the edits.
+proc eco_open {odb spef} {
+  load_design $odb 2_floorplan.sdc
+  source $::env(FASTROUTE_TCL)
+  source [file join $::eco_scripts top_layer_rc.tcl]
+  read_spef $spef
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set_dont_use $::env(DONT_USE_CELLS)
+  remove_fillers
+  global_route -start_incremental
+  set original [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $original
+}
+
+# New and resized cells are legalised with every other cell locked, the
+# nets whose pins changed or moved lose their wires, and the design is
+# routed again, which must end with no violation and no open net.
+proc eco_route {original output} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original $name]} {
+      dict set changed $name new
+    } elseif {[lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name resized
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {[dict exists $original $name] && [lindex [dict get $original $name] 1] ne [$inst getLocation]}]
+    if {[dict exists $changed $name] || $moved} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  set counts [dict create new 0 resized 0]
+  dict for {name kind} $changed {
+    dict incr counts $kind
+  }
+  eco_note "changed: [dict get $counts new] new cells, [dict get $counts resized] resized, [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$output.rpt
+  set drc $::env(REPORTS_DIR)/${output}_drc.rpt
+  set route_args [list -output_drc $drc -output_maze $::env(RESULTS_DIR)/${output}_maze.log -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
+
+  # Result checks
+  if {![design_is_routed]} {
+    error "$::eco_name: the design has unrouted nets"
+  }
+  set violations [regexp -all -line {^\s*violation type} [exec cat $drc]]
+  eco_note "detailed route: $violations violations"
+  if {$violations > 0} {
+    error "$::eco_name: $violations routing violations"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
+}
