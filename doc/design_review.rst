@@ -372,3 +372,81 @@ specification and the change. The findings are listed below with the same column
      - low
      - Open in the flow; the sign-off run's slew check covers the routed top.
      - top sign-off S15: the trees' pins within the limit; 16 other pins over at SS (open)
+
+5. Review of the link subtree's trim on the routed top
+======================================================
+
+The change that measures the link registers on the routed top's extraction and pads the link subtree in the ECO stage
+(section 14) was read by a reviewer who had only the requirements, the specification and the change, in its first form
+(pads ahead of the subtree's root, then hold repair and one route). The findings are listed below with the same
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The detailed router routes nets again after the pads are chosen, and new wires can undo the prediction.
+     - high
+     - The ECO now routes after the pads alone, extracts, and takes hold repair from that extraction. The pads sit at
+       the subtree's leaves, so the feed to its root, which moved by about 140 ps at SS when rerouted, keeps its wires.
+     - P15a (the failure), P15 step 2 (predicted -19.2 to +13.2 ps at SS, measured -20.2 to +12.1 ps)
+   * - E2
+     - The subtree's root was found by a fixed instance name, which a new tree numbers differently.
+     - high
+     - The root is the one subtree buffer whose input is driven from outside the subtree, and two such buffers stop
+       the stage.
+     - P15 steps 2 to 4
+   * - E3
+     - Nothing measures the link registers against the limit after the ECO's route.
+     - high
+     - The extraction after step 2 and the swap step after step 3 both report the link registers' range at SS and FF.
+       The sign-off run judges SS, TT and FF.
+     - P15 reports; S16
+   * - E4
+     - Later link registers lose setup on the paths out of them.
+     - medium
+     - Timed before the change: moving them by up to 90 ps left setup at SS at +0.2 ps (X26). The swap step after the
+       last route mends what setup the routes cost.
+     - X26; P15 step 4; S16
+   * - E5
+     - TT is loaded by neither ECO session, and the swap step can spend the hold margin.
+     - medium
+     - Open in the flow: the 8 ps margin is meant to cover TT; the sign-off run judges TT.
+     - S16
+   * - E6
+     - The clock-slew rule ranked the tiles' clock pins, and a register over the limit near its leaf would be missed.
+     - medium
+     - The ranking now takes the top's own registers alone. A register over the limit within 40 um of its leaf is not
+       handled, and the sign-off run's slew check stays the judge.
+     - S16
+   * - E7
+     - Edits made before the global router's incremental mode get no new guides; no antenna or violation check after
+       the route.
+     - medium
+     - The incremental mode starts before any edit, and each pass stops on an open net, a routing violation or a
+       missing report; antennas are repaired and checked. P15a's new leaf net had been left unrouted.
+     - P15a (open net found), P15 steps 2 and 3
+   * - E8
+     - The new text of section 14 had the hold effect reversed and figures that disagreed.
+     - low
+     - Rewritten: later link registers gain hold on the paths out of them and lose it on the paths into them; one set
+       of figures with their runs.
+     - document
+   * - E9
+     - The script's mean could differ from the mean that sign-off uses.
+     - low
+     - The mean leaves out cells whose master is a block, and equals the helper's ``mean_clock_arrival`` (458.8 ps at FF
+       on P14 in both).
+     - P14, one session
+   * - E10
+     - The pads move R, and with it the tile and macro clocks against their targets.
+     - low
+     - The link registers are a sixth of the top's registers, so R moves by about a sixth of their shift (15 ps at SS
+       and 8 ps at FF on P15). The macro lead is judged by flat timing.
+     - P15 step 2 report; flat timing on P15

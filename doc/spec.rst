@@ -643,18 +643,19 @@ P13).
 The join is chosen on the placement's parasitics, and the routed wires move the subtree against R: on P14 the link
 registers lay 50 to 94 ps before R at SS and 19 to 45 ps before it at FF once extracted (run S15), although the join
 had measured +3.2 and +23.3 ps. The ECO stage on the routed top therefore measures the link registers again on the
-extraction and adds pads, the tree's own pad cell, ahead of the subtree's root buffer. A pad takes about 32.5 ps at SS
-and 16.5 ps at FF (run X15), and it moves R as well, by the link registers' share of the top's registers (811 of 4,904
-on P14). The stage takes the count that puts the middle of the registers' spread nearest R at the worse of the two
-corners. On P14 the middles lay 72 ps (SS) and 32 ps (FF) before R, about the ratio of a pad's delays, and three pads
-were predicted to leave them within 9 ps of R at both corners (run P15).
+extraction and adds pads, the tree's own pad cell, ahead of each leaf of the subtree. A leaf gets the number of pads
+that puts its registers' mean nearest R at the worse of SS and FF, counting a pad at 32.5 ps at SS and 16.5 ps at FF
+(run X15). The pads move R as well, by the link registers' share of the top's registers (811 of 4,904 on P14), so the
+counts are chosen a second time against the R that the first choice predicts. The pads go at the leaves because the
+feed from the register tree's tap to the subtree's root is a 270 um wire whose delay depends on its route: with pads
+at the root it was routed again and grew by about 140 ps at SS (run P15a). On P15, 17 leaves got two pads and 36 got
+three, and the link registers then lay 19.8 ps before to 12.5 ps after R at SS and 10.9 ps before to 7.9 ps after it
+at FF.
 
 The pads clock the link registers later against the rest of the top, which gives hold slack to the paths out of them
 (the decoder's count into the tracker and its entries into the launch register, the worst hold paths of P14) and takes
-it from the paths into them, the link inputs at their 0 ps minimum delay among them. The same stage inserts delay cells
-on every path that then misses hold by less than its 8 ps margin. The detailed router of this OpenROAD then routes every
-net of the top again along its guides, so the stage is followed by a second extraction, in which the threshold-swap
-ECO runs again and the link registers are measured once more.
+it from the paths into them, the link inputs at their 0 ps minimum delay among them. The pads are therefore routed and
+extracted first, and the ECO stage's hold repair, with an 8 ps margin, is timed on that extraction.
 
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a

@@ -834,6 +834,37 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X25
+     - top
+     - sign-off lvs group on P14 again with the command's version 1.6d: the wells item still counts 1,920 n-wells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X26
+     - top
+     - P14's extraction timed with the link subtree's root delayed by 30, 60 and 90 ps, one corner a session
+     - +0.2
+     - -
+     - -17.3
+     - -
+     - -
+     - -
+     - top-closure
+   * - P15a
+     - top
+     - ECO on P14's route in one pass (three pads at the link subtree's root, hold cells, one route), stopped after
+       its extraction read the link registers up to 110 ps late
+     - -78.9
+     - -11,226
+     - -88.9
+     - -
+     - 0
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
