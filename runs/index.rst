@@ -865,6 +865,47 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - 0
      - -
      - top-closure
+   * - P15
+     - top
+     - ECO on P14's route in four steps: swaps, link subtree leaf pads (routed, extracted), slew and hold repair
+       (routed), swaps; to GDS
+     - +1.2
+     - 0
+     - +7.8
+     - -
+     - 0
+     - -
+     - top-closure
+   * - S16
+     - top
+     - full sign-off run on P15, stopped after its timing groups: slack and clocks pass, five pins over the slew limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X27
+     - both
+     - flat timing on P15 over T12, all six sessions: hold -5.4 ps at SS on one tile output
+     - +1.2
+     - 0
+     - -5.4
+     - -
+     - -
+     - -
+     - top-closure
+   * - P16
+     - top
+     - P15 with the swap step's slew swaps (389 drivers to LVT); to GDS
+     - +1.2
+     - 0
+     - +7.8
+     - -
+     - 0
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c

@@ -212,6 +212,64 @@ for {set round 0} {$round < 20} {incr round} {
 puts $report "swapped $swapped cells to a faster flavour, $restored taken back for hold; $slvt SLVT of $cells cells"
 
 # ============================================================================
+# Slew by faster masters
+# ============================================================================
+# A driver whose net reaches within 5% of Liberty's 320 ps slew limit takes
+# the next faster flavour, so that no wire changes; a swap on a path that
+# then misses hold goes back.
+set slew_threshold [expr {0.95 * 320.0}]
+set slew_swaps [dict create]
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $slew_threshold} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[dict exists $slew_swaps [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set master [flavour_master $inst {R L L SL}]
+  if {$master eq "NULL"} {
+    continue
+  }
+  if {[string match *_SL [$master getName]]} {
+    if {$slvt >= $slvt_limit} {
+      continue
+    }
+    incr slvt
+  }
+  dict set slew_swaps [$inst getName] [list $inst [$inst getMaster]]
+  set line [format "slew %.1f ps on %s: %s to %s" $slew [get_full_name $pin] [$inst getName] [$master getName]]
+  puts "top_eco: $line"
+  puts $report $line
+  $inst swapMaster $master
+}
+set failing [dict create]
+foreach inst [hold_worse_cells $hold_known] {
+  dict set failing [$inst getName] 1
+}
+dict for {name entry} $slew_swaps {
+  if {[dict exists $failing $name]} {
+    lassign $entry inst master
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt -1
+    }
+    $inst swapMaster $master
+    dict unset slew_swaps $name
+    puts $report "slew swap on $name taken back for hold"
+  }
+}
+puts $report "swapped [dict size $slew_swaps] drivers to a faster flavour for slew"
+
+# ============================================================================
 # Hold by slower masters
 # ============================================================================
 # The reverse swap, LVT to RVT, on the paths that miss hold at SS or FF.
