@@ -323,7 +323,8 @@ specification and the change. The findings are listed below with the same column
      - high
      - Open in the flow: it logs the link registers' range at both corners after each try but does not stop on it. The
        sign-off run judges every register at SS, TT and FF.
-     - top sign-off S15: up to 94.3 ps before the mean at SS (open)
+     - top sign-off S15: up to 94.3 ps before the mean at SS; the ECO's leaf pads are chosen on each leaf's own
+       registers (P15, S17)
    * - D2
      - Registers anywhere in the 47.15 ps window lose hold at the link ports, whose minimum budget is 0 ps: a late input
        register or an early output register fails hold at FF.
@@ -347,9 +348,10 @@ specification and the change. The findings are listed below with the same column
    * - D5
      - Every join and pad is chosen on the placement's parasitics, and routing moves the arrivals.
      - medium
-     - Open. P14's link registers moved about 27 ps earlier against the mean from the tree's estimate to a global
-       route's (X16) and lies 49 to 94 ps before it after extraction (S15); no re-padding step after routing exists.
-     - top sign-off S15 (open)
+     - P14's link registers moved about 27 ps earlier against the mean from the tree's estimate to a global route's
+       (X16) and lay 49 to 94 ps before it after extraction (S15). The ECO stage now pads the subtree's leaves on the
+       routed top's extraction (section 14, review E1 to E10 below).
+     - P15: -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF; top sign-off S17 passes clocks
    * - D6
      - The skew rule did not define R (which registers, which corners) and wrote 47.2 ps for 47.15 ps.
      - medium
@@ -407,24 +409,24 @@ columns.
      - high
      - The extraction after step 2 and the swap step after step 3 both report the link registers' range at SS and FF.
        The sign-off run judges SS, TT and FF.
-     - P15 reports; S16
+     - P15 reports; S17: the clocks check passes at SS, TT and FF
    * - E4
      - Later link registers lose setup on the paths out of them.
      - medium
      - Timed before the change: moving them by up to 90 ps left setup at SS at +0.2 ps (X26). The swap step after the
        last route mends what setup the routes cost.
-     - X26; P15 step 4; S16
+     - X26; P15 step 4; S17: setup +1.2 ps at SS
    * - E5
      - TT is loaded by neither ECO session, and the swap step can spend the hold margin.
      - medium
      - Open in the flow: the 8 ps margin is meant to cover TT; the sign-off run judges TT.
-     - S16
+     - S17: hold +12.4 ps at TT, link registers within the limit at TT
    * - E6
      - The clock-slew rule ranked the tiles' clock pins, and a register over the limit near its leaf would be missed.
      - medium
      - The ranking now takes the top's own registers alone. A register over the limit within 40 um of its leaf is not
        handled, and the sign-off run's slew check stays the judge.
-     - S16
+     - S17: clock-pin slew passes
    * - E7
      - Edits made before the global router's incremental mode get no new guides; no antenna or violation check after
        the route.

@@ -906,6 +906,36 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - 0
      - -
      - top-closure
+   * - S17
+     - top
+     - full sign-off run on P16 with ``--record``: SIGNOFF OPEN, only the wells item of lvs open (a tool: row); figures recorded
+     - +1.2
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 4,796
+     - top-closure
+   * - X28
+     - both
+     - scan shift, scan capture, memory BIST and flat timing on P16 over T12
+     - +1.2
+     - 0
+     - -5.4
+     - -
+     - -
+     - -
+     - top-closure
+   * - X29
+     - both
+     - well-tap layer check on P16's GDS and IR maps at 1.25 x peak from S17 and S9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -956,7 +986,8 @@ The records below each describe one run or a group of runs.
 * ``top-route.rst``: P9 and P10, the top resized for the T9 tile, through routing, ECO and sign-off, S5 and S6, and the
   own checks X1 and X2 on the routed levels.
 * ``tile-closure.rst``: T11 and T12, the tile on the 58% core, and its sign-off runs S8 and S9.
-* ``top-closure.rst``: P11 and P12, the top with the spine stage copies and the clock arrival targets, and its sign-off.
+* ``top-closure.rst``: P11 to P16, the top with the spine stage copies, the clock arrival targets, the link subtree's
+  trim on the routed top, and its sign-off runs up to S17.
 * ``top-rc-correlation.rst``: X4, the global route's wire parasitics against the extraction.
 * ``top-wells.rst``: X5, the well-tap finding of S5.
 
@@ -985,6 +1016,14 @@ P12 and P13; P14 on 5406ef6 up to its detailed route, with T12's views, and X16 
 script over P12; X18 on P14 with da3e029's ECO script; S14, X20 and X23 on P14 after a28ba7d's ECO script; X19 on P14
 with a script that was not kept; C6 on 457847c, C7 on d65e55f; X21 on P14's router result. S15 and X22 rest on P14 with
 the ECO scripts of fcb3cff.
+
+This round's runs rest on these commits: X25 on P14 with the command's version 1.6d; X26 on P14 with a session
+script that is not kept (a cell derate on the link subtree's root buffer, in S15's timing set-up); P15a on P14 with a
+first version of the ECO script that is not kept; P15, S16 and X27 on the ECO scripts of 2d77d26; P16, S17, X28 and X29
+on 0ae3f5b. P15 and P16 take P14's placement, tree and first route unchanged. P14's tree was built with the tree script
+of 5406ef6, and the committed script (457847c) lists its candidate taps from the registers clocked from gclk alone and
+tries no straight join. The top was not rebuilt with it: the stage stamps of P15 were written for the committed files
+without running those stages again, so that only the ECO and finish stages ran.
 
 4. RTL freeze
 =============

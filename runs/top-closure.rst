@@ -397,3 +397,135 @@ cells the ECO had already swapped.
 After S15 the ECO script was restructured (one procedure for a path set's cells, one for a cell's other flavour, and
 each corner's hold paths read before the next search, whose reuse of freed paths had crashed OpenSTA in a trial). Run
 again on P14's router result, it gave the same 530 swaps and the same report as the run behind S15.
+13. The link subtree measured on the extraction (X25, X26, P15a, P15)
+======================================================================
+
+X25 ran the lvs group of the sign-off command again on P14, as the command's version had changed (1.6d). Its wells
+item still counts 1,920 n-wells of the tile instances without a tap, so the ``tool:`` row stands and ``make wells-top``
+stays in its place.
+
+X26 timed P14's extraction (S15's parasitics and the sign-off SDC, one corner a session) with the link subtree's root
+buffer slowed by a cell derate, to find how far the link registers must move and what that does to the rest. Offsets
+are from the mean arrival of the top's registers, in ps; the shift is the added delay at the root.
+
+=======  ======  ================  =========  ========
+Shift    Corner  Link registers    Setup WNS  Hold WNS
+=======  ======  ================  =========  ========
+0        SS      -93.1 to -49.0    -2.2       -29.6
+0        TT      -63.8 to -33.6    +123.7     -31.0
+0        FF      -47.9 to -21.9    +185.7     -32.8
+30       SS      -68.1 to -24.0    +0.2       -17.3
+30       TT      -38.7 to -8.6     +151.9     -3.1
+30       FF      -22.9 to +3.1     +213.9     -5.8
+60       SS      -43.0 to +1.0     +0.2       -17.3
+60       TT      -13.7 to +16.4    +154.6     -3.1
+60       FF      +2.1 to +28.2     +217.5     -15.5
+90       SS      -18.0 to +26.1    +0.2       -17.3
+90       TT      +11.4 to +41.5    +154.6     -33.5
+90       FF      +27.2 to +53.2    +217.5     -47.3
+=======  ======  ================  =========  ========
+
+The middle of the spread lies 71 ps (SS), 49 ps (TT) and 35 ps (FF) before the mean, close to the ratio of a pad's
+delay at the corners, so that one delay centres all three. Moving the link registers later clears the hold misses out
+of them and makes the paths into them the worst at FF; the misses at SS that stay at -17.3 ps (a tag macro's read data
+into bank 4's ``resolve_tags``, bank 6's ``all_ones``) do not depend on the link clock. Setup at SS is met once the
+link registers move, because the three ``prim_data`` inputs that missed end at link registers.
+
+P15a was the first ECO of this kind on P14's routed database, in one pass: three pads ahead of the subtree's root,
+chosen by the pad delays of X15, a leaf of its own for the register with the worst clock-pin slew, ``repair_design``,
+``repair_timing -hold`` with an 8 ps margin (1,827 hold buffers for 622 endpoints), and a new route. The detailed
+router kept 22,669 of the 41,534 nets' parasitics exactly and ended with no violation in 32 minutes, but the extraction
+of the result read the link registers 65.6 to 110.2 ps after the mean at SS and 56.1 to 82.3 ps after it at FF, and
+hold at -88.9 ps (SS) and -61.9 ps (FF). The pads had moved the feed from the register tree's tap to the subtree's root
+onto a new route: the 270 um feed net and the first pad now took 235 ps at SS, against 127 ps from the tap to the root's
+output on P14, and the ECO session had timed the feed without its parasitics, since moving its load pin dropped them.
+The new leaf's net was also left unrouted, because the script had started the global router's incremental mode after
+the edits. P15a was stopped there.
+
+P15 splits the ECO into passes, each timed on the extraction of the pass before, and each routed before the next
+(``top-eco``, in four steps):
+
+1. the threshold swaps of P14 on the router's result (530 swaps, unchanged);
+2. pads ahead of each leaf of the link subtree, which leaves the feed and the subtree's trunk untouched, with each
+   leaf's count chosen from its own registers' mean at SS and FF, and a leaf of its own for the register whose
+   clock-pin slew was the worst; routed, then extracted in a session of its own;
+3. ``repair_design`` and ``repair_timing -hold`` with an 8 ps margin on that extraction; routed;
+4. the threshold swaps again on the extraction of step 3.
+
+The global router's incremental mode now starts before any edit, every pass ends with checks for open nets, routing
+violations and antennas, and the link subtree's root is found by its connections rather than by name. Step 2 placed
+142 pads (17 leaves with two, 36 with three) and one leaf buffer, and routed 165 nets again:
+
+================================  ===================  ===================
+Link registers from the mean      SS                   FF
+================================  ===================  ===================
+P14 (S15)                         -94.3 to -50.2 ps    -45.2 to -19.2 ps
+P15 step 2, predicted             -19.2 to +13.2 ps    -11.3 to +7.9 ps
+P15 step 2, extracted             -20.2 to +12.1 ps    -11.1 to +7.9 ps
+P15 step 4, extracted             -19.8 to +12.5 ps    -10.9 to +7.9 ps
+================================  ===================  ===================
+
+The prediction held within 1.1 ps. The mean moved 15 ps later at SS and 8 ps at FF with the link registers. On step 2's
+extraction setup at SS read -0.7 ps and hold -18.1 ps (SS) and -16.2 ps (FF), now on the paths into the link
+registers. Step 3 found 87 slew violations (with a 10% margin) and 189 hold endpoints (with an 8 ps margin), inserted
+38 buffers and 208 hold buffers, and routed 487 nets again. Both routes ended with no violation and no antenna
+violation (27 and 35 minutes on 12 threads, 34.7 GB at the peak). Step 4's extraction read setup +1.2 ps at SS and hold
++7.8 ps (SS) and +8.3 ps (FF), and swapped nothing.
+
+S16 was the full sign-off run on P15 with ``--record``. It was stopped after 31 minutes, once its timing groups had
+run, to give P16 the machine: slack passed in every mode and corner and clocks passed (port skew and clock-pin slew),
+so that their pending rows had nothing left under them. Electrical still failed at SS on five driver pins of the
+broadcast's ``bc_data`` buffers, 320.1 to 329.1 ps against 320 ps (``place13983/Y`` the worst), the same pins as in S15:
+``repair_design`` in step 3 had not taken them. Equiv, crossings, power, grid, ir, gatesim, bench and coverage passed.
+
+X27 ran ``make flat-timing`` on P15 over T12 in all six sessions: setup +1.2 ps at SS, hold -5.4 ps at SS and -1.1 ps
+at FF on one path, from tile 4's ``u_drain.ev_busy`` register into ``u_tracker.busy_q[4]``, and the macro lead 54.8 to
+70.3 ps at FF. With the tile's view the top's own timing reads that path at +13.7 ps at SS, 19 ps apart; no other
+path was compared. The view's minimum clock-to-output of ``ev_busy`` is the suspect, and it was not traced
+further in this round.
+
+P16 is P15 with step 4 extended: every driver of a net with a pin within 5% of Liberty's 320 ps slew limit at SS takes
+the next faster threshold flavour, a swap that leaves no wire changed, and goes back if it makes a path miss hold. It
+swapped 389 drivers, nearly all the broadcast's ``bc_data`` buffers and inverters into the tiles (RVT to LVT), and took
+none back; setup and hold in its own extraction stayed at +1.2 ps and +7.8 ps. The finish stage then wrote P16's GDS.
+
+X28 ran the checks on P16's netlists: ``make scan-top`` shifted all 72 chains (577 to 607 flops), ``make scan-capture``
+compared 41,837 scan cells after one capture in each of two patterns with 0 mismatches, ``make mbist-sim`` passed its
+three cases, and ``make flat-timing`` read the same figures as X27 (setup +1.2 ps at SS, hold -5.4 ps at SS and -1.1 ps
+at FF on tile 4's ``ev_busy``, macro lead 54.8 to 70.3 ps at FF). X29 ran ``make wells-top`` on P16's GDS (0 of 5,308
+n-wells without an n-tap) and ``make ir-maps-top`` on S17's drop analysis: the top drops 0.672% (VDD) and 0.776% (VSS)
+against its 1.875% share, and both levels combined 1.104% and 1.197% against 3%.
+
+14. Sign-off of P16 (S17)
+=========================
+
+S17 is the full sign-off run of P16 with ``--record``, with T12's views at P16's own input transitions and the pending
+list holding only the well-tap row and the project's flat timing row. Its items read as follows.
+
+===========  =================================================================================================
+Check        S17
+===========  =================================================================================================
+slack        setup +1.2 ps at SS, +155.9 ps at TT, +209.8 ps at FF; hold +7.8 ps (SS), +12.4 ps (TT), +8.9 ps
+             (FF); every mode passes
+clocks       the link registers and the clock-pin slew pass at SS, TT and FF
+electrical   passes (19 of 19 items)
+routing      passes (6 of 6 items)
+lvs          passes but for the command's wells item (1,920, ``tool:``)
+ir, grid     pass; 0.54% (VDD) and 0.62% (VSS) at peak
+drc          passes (0 violations judged)
+goals        pass (die 153,832 um2 against at most 153,900 um2); power 141.5 mW at peak
+record       17 figures written to runs/signoff.csv
+===========  =================================================================================================
+
+The run ended ``SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record``.
+
+15. What limits the top now
+===========================
+
+The top passes every check of the sign-off command but its well-tap item, which stays a ``tool:`` row with the layer
+check in its place. Flat timing across both levels misses hold by 5.4 ps at SS on one tile output that the tile's view
+passes by 13.7 ps; the view's minimum clock-to-output of ``ev_busy`` was not traced. Setup at SS is met by 1.2 ps. The
+ECO's passes route the whole top again along its guides (the detailed router in this OpenROAD keeps no wire of a net
+that a worker region rips up), so a later ECO must again be measured on a fresh extraction. P16's placement, tree and
+first route are P14's, built with the tree script of 5406ef6, and the top has not been rebuilt from the committed files
+since.

@@ -8,14 +8,14 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P14: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p14.png)
+![Routed top P15 (P16 differs only in threshold flavours): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p15.png)
 
-**The design is not signed off.** The tile passes its full `signoff run` on its final GDS and RTL, recorded (S9, S10).
-The top is routed to GDS with its ECO (P14), and its full `signoff run` S15 ends `SIGNOFF FAIL hsr_top (not signed
-off): 24 passed; failed: routing, lvs; open: slack, clocks, electrical, record`. Routing and lvs failed only on two
-pending rows that S15 found empty, since removed, and on the command's own wells fault (`tool:`); the open misses are
-listed below and in `signoff/pending`. The figures below come from the runs named beside them (runs/index.rst, section
-3, gives each run's commit).
+**The design is not signed off as a whole.** The tile passes its full `signoff run` on its final GDS and RTL, recorded
+(S9, S10). The top is routed to GDS with its ECO (P16), and its full `signoff run --record` S17 ends `SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record`.
+Every check of the top passes except the command's own well-tap item, which counts the tiles' taps wrongly (a `tool:`
+row in `signoff/pending`, with the project's layer check in its place). Flat timing across both levels still misses
+hold by 5.4 ps at SS on one tile output (X28). The figures below come from the runs named beside them (runs/index.rst,
+section 3, gives each run's commit).
 
 ## Targets and measured results
 
@@ -24,66 +24,64 @@ described in [runs/index.rst](runs/index.rst)).
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top -2.2 ps on three `prim_data` inputs; flat +0.2 ps | S9, S15, X22 |
-| Hold at SS and FF | tile +4.9 ps; top -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF, out of the link registers and the tag macros | S9, S15 |
-| Modes func, shift, mbist | tile passes all; top: every mode shares the misses above | S9, S15 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S15 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top +1.2 ps; flat +1.2 ps | S9, S17, X28 |
+| Hold at SS, TT and FF | tile +4.9 ps; top +7.8 ps (SS), +12.4 ps (TT), +8.9 ps (FF); flat -5.4 ps at SS and -1.1 ps at FF on one tile output | S9, S17, X28 |
+| Modes func, shift, mbist | pass at both levels | S9, S17 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S17 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | P16, S17 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | pass | S17 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.80 x 129.60 um at 58.3% (cells and taps over the core), die 8,822.6 um2 | S9, `make check-floorplan-routed` |
-| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | P14 |
+| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S17 |
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, P14 |
-| SLVT at most 25% of cells | tile 15%; top 0.6% (315 of 53,286 cells, from the ECO) | T12, P14 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S15, X24 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, P16 |
+| SLVT at most 25% of cells | tile 15%; top 0.6% (318 of 53,675 cells) | T12, P16 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S17, X29 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
-| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S15 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X23 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X23 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.2 ps at the pins, 54.5 to 69.8 ps on the write strobes | X22 |
-| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF FAIL (above) | S9, S10, S15 |
+| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S17 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X28 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X28 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.3 ps at the pins, 54.5 to 69.9 ps on the write strobes | X28 |
+| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded | S9, S10, S17 |
 
 ## Status
 
-Closed in this round, each at its cause (runs/top-closure.rst):
+Closed in this round, each at its cause (runs/top-closure.rst, section 13):
 
-- The scan control trees: their input buffers now stand at the ports and the trees are repaired with the rest of the
-  logic, which took the root slew of 658 ps at SS (S11) under the limit; repair keeps a 20% slew margin (203 pins over
-  the limit at SS in S11, 16 in S15).
-- Setup at SS, to within 2.2 ps: the routed-database ECO is a scripted stage of `top-final` again. It swaps threshold
-  flavours of the same footprint only (RVT to LVT to SLVT, under a tenth of the cells), so no wire changes, and a
-  second session applies the swaps to the router's database so that the router's patches stay. On P14 it took setup
-  from -50.5 ps to +0.2 ps in its own extraction (-2.2 ps on three link inputs in S15) with 530 swaps; on P12 it took
-  the decoder from -49.6 ps to +1.7 ps (X17). Its first version dropped the router's patches (S14's routing check);
-  the mended stage passes routing in S15.
-- The link subtree no longer hangs on a chain of pads from the port, which ran 125 ps late at SS (S11): it joins the
-  register tree through a buffer at the net chosen by measuring both corners, and the fresh review of that change (D1
-  to D9 in doc/design_review.rst) is entered with its covering runs.
-- Flat timing reads the clock gates without their conditional arc, so the shift sessions time the registers behind the
-  gates; X14 ran all six sessions on P12 and X22 on P14.
-- One Liberty list of the kit serves the hand-off and flat timing (scripts/kit_liberty.tcl).
+- The link registers' clock. Their subtree, balanced on the placement's parasitics, lay 50 to 94 ps before the mean
+  at SS once routed (S15). The ECO stage now measures it on the routed top's extraction and pads each leaf of the
+  subtree, which put the registers within -19.8 to +12.5 ps of the mean at SS (P15, as predicted within 1.1 ps), and
+  the clocks check passes (S17). Pads at the subtree's root had failed: the feed to the root was routed again and grew
+  by about 140 ps (P15a).
+- Hold on the routed top: delay cells from `repair_timing -hold`, timed on the extraction after the pads, and routed
+  (208 cells), took hold from -29.6 ps (S15) to +7.8 ps at SS (S17).
+- Slew: `repair_design` on the extraction and threshold swaps on the last drivers over the limit (P16); the electrical
+  check passes (S17).
+- One register's clock slew (70.4 ps at TT in S15) came from its place 84 um from its leaf; it has a leaf of its own.
+- The ECO on the routed database now routes in passes, each checked for open nets, routing violations and antennas.
+  The detailed router of this OpenROAD takes up every net's route again along its guides, and kept the parasitics of
+  about half the nets exactly (P15a); routing only the changed nets was not achieved.
 
-Closed earlier and still holding on P14: the tile on the 58% core, signed off on its final GDS and RTL (S9, S10); the
-broadcast's spine stage in two fenced copies (no broadcast path fails in S15 or X22); the clock arrival targets at FF
-(tile and top registers within 14 ps of each other at FF, macro lead inside 70 +/- 20 ps, X22); tile views that carry
-the derates and the routed top's input transitions; gate-level simulation from every start (S15); the decoder held
-through the BIST's slot reset (design review I9).
+Closed earlier and still holding: the tile on the 58% core, signed off on its final GDS and RTL (S9, S10); the
+broadcast's spine stage in two fenced copies; the clock arrival targets at FF (macro lead inside 70 +/- 20 ps, X28);
+tile views written one corner a session, from an SDC without driving cells; gate-level simulation from every start;
+the decoder held through the BIST's slot reset (design review I9).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top hold after routing: -29.6 ps at SS, -31.0 ps at TT, -32.8 ps at FF (S15), on paths out of the link registers and
-  the tag macros. The ECO cannot add delay, and hold buffers with an incremental route made the router take up every
-  net (X19). Setup at SS is met by the ECO with no margin (-2.2 ps on three `prim_data` inputs in S15).
-- The link registers lie up to 94.3 ps before the mean clock arrival at SS, 64.6 ps at TT and 48.7 ps at FF against
-  47.15 ps (S15). Their subtree was balanced at both corners on the placement's parasitics and moved earlier on the
-  global route (X16) and after extraction. One register's clock slew is 70.4 ps at TT against 60 ps.
-- Slew over 320 ps on 16 pins at SS and one at TT and FF (S15).
-- The well-tap item of the command (`tool:`), tried again with the same result (S13, S15); the layer check stands in
-  for it (`make wells-top`: 0 of 5,308 n-wells untied on P14).
-- No `--record` run of the top, since its full run does not pass.
+- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (X25, S17): it counts 1,920
+  n-wells of the tile instances without a tap, because it counts only taps of the top's own tap master. The layer check
+  stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P16, run X29).
+- Flat timing: hold -5.4 ps at SS and -1.1 ps at FF on one path, from tile 4's `u_drain.ev_busy` into
+  `u_tracker.busy_q[4]`, which the top's sign-off with the tile's view reads at +13.7 ps (X27, X28). The view's
+  minimum clock-to-output of that port is the suspect; it was not traced in this round.
+- P16's placement, tree and routes up to the ECO are P14's, built by the tree script of 5406ef6; the committed tree
+  script differs from it in how it lists candidate taps, and the top has not been rebuilt from the committed files
+  since (runs/index.rst, section 3).
 
-Attempts on the top's slack, each well founded and each recorded in runs/top-closure.rst: the link subtree padded from
-the port (P12, S11: -49.6 ps setup and hold at SS), joined straight to a tree branch (P13, stopped at global route at
--73.9 ps), joined through a buffer with the threshold-swap ECO (P14, S15); hold buffers with an incremental route on
-the routed top (X19) made the router take up every net and were stopped.
+Attempts on the top's slack and clocks, each recorded in runs/top-closure.rst: the link subtree padded from the port
+(P12), joined straight to a tree branch (P13), joined through a buffer with the threshold-swap ECO (P14), padded at its
+root on the routed top (P15a), and padded at its leaves on the routed top with hold repair after it (P15, P16), which
+closed them.
 
 RTL: the RTL froze at 264a65d. Two changes followed, each with its reason in its commit: the broadcast's spine stage in
 two copies (S5's setup miss) and the decoder held through the BIST's slot reset (a failing bench case, I9). No RTL
@@ -110,7 +108,7 @@ Other targets:
 |---|---|
 | `make model` | Murphi model checks of the slot protocol and the tile pipeline (outside CI; needs the Debian package rumur) |
 | `make -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views` | the tile's flow stage by stage, and its timing views for the top, one corner a session |
-| `make -f flow/top.mk top-final top-ir-early` | the top's flow to GDS, with the scripted timing ECO on the routed top (`flow/scripts/top_eco.tcl`, threshold swaps only), and the early IR run at the bumps that writes the bump fragment of its sign-off configuration |
+| `make -f flow/top.mk top-final top-ir-early` | the top's flow to GDS, with the scripted ECO on the routed top (threshold swaps, the link subtree's leaf pads, slew and hold repair, each routed pass timed on a fresh extraction), and the early IR run at the bumps that writes the bump fragment of its sign-off configuration |
 | `make scan-tile`, `make scan-top` | scan shift through every chain of the routed tile and of the routed top (with `-test` targets that must fail on a cut chain) |
 | `make flat-timing` | flat timing of the routed top with its eight tiles, every mode at SS and FF, and the macro clock lead |
 | `make ir-maps-tile`, `make ir-maps-top` | IR maps of both rails at 1.25 x peak: the tile, the top, and both levels combined |
