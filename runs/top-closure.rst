@@ -519,6 +519,10 @@ record       17 figures written to runs/signoff.csv
 
 The run ended ``SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record``.
 
+X30 ran ``make handoff`` on P16 and T12 with S17's parasitics. Every view was read back: OpenSTA on the netlists,
+Liberty, SPEF and SDC of the hand-off gave the setup slack of every session within 1.0 ps of S17's and S9's (the top
++1.2 ps at SS in both), both GDS files are those the sign-off runs judged, and the top's GDS holds eight tiles.
+
 15. What limits the top now
 ===========================
 
