@@ -481,8 +481,11 @@ broadcast's ``bc_data`` buffers, 320.1 to 329.1 ps against 320 ps (``place13983/
 X27 ran ``make flat-timing`` on P15 over T12 in all six sessions: setup +1.2 ps at SS, hold -5.4 ps at SS and -1.1 ps
 at FF on one path, from tile 4's ``u_drain.ev_busy`` register into ``u_tracker.busy_q[4]``, and the macro lead 54.8 to
 70.3 ps at FF. With the tile's view the top's own timing reads that path at +13.7 ps at SS, 19 ps apart; no other
-path was compared. The view's minimum clock-to-output of ``ev_busy`` is the suspect, and it was not traced
-further in this round.
+path was compared. The tile's view carries one delay table for each clock-to-output arc, written by
+``write_timing_model`` (``ev_busy``: 323 to 326 ps at small loads), and the top derates it by 0.95 to 310.1 ps for hold;
+flat timing reaches the same pin about 19 ps earlier. A view without a separate minimum arc is therefore optimistic for
+hold at the top; how much of the 19 ps comes from the tile's own early analysis and how much from the clock slew at the
+tile pin was not traced in this round.
 
 P16 is P15 with step 4 extended: every driver of a net with a pin within 5% of Liberty's 320 ps slew limit at SS takes
 the next faster threshold flavour, a swap that leaves no wire changed, and goes back if it makes a path miss hold. It
@@ -528,8 +531,8 @@ Liberty, SPEF and SDC of the hand-off gave the setup slack of every session with
 
 The top passes every check of the sign-off command but its well-tap item, which stays a ``tool:`` row with the layer
 check in its place. Flat timing across both levels misses hold by 5.4 ps at SS on one tile output that the tile's view
-passes by 13.7 ps; the view's minimum clock-to-output of ``ev_busy`` was not traced. Setup at SS is met by 1.2 ps. The
-ECO's passes route the whole top again along its guides (the detailed router in this OpenROAD keeps no wire of a net
-that a worker region rips up), so a later ECO must again be measured on a fresh extraction. P16's placement, tree and
+passes by 13.7 ps, because the view has one delay table a clock-to-output arc and no minimum of its own. Setup at SS is met by 1.2 ps. The
+ECO's passes route the whole top again along its guides (the detailed router in this OpenROAD kept the parasitics of about
+half the nets exactly in P15a), so a later ECO must again be measured on a fresh extraction. P16's placement, tree and
 first route are P14's, built with the tree script of 5406ef6, and the top has not been rebuilt from the committed files
 since.

@@ -72,8 +72,9 @@ Open, each listed in `signoff/pending` with its figure:
   n-wells of the tile instances without a tap, because it counts only taps of the top's own tap master. The layer check
   stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P16, run X29).
 - Flat timing: hold -5.4 ps at SS and -1.1 ps at FF on one path, from tile 4's `u_drain.ev_busy` into
-  `u_tracker.busy_q[4]`, which the top's sign-off with the tile's view reads at +13.7 ps (X27, X28). The view's
-  minimum clock-to-output of that port is the suspect; it was not traced in this round.
+  `u_tracker.busy_q[4]`, which the top's sign-off with the tile's view reads at +13.7 ps (X27, X28). The view
+  carries one delay table for each clock-to-output arc and no minimum of its own, so the top's hold across the tile
+  boundary reads optimistic; the split of the 19 ps was not traced in this round.
 - P16's placement, tree and routes up to the ECO are P14's, built by the tree script of 5406ef6; the committed tree
   script differs from it in how it lists candidate taps, and the top has not been rebuilt from the committed files
   since (runs/index.rst, section 3).
