@@ -1040,7 +1040,10 @@ the ECO scripts of fcb3cff.
 This round's runs rest on these commits: X25 on P14 with the command's version 1.6d; X26 on P14 with a session
 script that is not kept (a cell derate on the link subtree's root buffer, in S15's timing set-up); P15a on P14 with a
 first version of the ECO script that is not kept; P15, S16 and X27 on the ECO scripts of 2d77d26; P16, S17, X28 and X29
-on 0ae3f5b, X30 and C8 on 91523ee. P15 and P16 take P14's placement, tree and first route unchanged. P14's tree was built with the tree script
+on 0ae3f5b, X30 and C8 on 91523ee. The ECO scripts were then rearranged so that the link subtree's traversal,
+the register arrivals, the faster-flavour choice and the hold take-back each have one procedure; run again on P16's
+databases, the swap step gave the same 389 swaps and the same report, and the link pad step the same prediction and
+pad counts, while the routed passes were not run again. P15 and P16 take P14's placement, tree and first route unchanged. P14's tree was built with the tree script
 of 5406ef6, and the committed script (457847c) lists its candidate taps from the registers clocked from gclk alone and
 tries no straight join. The top was not rebuilt with it: the stage stamps of P15 were written for the committed files
 without running those stages again, so that only the ECO and finish stages ran.

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Run by make top-eco twice: on the router's result (TOP_ECO_IN =
 # 5_3_fillcell.odb, TOP_ECO_OUT = 5_4_eco) and again on the result of
-# top_eco_route.tcl (5_5_eco_route.odb, 5_6_eco). Cells on the paths that still
+# top_eco_route.tcl (5_6_eco_route.odb, 5_7_eco). Cells on the paths that still
 # miss setup at SS after extraction take the next faster threshold flavour
 # of the same footprint (RVT to LVT, LVT to SLVT), and cells on paths that
 # miss hold the slower one, so that no cell moves and no wire changes. A
@@ -145,6 +145,47 @@ foreach inst [$block getInsts] {
 }
 set slvt_limit [expr {$cells / 10}]
 
+# The next faster flavour of a cell, or NULL where it has none or SLVT is at
+# its limit; a swap to SLVT counts against the limit
+proc faster_master {inst} {
+  global slvt slvt_limit
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return NULL
+  }
+  set master [flavour_master $inst {R L L SL}]
+  if {$master eq "NULL"} {
+    return NULL
+  }
+  if {[string match *_SL [$master getName]]} {
+    if {$slvt >= $slvt_limit} {
+      return NULL
+    }
+    incr slvt
+  }
+  return $master
+}
+
+# Swaps, a dict of cell name to the cell and its old master, on paths that
+# now miss hold worse than before go back; returns the swaps kept
+proc hold_take_back {swaps} {
+  global slvt hold_known
+  set failing [dict create]
+  foreach inst [hold_worse_cells $hold_known] {
+    dict set failing [$inst getName] 1
+  }
+  dict for {name entry} $swaps {
+    if {[dict exists $failing $name]} {
+      lassign $entry inst master
+      if {[string match *_SL [[$inst getMaster] getName]]} {
+        incr slvt -1
+      }
+      $inst swapMaster $master
+      dict unset swaps $name
+    }
+  }
+  return $swaps
+}
+
 # ============================================================================
 # Threshold swaps
 # ============================================================================
@@ -164,42 +205,20 @@ for {set round 0} {$round < 20} {incr round} {
   }
   set round_swaps {}
   foreach inst [path_cells $paths] {
-    if {[$inst isDoNotTouch]} {
-      continue
+    set master [faster_master $inst]
+    if {$master ne "NULL"} {
+      dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
+      $inst swapMaster $master
     }
-    set master [flavour_master $inst {R L L SL}]
-    if {$master eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[string match *_SL [$master getName]]} {
-      if {$slvt >= $slvt_limit} {
-        continue
-      }
-      incr slvt
-    }
-    dict set round_swaps [$inst getName] [list $inst [$inst getMaster]]
-    $inst swapMaster $master
   }
   if {![dict size $round_swaps]} {
     break
   }
 
   # Swaps on paths that now miss hold go back
-  set failing [dict create]
-  foreach inst [hold_worse_cells $hold_known] {
-    dict set failing [$inst getName] 1
-  }
-  dict for {name entry} $round_swaps {
-    if {[dict exists $failing $name]} {
-      lassign $entry inst master
-      if {[string match *_SL [[$inst getMaster] getName]]} {
-        incr slvt -1
-      }
-      $inst swapMaster $master
-      dict unset round_swaps $name
-      incr restored
-    }
-  }
+  set tried [dict size $round_swaps]
+  set round_swaps [hold_take_back $round_swaps]
+  incr restored [expr {$tried - [dict size $round_swaps]}]
   incr swapped [dict size $round_swaps]
   set line [format "round %d: %d failing endpoints, %d cells swapped, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
     $round [llength $paths] [dict size $round_swaps] [sta::worst_slack -scene slow -max] [worst_hold]]
@@ -233,18 +252,12 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set inst [$driver getInst]
-  if {[dict exists $slew_swaps [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+  if {[dict exists $slew_swaps [$inst getName]]} {
     continue
   }
-  set master [flavour_master $inst {R L L SL}]
+  set master [faster_master $inst]
   if {$master eq "NULL"} {
     continue
-  }
-  if {[string match *_SL [$master getName]]} {
-    if {$slvt >= $slvt_limit} {
-      continue
-    }
-    incr slvt
   }
   dict set slew_swaps [$inst getName] [list $inst [$inst getMaster]]
   set line [format "slew %.1f ps on %s: %s to %s" $slew [get_full_name $pin] [$inst getName] [$master getName]]
@@ -252,21 +265,13 @@ foreach pin [get_pins -hierarchical *] {
   puts $report $line
   $inst swapMaster $master
 }
-set failing [dict create]
-foreach inst [hold_worse_cells $hold_known] {
-  dict set failing [$inst getName] 1
-}
-dict for {name entry} $slew_swaps {
-  if {[dict exists $failing $name]} {
-    lassign $entry inst master
-    if {[string match *_SL [[$inst getMaster] getName]]} {
-      incr slvt -1
-    }
-    $inst swapMaster $master
-    dict unset slew_swaps $name
+set kept [hold_take_back $slew_swaps]
+foreach name [dict keys $slew_swaps] {
+  if {![dict exists $kept $name]} {
     puts $report "slew swap on $name taken back for hold"
   }
 }
+set slew_swaps $kept
 puts $report "swapped [dict size $slew_swaps] drivers to a faster flavour for slew"
 
 # ============================================================================

@@ -23,36 +23,15 @@ set block [ord::get_db_block]
 # SS and FF. Pads at the leaves leave the long feed to the subtree's root and
 # its trunk untouched: rerouted with pads at the root, the feed alone grew
 # by about 140 ps at SS (P15a).
-set root [link_root]
-set leaves [dict create]
-set queue [list [[$root findITerm Y] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend queue [[$inst findITerm Y] getNet]
-    } else {
-      dict lappend leaves [[[$net getFirstOutput] getInst] getName] [$inst getName]
-    }
-  }
-}
+set leaves [link_leaves [link_root]]
 
 # Arrival in ps at each corner of every top register, macros and tiles aside
 set arrival [dict create]
 set all [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
+foreach {name corners} [top_arrivals] {
   dict for {corner value} $corners {
-    dict set arrival [$inst getName] $corner [expr {1e12 * $value}]
-    dict lappend all $corner [expr {1e12 * $value}]
+    dict set arrival $name $corner $value
+    dict lappend all $corner $value
   }
 }
 set corners [dict keys $all]
@@ -60,9 +39,7 @@ set mean [dict map {corner values} $all {expr {[tcl::mathop::+ 0.0 {*}$values] /
 set count [llength [dict get $all [lindex $corners 0]]]
 
 set leaf_mean [dict create]
-set link_count 0
 dict for {leaf registers} $leaves {
-  incr link_count [llength $registers]
   foreach corner $corners {
     set values [lmap name $registers {dict get $arrival $name $corner}]
     dict set leaf_mean $leaf $corner [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]

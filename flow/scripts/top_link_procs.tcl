@@ -28,9 +28,10 @@ proc link_root {} {
   return $root
 }
 
-# Names of the registers below the root, through its buffers
-proc link_registers {root} {
-  set registers [dict create]
+# The registers below the root, through its buffers, by the leaf buffer that
+# drives them: a dict of leaf name to register names
+proc link_leaves {root} {
+  set leaves [dict create]
   set queue [list [[$root findITerm Y] getNet]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -43,29 +44,49 @@ proc link_registers {root} {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       } else {
-        dict set registers [$inst getName] 1
+        dict lappend leaves [[[$net getFirstOutput] getInst] getName] [$inst getName]
       }
+    }
+  }
+  return $leaves
+}
+
+# Names of the registers below the root, as dict keys
+proc link_registers {root} {
+  set registers [dict create]
+  foreach names [dict values [link_leaves $root]] {
+    foreach name $names {
+      dict set registers $name 1
     }
   }
   return $registers
 }
 
-# Mean gclk arrival in ps at each corner of the top's own registers, macros
-# and tiles left out, with the link registers' earliest and latest arrival
-# and their share of the registers
-proc link_spread {registers} {
-  set all [dict create]
-  set link [dict create]
+# gclk arrival in ps at each corner of every clock pin of the top's own
+# registers, macros and tiles left out: a list of register name and a dict
+# of corner to arrival, one pair a pin
+proc top_arrivals {} {
+  set arrivals {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set name [$inst getName]
+    lappend arrivals [$inst getName] [dict map {corner value} $corners {expr {1e12 * $value}}]
+  }
+  return $arrivals
+}
+
+# Mean arrival at each corner of the top's own registers, with the link
+# registers' earliest and latest arrival and their share of the registers
+proc link_spread {registers} {
+  set all [dict create]
+  set link [dict create]
+  foreach {name corners} [top_arrivals] {
     dict for {corner value} $corners {
-      dict lappend all $corner [expr {1e12 * $value}]
+      dict lappend all $corner $value
       if {[dict exists $registers $name]} {
-        dict lappend link $corner [expr {1e12 * $value}]
+        dict lappend link $corner $value
       }
     }
   }
