@@ -956,6 +956,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - C9
+     - both
+     - make test on a clean clone, commit 614a6d9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1043,7 +1053,7 @@ first version of the ECO script that is not kept; P15, S16 and X27 on the ECO sc
 on 0ae3f5b, X30 and C8 on 91523ee. The ECO scripts were then rearranged so that the link subtree's traversal,
 the register arrivals, the faster-flavour choice and the hold take-back each have one procedure; run again on P16's
 databases, the swap step gave the same 389 swaps and the same report, and the link pad step the same prediction and
-pad counts, while the routed passes were not run again. P15 and P16 take P14's placement, tree and first route unchanged. P14's tree was built with the tree script
+pad counts, while the routed passes were not run again. C9 ran make test on a clean clone of that commit (614a6d9). P15 and P16 take P14's placement, tree and first route unchanged. P14's tree was built with the tree script
 of 5406ef6, and the committed script (457847c) lists its candidate taps from the registers clocked from gclk alone and
 tries no straight join. The top was not rebuilt with it: the stage stamps of P15 were written for the committed files
 without running those stages again, so that only the ECO and finish stages ran.

@@ -97,8 +97,8 @@ The test command that CI runs is
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 19
-minutes in run C8, on a clean clone of 91523ee with an empty HOME (23 minutes in C7 on d65e55f). The checks
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 23
+minutes in run C9, on a clean clone of 614a6d9 with an empty HOME (19 minutes in C8 on 91523ee). The checks
 on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`,
 `mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`)
 were seen to fail as they must.
