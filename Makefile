@@ -506,10 +506,11 @@ HANDOFF_VIEWS_hsr_top  = HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) HANDOFF_ODB=$(HANDOF
                          HANDOFF_SDC=$(HANDOFF_TOP_SDC) HANDOFF_PARASITICS=$(HANDOFF_TOP_SIGNOFF)/parasitics \
                          HANDOFF_LIBS_SS="$(HANDOFF_DIR)/hsr_tile_SS.lib $(HANDOFF_SRAM_LIB)" \
                          HANDOFF_LIBS_TT="$(HANDOFF_DIR)/hsr_tile_TT.lib $(HANDOFF_SRAM_LIB)" \
-                         HANDOFF_LIBS_FF="$(HANDOFF_DIR)/hsr_tile_FF.lib $(HANDOFF_SRAM_LIB)"
+                         HANDOFF_LIBS_FF="$(HANDOFF_DIR)/hsr_tile_FF.lib $(HANDOFF_SRAM_LIB)" \
+                         HANDOFF_EARLY_SDC="$(foreach corner,slow typ fast,$(HANDOFF_TILE_TIMING)/hsr_tile_early_$(corner).sdc)"
 HANDOFF_VIEWS_hsr_tile = HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) HANDOFF_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb \
                          HANDOFF_SDC=$(HANDOFF_TILE_SDC) HANDOFF_PARASITICS=$(HANDOFF_TILE_SIGNOFF)/parasitics \
-                         HANDOFF_LIBS_SS= HANDOFF_LIBS_TT= HANDOFF_LIBS_FF=
+                         HANDOFF_LIBS_SS= HANDOFF_LIBS_TT= HANDOFF_LIBS_FF= HANDOFF_EARLY_SDC=
 
 # Flat SDC of level $(1) in mode $(2)
 handoff_sdc = HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_VIEWS_$(1)) \

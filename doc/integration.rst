@@ -93,7 +93,7 @@ The pins of the routed top P10c are placed as follows, in um from the die's sout
 -----------
 
 The block needs the two clocks below, which are asynchronous to each other. Every crossing between them is synchronized
-inside the block (specification section 15.3), so the chip need not relate them.
+inside the block (specification section 15.4), so the chip need not relate them.
 
 =========  ===============================  ===================  ======================================
 Clock      Frequency                        Modes                Use

@@ -110,7 +110,7 @@ tile-views-signoff:
 	    TILE_VIEWS_SOURCE=6_final TILE_VIEWS_DIR=$(CURDIR)/$(TILE_SIGNOFF_VIEWS_DIR) \
 	    TILE_VIEWS_SLEWS=$(CURDIR)/$(TILE_SLEWS_DIR) RUN_LOG_NAME_STEM=views_signoff_$$corner || exit 1; \
 	done
-	cp $(TILE_VIEWS_DIR)/hsr_tile_typ.lib $(TILE_SIGNOFF_VIEWS_DIR)/
+	cp $(TILE_VIEWS_DIR)/hsr_tile_typ.lib $(TILE_VIEWS_DIR)/hsr_tile_early_typ.sdc $(TILE_SIGNOFF_VIEWS_DIR)/
 	@ls -l $(TILE_SIGNOFF_VIEWS_DIR)
 
 # ============================================================================

@@ -34,7 +34,8 @@ TOP_CTS_IN      := flow/scripts/top_tree_procs.tcl flow/scripts/top_clock_detach
 TOP_GRT_IN      := flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_PLACE_IN    := flow/scripts/top_layer_rc.tcl flow/scripts/top_pre_place.tcl flow/scripts/top_tree_procs.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_post_place.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_report.tcl $(TOP_CONFIG)
 TOP_ROUTE_IN    := $(TOP_CONFIG)
-TOP_ECO_IN      := flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl \
+TOP_TILE_EARLY  := $(TILE_VIEWS)/hsr_tile_early_slow.sdc $(TILE_VIEWS)/hsr_tile_early_fast.sdc
+TOP_ECO_IN      := $(TOP_TILE_EARLY) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl \
                    flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl \
                    flow/scripts/top_link_procs.tcl flow/scripts/top_tree_procs.tcl flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
@@ -116,7 +117,10 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 #      extraction, and routes (5_6_eco_route).
 #   4. top_eco.tcl and top_eco_apply.tcl again (5_7_eco), which replaces
 #      5_route.odb for the finish stage.
-TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) TOP_ECO_REPORT=$(TOP_WORK)/$(2)_report.txt
+# Each step times the tile views with the early derate that tile_views.tcl
+# writes beside them.
+TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) TOP_ECO_REPORT=$(TOP_WORK)/$(2)_report.txt \
+              TOP_TILE_EARLY_SDC="$(TOP_TILE_EARLY)"
 
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \

@@ -102,3 +102,11 @@ the routed tile and must fail (on T10: ``removed 6 tap cells``, ``1 n-wells with
 S13 ran the command's lvs group alone on P12 with the supply fix, with the same command version as S11 (signoff 1.6d):
 ``fail wells: 1920 n-wells reach no tap (fill every row)``, at the same places as in S11 (the first at 208.728, 371.454
 um, inside an east tile instance); the other six items passed. The finding and the pending row stand.
+
+7. Try again (S18)
+==================
+
+S18 ran the command's lvs group alone on P16 on 2026-12-21 (``signoff run signoff/hsr_top.toml --only lvs``, signoff
+1.6d, the same installation as S17): ``fail wells: 1920 n-wells reach no tap (fill every row)``, the first at 208.728,
+371.454 um as before; the group's other items passed, and the run ended ``SIGNOFF PARTIAL``. The finding and the
+pending row stand.

@@ -52,6 +52,13 @@ set_cmd_units -time ps -capacitance fF
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
+
+# The tile views' early derates (flow/scripts/tile_views.tcl). With all three
+# corners loaded, each applies the smallest factor read, which the flat SDC
+# then carries for every corner.
+foreach fragment $::env(HANDOFF_EARLY_SDC) {
+  source $fragment
+}
 set_propagated_clock [all_clocks]
 
 # OpenSTA's set_units checks the units against the Liberty that was read

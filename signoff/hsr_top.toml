@@ -60,17 +60,19 @@ output_ns = [0.0, 10.0]
 # ============================================================================
 # Modes
 # ============================================================================
+# After the top's SDC, each mode reads the early derate that comes with the
+# tile views (flow/scripts/tile_views.tcl); each file acts at its own corner.
 [[mode]]
 name = "func"
-sdc  = ["constraints/hsr_top.sdc"]
+sdc  = ["constraints/hsr_top.sdc", "$tile_views/hsr_tile_early_slow.sdc", "$tile_views/hsr_tile_early_typ.sdc", "$tile_views/hsr_tile_early_fast.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hsr_top.sdc"]
+sdc  = ["constraints/hsr_top.sdc", "$tile_views/hsr_tile_early_slow.sdc", "$tile_views/hsr_tile_early_typ.sdc", "$tile_views/hsr_tile_early_fast.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/hsr_top.sdc"]
+sdc  = ["constraints/hsr_top.sdc", "$tile_views/hsr_tile_early_slow.sdc", "$tile_views/hsr_tile_early_typ.sdc", "$tile_views/hsr_tile_early_fast.sdc"]
 
 # ============================================================================
 # Macros

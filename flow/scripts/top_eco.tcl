@@ -13,6 +13,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_ECO_IN) 2_floorplan.sdc
+source [file join [file dirname [info script]] top_eco_procs.tcl]
 source [file join [file dirname [info script]] top_link_procs.tcl]
 set_propagated_clock [all_clocks]
 
@@ -42,8 +43,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/$::env(TOP_ECO_OUT).spef
 write_spef $spef
 read_spef $spef
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
+eco_constraints
 read_spef $spef
 
 proc figures {label} {

@@ -16,8 +16,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/[file rootname $::env(TOP_ECO_IN)].spef
 write_spef $spef
 read_spef $spef
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
+eco_constraints
 set_propagated_clock [all_clocks]
 read_spef $spef
 

@@ -4,6 +4,16 @@
 
 set ::eco_scripts [file dirname [info script]]
 
+# The top's SDC, then the early derate that comes with each tile view
+# (tile_views.tcl): with both corners loaded, the smaller of the two.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(TOP_SDC)]
+  foreach fragment $::env(TOP_TILE_EARLY_SDC) {
+    uplevel #0 [list source $fragment]
+  }
+}
+
 proc eco_note {text} {
   puts "$::eco_name: $text"
   puts $::eco_report $text
@@ -26,8 +36,7 @@ proc eco_open {odb spef} {
   source $::env(FASTROUTE_TCL)
   source [file join $::eco_scripts top_layer_rc.tcl]
   read_spef $spef
-  set ::clock_tree_built 1
-  source $::env(TOP_SDC)
+  eco_constraints
   set_propagated_clock [all_clocks]
   read_spef $spef
   set_dont_use $::env(DONT_USE_CELLS)
