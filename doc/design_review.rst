@@ -452,3 +452,65 @@ columns.
      - The link registers are a sixth of the top's registers, so R moves by about a sixth of their shift (15 ps at SS
        and 8 ps at FF on P15). The macro lead is judged by flat timing.
      - P15 step 2 report; flat timing on P15
+
+6. Review of the tile views' early derate
+=========================================
+
+The early derate that comes with each tile view (specification section 15.3) was read by a reviewer who had only the
+requirements, the specification and the change. The findings are listed below with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Hold at the tile's inputs could still read optimistic, because ``-cell_delay`` does not reach check arcs.
+     - high
+     - None needed. The view's setup and hold values are replaced by checks timed in the tile with its own derates, at
+       the smallest input transitions for hold, and they are not derated again at the top.
+     - X32 (flat timing), S19
+   * - F2
+     - The ratio would come out near 0.90 if the session held no derates.
+     - high
+     - None needed. The session reads the views SDC, whose derates are in force when the ratio is taken (294.6 ps
+       derated against 310.1 ps without on ``ev_busy``).
+     - X31
+   * - F3
+     - A tile output loaded above 23 fF lies outside the rule.
+     - medium
+     - Not mended in the rule. The routed top has 44 outputs above 23 fF, up to 33.3 fF (``scan_out[5]`` of tile 4),
+       and the smallest ratio at 46.08 fF, 0.8706, lies above the factor. The specification states the limit.
+     - X31
+   * - F4
+     - The transitions at the tile pins can move after the views are written.
+     - medium
+     - The sign-off views are written from the final top's own transitions (``top-tile-slews``, then
+       ``tile-views-signoff``, in ``make signoff``). The ECO stage's views use the boundary budgets' transitions.
+     - P17, S19
+   * - F5
+     - A fragment could apply nothing: an empty list of files, or a sign-off role other than slow, typical or fast.
+     - medium
+     - The ECO and the hand-off always name their files, and a missing file stops the session. An unknown role is
+       not caught; the command's roles are those three.
+     - open (role)
+   * - F6
+     - One factor for every output is pessimistic for most, and the extra hold cells could cost setup on ``ev_*`` and
+       ``bc_credit`` or break the claim that the macro inputs need no hold cell.
+     - medium
+     - Measured on P17: the hold repair inserted 209 cells against 208 on P16, and setup at SS ended at +0.6 ps.
+     - P17, S19, X32
+   * - F7
+     - The hand-off SDC names the ``hsr_tile`` cells, and another tool could read the derate differently.
+     - medium
+     - The integration notes (section 1.1) state the derate and that it must be carried over with the tile's Liberty.
+     - document
+   * - F8
+     - The text gave no FF factor, stated a range that the measured ratios contradict, and left the load limit out.
+     - low
+     - Rewritten with the rule, the factors at SS, TT and FF with their runs, and the load limit.
+     - document

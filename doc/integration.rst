@@ -31,6 +31,11 @@ Each flat SDC refers the port delays to the one register nearest the mean clock 
 SRAM macros are the kit's. Their Liberty has a typical corner only, so their timing arcs are derated by 10% at every
 corner, and every figure that rests on them is an estimate.
 
+The tile's Liberty has one delay table for each clock-to-output arc, taken from the tile's late analysis, so it is
+exact for setup and optimistic for hold under the usual 5% early derate. The top's flat SDC therefore sets an early
+cell derate on the ``hsr_tile`` cells (about 0.85, specification section 15.3). A chip team that times the top with
+the tile's Liberty and its own SDC must carry that derate over.
+
 2. Footprint and pins
 =====================
 
@@ -114,10 +119,10 @@ delay chain, and a trunk up the spine feeds the tile clock pins and the bank mac
 own tree takes 127 ps from its clock pin to the mean of its registers at FF and 240 ps at SS (runs X2 and S7). The trunk
 clocks the tile pins that much ahead, so that the registers of both levels share one edge (specification section 14).
 The targets are mean arrivals at FF counted from the ``gclk`` pin, with R the mean arrival at the top's registers. The
-routed top P16 gives the arrivals below (flat timing, run X28, and the ECO's extraction, run P16).
+routed top P17 gives the arrivals below (flat timing, run X32, and the ECO's extraction, run P17).
 
 ==========================================  ===============  ==============================
-Sinks                                       Target at FF     P16, routed, at FF
+Sinks                                       Target at FF     P17, routed, at FF
 ==========================================  ===============  ==============================
 top registers, link registers included      R                461.5 ps (799.1 ps at SS)
 tile registers (mean of each tile)          R                446.1 to 468.6 ps
@@ -125,8 +130,8 @@ bank macro clock pins                       R - 70 ps        lead 54.8 to 70.3 p
 link port registers                         R +/- 47.15 ps   10.9 ps before to 7.9 ps after R
 ==========================================  ===============  ==============================
 
-At SS the link port registers lie from 19.8 ps before to 12.5 ps after R (P16), and sign-off finds them within 47.15 ps
-of R at SS, TT and FF (run S17). The ECO stage on the routed top pads the link subtree's leaves to put them there
+At SS the link port registers lie from 19.8 ps before to 12.5 ps after R (P17), and sign-off finds them within 47.15 ps
+of R at SS, TT and FF (run S19). The ECO stage on the routed top pads the link subtree's leaves to put them there
 (specification section 14).
 
 The link budgets of the interface description (380 ps and 470 ps) count from R, not from the ``gclk`` pin (design review
@@ -180,8 +185,8 @@ mW. The figures are listed below.
 Figure                                              Value                                         Run
 ==================================================  ============================================  ==================
 one tile at peak                                    8.16 mW                                       S8 on T11
-block at peak (top logic, eight tiles, 40 SRAMs)    141.5 mW                                      S17 on P16
-block at 1.25 x peak                                176.9 mW, 253 mA a rail                       from S17
+block at peak (top logic, eight tiles, 40 SRAMs)    141.6 mW                                      S19 on P17
+block at 1.25 x peak                                176.9 mW, 253 mA a rail                       from S19
 ==================================================  ============================================  ==================
 
 The kit's SRAM Liberty puts about 5.8 mW on each macro at 1.06 GHz. The block's analysis reads a view of it with the
@@ -200,7 +205,7 @@ The bumps stand on a 50 um area array of 16 um pads centred on the die. Bump (i,
 Basis                                                  Per rail            Per VDD bump        Run
 =====================================================  ==================  ==================  ============
 grid sizing, 437.5 mW (1.25 x the 350 mW estimate)     625 mA              19 mA (mean)        P2
-measured peak x 1.25, 176.9 mW                         253 mA              7.7 mA (mean)       from S17
+measured peak x 1.25, 176.9 mW                         253 mA              7.7 mA (mean)       from S19
 =====================================================  ==================  ==================  ============
 
 The current of the most loaded bump was not measured.
@@ -216,15 +221,16 @@ rail's measured drop are listed below.
 Level                                             Share            Measured, 1.25 x peak       Run
 ================================================  ===============  ==========================  ============
 tile, pins to cells                               1.0%             0.79% (tile T12)            S9, X10
-top, bumps to tile pins and spine cells           1.875%           0.78% (top P16)             S17, X29
+top, bumps to tile pins and spine cells           1.875%           0.78% (top P17)             S19, X33
 tile M6 between the top's M7 landings             0.125%           not analysed                -
-both levels combined                              3.0%             1.20%                       X29
+both levels combined                              3.0%             1.20%                       X33
 ================================================  ===============  ==========================  ============
 
 The combined figure stacks the tile's drop of S9 on the top's worst drop at each tile's supply pins. The tile on its 58%
 core first read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, because its last M5 strap pair ended 5 um short of the
 port edge; the M5 straps now span the core, and the signed-off tile T12 reads 0.61% and 0.64% at peak (S9). ``make
-ir-maps-top`` draws the maps of both rails for the top and for both levels combined (run X29).
+ir-maps-top`` draws the maps of both rails for the top and for both levels combined (runs X29 on P16 and X33 on P17,
+with the same figures).
 
 6. Test
 =======
@@ -234,14 +240,14 @@ ir-maps-top`` draws the maps of both rails for the top and for both levels combi
 
 The block has 72 scan chains (``scan_in[71:0]``, ``scan_out[71:0]``), shifted at 100 MHz with ``scan_en`` and
 ``scan_mode`` high and ``rst_n`` held high. ``scan_mode`` holds every clock gate open. The TAP flops and the first stage
-of each synchronizer are kept off the chains. Run X28 shifted a random stream through all 72 chains of the routed top
-P16 with the routed tile T12 in every tile, and each chain returned it. The chains are listed below.
+of each synchronizer are kept off the chains. Run X33 shifted a random stream through all 72 chains of the routed top
+P17 with the routed tile T12 in every tile, and each chain returned it. The chains are listed below.
 
 ==============  ===========================  ==================  ============
 Chains          Flops of                     Length              Run
 ==============  ===========================  ==================  ============
-8t + c          chain c of tile t            577 or 578 flops    X28
-64 to 71        the top's own logic          604 to 607 flops    X28
+8t + c          chain c of tile t            577 or 578 flops    X33
+64 to 71        the top's own logic          604 to 607 flops    X33
 ==============  ===========================  ==================  ============
 
 One load therefore takes 607 shifts, 6.07 us at 100 MHz.
@@ -277,7 +283,7 @@ given in the interface description, sections 5.5 and 5.6.
 
 ``make mbist-sim`` runs the BIST on the final netlists of both levels, started and read through the TAP pins alone. It
 reads no delays, so it shows function at the BIST's clock rates, not timing. Its three cases passed on the routed top
-P16 with the tile T12 in every tile (run X28), as listed below.
+P17 with the tile T12 in every tile (run X33), as listed below.
 
 ==================  =========================================================================  ===============
 Case                Checks                                                                     Result
@@ -320,7 +326,7 @@ copy of the sequential Liberty without that condition, and a chip team that time
 8. Known limits
 ===============
 
-The routed top P16 passes every sign-off check but the command's well-tap item (run S17). The limits below stand open,
+The routed top P17 passes every sign-off check but the command's well-tap item (run S19). The limits below stand open,
 each with the run that measured it.
 
 .. list-table::
@@ -330,15 +336,15 @@ each with the run that measured it.
    * - Limit
      - Figure
      - Run
-   * - Flat timing across both levels misses hold on one path, from tile 4's ``u_drain.ev_busy`` register into the
-       tracker's ``busy_q[4]``, which the top's timing with the tile's view passes. A chip team that times the block
-       flat must expect this path to need about 6 ps of delay at SS.
-     - -5.4 ps at SS and -1.1 ps at FF flat, +13.7 ps at SS with the view
-     - X28, S16
    * - Setup at SS is met with a small margin, on the tag macros' write data during BIST and the link inputs.
-     - +1.2 ps at SS
-     - S17, X28
+     - +0.6 ps at SS
+     - S19, X32
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
        finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
      - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check
-     - S17, ``make wells-top`` (X29)
+     - S19, ``make wells-top`` (X33)
+   * - The tile's Liberty carries one early derate for all of its outputs (section 1.1). It is pessimistic for most
+       outputs, and covers the table's loads up to 23 fF by its rule. The routed top loads tile outputs up to 33.3 fF,
+       where the ratio still lies above the factor.
+     - factor 0.8555 (SS), 0.8531 (FF); ratios 0.889 to 0.986 at 2.88 fF
+     - X31, P17

@@ -735,7 +735,44 @@ registers take about 100 ps inside the tile (estimate), which leaves more than 4
 The credit and event wires are the longest single-cycle paths of the top. They carry no register stage, because a stage
 would lengthen the credit round trip of section 5.3.
 
-15.3 Clock-domain crossings
+15.3 Tile views at the top
+--------------------------
+
+The top times each tile by its view, whose clock-to-output arcs have one delay table each, indexed by the output load.
+``write_timing_model`` fills it from the tile's late analysis, without derate, at the largest ``gclk`` transition that
+the eight instances see. The top applies its own 5% derates to that table, late for setup and early for hold. For
+setup this equals the tile's own derated late arrival. For hold it does not, because the tile's early analysis
+propagates smaller transitions and pin capacitances than its late one, from the smallest ``gclk`` transition. At SS
+and 2.88 fF the tile's derated early arrival lies 1.4 to 11% under the table (median 9%), and 14.5% under it on
+``scan_out[7]`` at 11.52 fF. On P16 the view read ``ev_busy`` of tile 4 19 ps later than the flat design, so that the
+hold of ``u_tracker.busy_q[4]`` passed by 13.7 ps with the view where flat timing missed by 5.4 ps (run X31).
+
+Each view therefore comes with an early derate for the tile's delay arcs, written by the same session
+(``hsr_tile_early_CORNER.sdc`` beside ``hsr_tile_CORNER.lib``). The rule is given below.
+
+::
+
+    early derate = min over outputs, both edges and the table's loads up to 23 fF of
+                   early arrival in the tile (with its 5% derates) / the view's table
+
+The factors of the sign-off views are listed below.
+
+==========================  ========  ========  ========  ======================================================
+Views                       SS        TT        FF        Run
+==========================  ========  ========  ========  ======================================================
+P16's input transitions     0.8555    0.848     0.8531    X31
+P17's input transitions     0.8555    0.848     0.8531    P17
+==========================  ========  ========  ========  ======================================================
+
+The TT view is written at the boundary budgets' transitions and serves every build. Sign-off reads the file of the
+corner that it times, the ECO stage, with the slow and fast corners loaded together, applies the smaller factor, and
+the hand-off SDC carries the smallest of the three. The late side needs no factor of its own. The clock arrival targets
+of section 14 are unchanged, because the derate builds no clock tree and flat timing measures the arrivals without
+views (run X32). Loads above 23 fF
+are not part of the rule. The routed top puts up to 33.3 fF on a tile output (44 outputs above 23 fF, on P16), and at
+46.08 fF the smallest ratio, 0.8706, lies above the factor (run X31).
+
+15.4 Clock-domain crossings
 ---------------------------
 
 The crossings between gclk and tck, and the asynchronous resets, are listed below. Each keeps a bound of one gclk period

@@ -966,6 +966,76 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - S18
+     - top
+     - sign-off lvs group again on P16 with the command's version 1.6d: the wells item still counts 1,920 n-wells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-wells
+   * - X31
+     - both
+     - the view's 19 ps on tile 4's ev_busy traced: one table per arc from the late analysis; early derate written with each view
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - P17
+     - top
+     - P16's router result with the committed ECO stage (tile views' early derate); 209 hold cells; to GDS
+     - +0.6
+     - 0
+     - +7.6
+     - -
+     - 0
+     - -
+     - top-closure
+   * - S19
+     - top
+     - full sign-off run on P17 with ``--record``: SIGNOFF OPEN, only the wells item of lvs open (a tool: row); figures recorded
+     - +0.6
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 4,796
+     - top-closure
+   * - X32
+     - both
+     - flat timing on P17 over T12, all six sessions: FLAT TIMING PASS, macro lead 54.8 to 70.3 ps at FF
+     - +0.6
+     - 0
+     - +4.9
+     - -
+     - -
+     - -
+     - top-closure
+   * - X33
+     - both
+     - scan shift, scan capture, memory BIST, well-tap layer check and IR maps on P17 over T12 (S19's drop analysis)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - C10
+     - both
+     - make test on a clean clone, commit 2c40728
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1057,6 +1127,11 @@ pad counts, while the routed passes were not run again. C9 ran make test on a cl
 of 5406ef6, and the committed script (457847c) lists its candidate taps from the registers clocked from gclk alone and
 tries no straight join. The top was not rebuilt with it: the stage stamps of P15 were written for the committed files
 without running those stages again, so that only the ECO and finish stages ran.
+
+The last runs rest on these commits: S18 on P16 with the command's version 1.6d; X31 on P16 and T12 with session
+scripts that are not kept (the path traced in the top with the tile's view and flat, the tile alone at SS, and the
+ratios of the tile's early arrival to the view's tables); P17, S19, X32, X33 and C10 on 2c40728, with P16's router
+result. P17's ECO stage and finish ran from the committed scripts, with their stamps computed, not written by hand.
 
 4. RTL freeze
 =============

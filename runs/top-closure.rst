@@ -536,3 +536,103 @@ ECO's passes route the whole top again along its guides (the detailed router in 
 half the nets exactly in P15a), so a later ECO must again be measured on a fresh extraction. P16's placement, tree and
 first route are P14's, built with the tree script of 5406ef6, and the top has not been rebuilt from the committed files
 since.
+
+16. The tile view's hold optimism (X31) and P17
+===============================================
+
+X31 traced the 19 ps by which the top's timing with the tile's view (S17's libraries, database, SS parasitics and SDC,
+in OpenROAD) and flat timing (X28's session func at SS) differ on the hold path from tile 4's ``ev_busy`` into
+``u_tracker.busy_q[4]``. Both reach the tile's ``gclk`` pin through the same trunk (497.6 ps at ``clk_tap_buf_2``) and
+capture at 850.7 ps; they part inside the tile. With the view, ``ev_busy`` falls at 818.9 ps, 310.1 ps after the pin;
+flat, the tile's output buffer falls at 799.3 ps, 19.4 ps earlier. The tile alone at SS, with the views SDC, a 63.5 ps
+``gclk`` transition and 2.7 fF on ``ev_busy``, gives the reason:
+
+=========================================  ==================  ==================
+Arrival at ``ev_busy``                     Late analysis       Early analysis
+=========================================  ==================  ==================
+falling, without derates                   325.7 ps            310.1 ps
+with the SDC's 5% derates, either edge     343.2 ps (rising)   294.6 ps (falling)
+=========================================  ==================  ==================
+
+Without derates the two analyses still differ by 15.6 ps, because the early one propagates smaller transitions (34.4
+against 41.0 ps at ``clkbuf_3_6__f_gclk_regs``) and pin capacitances. ``write_timing_model`` fills the arc's one table
+from the late analysis without derates, at the largest ``gclk`` transition of the eight instances; the top's early
+derate of 0.95 on that table then stands 15 to 20 ps above the tile's own early arrival. The views had already been
+written one corner a session (the fast view's ``ev_busy`` is 193 ps against 324 at SS), so the corner mix that the
+command's notes warn of was not the cause.
+
+The fix gives each view an early derate of its own (specification section 15.3). ``tile_views.tcl`` now writes
+``hsr_tile_early_CORNER.sdc`` beside each library: the smallest ratio of the tile's derated early arrival to the view's
+table, over every output, both edges and the table's loads up to 23 fF. The libraries that it writes are unchanged
+byte for byte. Sign-off reads the fragment of the corner that it times, the ECO stage's sessions (slow and fast
+loaded together) apply the smaller factor, and the hand-off SDC carries the smallest of the three.
+
+==============================================  =======  =======  =======  ===========================================
+Views                                           SS       TT       FF       Set by
+==============================================  =======  =======  =======  ===========================================
+``views`` (budget transitions, the ECO's)       0.8466   0.848    0.8465   ``scan_out[7]`` at 11.52 fF
+``views_signoff`` at P16's transitions          0.8555   -        0.8531   ``scan_out[7]`` at 11.52 fF
+==============================================  =======  =======  =======  ===========================================
+
+At 2.88 fF the 726 arcs of the SS sign-off view range from 0.889 (``bk_wr_depth[109]`` falling) to 0.986, median 0.910,
+so a single factor costs most outputs a few ps of hold. Timed on P16 with S17's parasitics in func, the factor 0.8555
+leaves three hold endpoints under zero at SS (worst -17.1 ps) and three at FF (-8.7 ps); 0.889 would leave one (-6.2
+and -2.2 ps). The ECO stage's hold repair therefore runs again.
+
+P17 is the ECO stage and the finish run again on P16's router result (``5_3_fillcell``, P14's placement, tree and
+first route) from the committed scripts of 2c40728, so that every stage from the ECO on is built from committed files.
+Step 1 now also swaps slow drivers for slew, as the refactor of 614a6d9 made it, and step 2 padded the link subtree
+exactly as in P15. The early derate moved the extraction's hold at SS before step 3 from -18.1 ps to -25.3 ps.
+
+=====================================  ===================  ===================
+ECO step, as reported                  P16                  P17
+=====================================  ===================  ===================
+1: setup swaps, slew swaps             530, none            531, 407 (51 back)
+2: link leaf pads, nets routed again   143 cells, 165       143 cells, 165
+3: hold endpoints, hold cells          189, 208             192, 209
+3: slew buffers, nets routed again     38, 487              32, 475
+4: slew swaps                          389                  272
+4: setup at SS, hold at SS and FF      +1.2, +7.8, +8.3 ps  +0.6, +7.6, +8.3 ps
+SLVT cells                             318 of 53,675        591 of 53,670
+=====================================  ===================  ===================
+
+Both routes ended with no violation and no antenna violation. The link registers lie at -19.8 to +12.5 ps of the mean
+at SS and -10.9 to +7.9 ps at FF, as in P16. None of the 5,856 hold cells drives an SRAM input (5,855 on P16), so the
+macro inputs still need no hold cell.
+
+X32 ran ``make flat-timing`` on P17 over T12 in all six sessions and passed: setup +0.6 ps at SS, hold +7.6 ps at SS
+and +4.9 ps at FF between registers, macro hold 72.3 ps (SS) and 32.9 ps (FF), and the macro lead 54.8 to 70.3 ps at
+the clock pins and 54.5 to 69.9 ps on the write strobes at FF. The worst path that starts at a port, ``scan_in[71]``
+into ``u_resolve.g_entry[3].tags[121]`` at -10.3 ps (SS), is timed against the flat design's reference register, about
+16 ps earlier than the top's own mean, and is reported, not judged. The top's sign-off judges it (S19).
+
+X33 ran the checks on P17's netlists and GDS. ``make scan-top`` shifted all 72 chains (577 to 607 flops), ``make
+scan-capture`` compared 41,837 scan cells after one capture in each of two patterns with 0 mismatches, and ``make
+wells-top`` found 0 of 5,308 n-wells without an n-tap (28,885 n-tap diffusions). ``make mbist-sim`` passed its three
+cases (pass, a stuck bit in one macro, and resets after done).
+
+S19 is the full sign-off run of P17 with ``--record``, with T12's views at P17's own input transitions (factors 0.8555
+at SS and 0.8531 at FF, as on P16) and the early derates in every mode. Its items read as follows.
+
+===========  =================================================================================================
+Check        S19
+===========  =================================================================================================
+slack        setup +0.6 ps at SS, +155.9 ps at TT, +209.8 ps at FF; hold +7.6 ps (SS), +11.2 ps (TT), +7.8 ps
+             (FF); every mode passes
+clocks       the link registers and the clock-pin slew (59.7 ps at TT) pass
+electrical   passes (19 of 19 items)
+routing      passes (6 of 6 items)
+lvs          passes but for the command's wells item (1,920, ``tool:``)
+ir, grid     pass; 0.62% at peak on the worse rail
+drc          passes (0 violations judged)
+goals        pass (die 153,832 um2 against at most 153,900 um2); power 141.6 mW at peak
+record       17 figures written to runs/signoff.csv
+===========  =================================================================================================
+
+The run ended ``SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt,
+faults, record``. ``make ir-maps-top`` on S19's drop analysis (X33) gave the figures of X29 again: the top 0.672% (VDD)
+and 0.776% (VSS) against its 1.875% share, both levels combined 1.104% and 1.197% against 3%.
+
+The top now passes every check of the sign-off command but its well-tap item, and flat timing passes. What remains
+open is the rebuild of the top from synthesis with the committed tree script (P17's placement, tree and first route
+are P14's) and the release run.

@@ -137,7 +137,7 @@ puts "tile_views: $replaced check values derated in $view"
 # its early factor for hold, but the tile's own early arrival at an output is
 # smaller still: the early analysis propagates the smaller transitions and
 # capacitances, and the smallest gclk transition applies. The view then reads
-# hold at the top's registers optimistic (19 ps on ev_busy at SS, run X28).
+# hold at the top's registers optimistic (19 ps on ev_busy at SS, run X31).
 # The factor written here, with the view, is the smallest ratio of the tile's
 # derated early arrival to the table, over every output and both edges, at
 # the table's loads up to 23 fF. The top's timing applies it to the tile's

@@ -8,14 +8,14 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P15 (P16 differs only in threshold flavours): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p15.png)
+![Routed top P17: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p17.png)
 
 **The design is not signed off as a whole.** The tile passes its full `signoff run` on its final GDS and RTL, recorded
-(S9, S10). The top is routed to GDS with its ECO (P16), and its full `signoff run --record` S17 ends `SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record`.
+(S9, S10). The top is routed to GDS with its ECO (P17), and its full `signoff run --record` S19 ends `SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record`.
 Every check of the top passes except the command's own well-tap item, which counts the tiles' taps wrongly (a `tool:`
-row in `signoff/pending`, with the project's layer check in its place). Flat timing across both levels still misses
-hold by 5.4 ps at SS on one tile output (X28). The figures below come from the runs named beside them (runs/index.rst,
-section 3, gives each run's commit).
+row in `signoff/pending`, with the project's layer check in its place). Flat timing across both levels passes in every
+mode at SS and FF (X32). The figures below come from the runs named beside them (runs/index.rst, section 3, gives each
+run's commit).
 
 ## Targets and measured results
 
@@ -24,65 +24,61 @@ described in [runs/index.rst](runs/index.rst)).
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top +1.2 ps; flat +1.2 ps | S9, S17, X28 |
-| Hold at SS, TT and FF | tile +4.9 ps; top +7.8 ps (SS), +12.4 ps (TT), +8.9 ps (FF); flat -5.4 ps at SS and -1.1 ps at FF on one tile output | S9, S17, X28 |
-| Modes func, shift, mbist | pass at both levels | S9, S17 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S17 |
-| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | P16, S17 |
-| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | pass | S17 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +40.3 ps; top +0.6 ps; flat +0.6 ps | S9, S19, X32 |
+| Hold at SS, TT and FF | tile +4.9 ps; top +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat +7.6 ps (SS), +4.9 ps (FF) | S9, S19, X32 |
+| Modes func, shift, mbist | pass at both levels | S9, S19 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S9, S19 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | P17, S19 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | 59.7 ps at TT; pass | S19 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.80 x 129.60 um at 58.3% (cells and taps over the core), die 8,822.6 um2 | S9, `make check-floorplan-routed` |
-| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S17 |
+| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S19 |
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, P16 |
-| SLVT at most 25% of cells | tile 15%; top 0.6% (318 of 53,675 cells) | T12, P16 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S17, X29 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S9, S19 |
+| SLVT at most 25% of cells | tile 15%; top 1.1% (591 of 53,670 cells) | T12, P17 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S19, X33 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
-| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S17 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X28 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X28 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.3 ps at the pins, 54.5 to 69.9 ps on the write strobes | X28 |
-| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded | S9, S10, S17 |
+| 64 depth tests per clock (goal at least 63) | 64.0 | S9, S19 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X33 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X33 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.3 ps at the pins, 54.5 to 69.9 ps on the write strobes | X32 |
+| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded | S9, S10, S19 |
 
 ## Status
 
-Closed in this round, each at its cause (runs/top-closure.rst, section 13):
+Closed in this round, each at its cause (runs/top-closure.rst, section 16):
 
-- The link registers' clock. Their subtree, balanced on the placement's parasitics, lay 50 to 94 ps before the mean
-  at SS once routed (S15). The ECO stage now measures it on the routed top's extraction and pads each leaf of the
-  subtree, which put the registers within -19.8 to +12.5 ps of the mean at SS (P15, as predicted within 1.1 ps), and
-  the clocks check passes (S17). Pads at the subtree's root had failed: the feed to the root was routed again and grew
-  by about 140 ps (P15a).
-- Hold on the routed top: delay cells from `repair_timing -hold`, timed on the extraction after the pads, and routed
-  (208 cells), took hold from -29.6 ps (S15) to +7.8 ps at SS (S17).
-- Slew: `repair_design` on the extraction and threshold swaps on the last drivers over the limit (P16); the electrical
-  check passes (S17).
-- One register's clock slew (70.4 ps at TT in S15) came from its place 84 um from its leaf; it has a leaf of its own.
-- The ECO on the routed database now routes in passes, each checked for open nets, routing violations and antennas.
-  The detailed router of this OpenROAD takes up every net's route again along its guides, and kept the parasitics of
-  about half the nets exactly (P15a); routing only the changed nets was not achieved.
+- Hold across the tile boundary. The tile's view has one table for each clock-to-output arc, filled from the tile's
+  late analysis, so the top's early derate read the tile's outputs up to 19 ps late, and flat timing missed hold by
+  5.4 ps on tile 4's `ev_busy` where the view passed it (X31). Each view now comes with an early derate for the
+  tile's delay arcs, the smallest ratio of the tile's own early arrival to the table (0.8555 at SS, 0.8531 at FF),
+  which sign-off, the ECO stage and the hand-off SDC apply (specification section 15.3). The ECO stage run again with
+  it (P17) inserted 209 hold cells, and flat timing passes every mode at SS and FF (X32).
+- The ECO stage and the finish are now built from the committed scripts (P17, from P16's router result).
 
-Closed earlier and still holding: the tile on the 58% core, signed off on its final GDS and RTL (S9, S10); the
-broadcast's spine stage in two fenced copies; the clock arrival targets at FF (macro lead inside 70 +/- 20 ps, X28);
-tile views written one corner a session, from an SDC without driving cells; gate-level simulation from every start;
-the decoder held through the BIST's slot reset (design review I9).
+Closed earlier and still holding: the link registers' clock, padded at the subtree's leaves on the routed top (P15,
+S19); hold and slew repair on the routed top's extraction; the tile on the 58% core, signed off on its final GDS and
+RTL (S9, S10); the broadcast's spine stage in two fenced copies; the clock arrival targets at FF (macro lead inside 70
++/- 20 ps, X32); tile views written one corner a session, from an SDC without driving cells; gate-level simulation
+from every start; the decoder held through the BIST's slot reset (design review I9).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (X25, S17): it counts 1,920
+- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18, S19): it counts 1,920
   n-wells of the tile instances without a tap, because it counts only taps of the top's own tap master. The layer check
-  stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P16, run X29).
-- Flat timing: hold -5.4 ps at SS and -1.1 ps at FF on one path, from tile 4's `u_drain.ev_busy` into
-  `u_tracker.busy_q[4]`, which the top's sign-off with the tile's view reads at +13.7 ps (X27, X28). The view
-  carries one delay table for each clock-to-output arc and no minimum of its own, so the top's hold across the tile
-  boundary reads optimistic; the split of the 19 ps was not traced in this round.
-- P16's placement, tree and routes up to the ECO are P14's, built by the tree script of 5406ef6; the committed tree
-  script differs from it in how it lists candidate taps, and the top has not been rebuilt from the committed files
-  since (runs/index.rst, section 3).
+  stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33).
+- P17's placement, tree and routes up to the ECO are P14's, built by the tree script of 5406ef6; the committed tree
+  script differs from it in how it lists candidate taps, and the top has not been rebuilt from synthesis with the
+  committed files since.
+- Release 1.0 has not been run: `make signoff` from a clean checkout rebuilds both levels and runs every check, about
+  six and a half hours here, and `signoff run --release` at the top fails while the wells item stands open.
+
+Setup at SS is met by 0.6 ps and the clock-pin slew at TT by 0.3 ps (S19), so every change to the top must be timed
+again.
 
 Attempts on the top's slack and clocks, each recorded in runs/top-closure.rst: the link subtree padded from the port
 (P12), joined straight to a tree branch (P13), joined through a buffer with the threshold-swap ECO (P14), padded at its
 root on the routed top (P15a), and padded at its leaves on the routed top with hold repair after it (P15, P16), which
-closed them.
+closed them. Hold across the tile boundary was first traced to its cause in X31 and closed in P17.
 
 RTL: the RTL froze at 264a65d. Two changes followed, each with its reason in its commit: the broadcast's spine stage in
 two copies (S5's setup miss) and the decoder held through the BIST's slot reset (a failing bench case, I9). No RTL
@@ -97,8 +93,8 @@ The test command that CI runs is
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 23
-minutes in run C9, on a clean clone of 614a6d9 with an empty HOME (19 minutes in C8 on 91523ee). The checks
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 26
+minutes in run C10, on a clean clone of 2c40728 with an empty HOME (23 minutes in C9 on 614a6d9). The checks
 on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`,
 `mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`)
 were seen to fail as they must.
