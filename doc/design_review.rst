@@ -502,7 +502,8 @@ requirements, the specification and the change. The findings are listed below wi
      - One factor for every output is pessimistic for most, and the extra hold cells could cost setup on ``ev_*`` and
        ``bc_credit`` or break the claim that the macro inputs need no hold cell.
      - medium
-     - Measured on P17: the hold repair inserted 209 cells against 208 on P16, and setup at SS ended at +0.6 ps.
+     - Measured on P17: the hold repair inserted 209 cells against 208 on P16, setup at SS ended at +0.6 ps (+1.2 ps
+       on P16), and none of the 5,856 hold cells drives an SRAM input.
      - P17, S19, X32
    * - F7
      - The hand-off SDC names the ``hsr_tile`` cells, and another tool could read the derate differently.

@@ -14,7 +14,8 @@ The block is not signed off yet, and section 8 lists what stands open.
 
 ``make handoff`` collects the views below from the routed levels and reads each one back with the tool that uses it. The
 read-back times both levels from the delivered netlist, parasitics, constraints and Liberty, and fails when the worst
-setup slack differs from the sign-off run's by more than 1% of the period. No hand-off has been recorded as a run yet.
+setup slack differs from the sign-off run's by more than 1% of the period. On P17 and T12 every session lay within
+1.0 ps of the sign-off runs S19 and S9 (run X34).
 
 ===============  ==================  ==================  ===========================================================
 View             Top                 Tile                Content

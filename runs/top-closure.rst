@@ -630,7 +630,9 @@ record       17 figures written to runs/signoff.csv
 ===========  =================================================================================================
 
 The run ended ``SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt,
-faults, record``. ``make ir-maps-top`` on S19's drop analysis (X33) gave the figures of X29 again: the top 0.672% (VDD)
+faults, record``. X34 ran ``make handoff`` on P17 and T12 with S19's parasitics. Every view was read back, the setup
+slack of every session lay within 1.0 ps of S19's and S9's (the top +0.6 ps at SS in both), and the top's flat SDC
+carries the early derate 0.848 on the tile's cells. ``make ir-maps-top`` on S19's drop analysis (X33) gave the figures of X29 again: the top 0.672% (VDD)
 and 0.776% (VSS) against its 1.875% share, both levels combined 1.104% and 1.197% against 3%.
 
 The top now passes every check of the sign-off command but its well-tap item, and flat timing passes. What remains

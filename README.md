@@ -131,9 +131,10 @@ of git.
 | SPEF per corner | `hsr_top_{SS,TT,FF}.spef`, `hsr_tile_{SS,TT,FF}.spef` | `signoff` (parasitics of the sign-off runs), copied by `handoff` |
 | SDC per mode | `hsr_top_{func,shift,mbist}.sdc`, `hsr_tile_{func,shift}.sdc` | `handoff` (`scripts/handoff_views.tcl`) |
 
-`make handoff` on P16 and T12 (run X30) read every view back: the setup slack of both levels in every mode and corner
-it times lies within 1.0 ps of S17's and S9's figures (the top +1.2 ps at SS in both), both GDS files are the ones the
-sign-off runs judged, and the top holds eight tiles. `make handoff-check-test` failed on the damaged views as it must
+`make handoff` on P17 and T12 (run X34) read every view back: the setup slack of both levels in every mode and corner
+it times lies within 1.0 ps of S19's and S9's figures (the top +0.6 ps at SS in both), both GDS files are the ones the
+sign-off runs judged, and the top holds eight tiles. The top's flat SDC carries the tile views' early derate, the
+smallest of the three corners' factors (0.848). The read-back compares setup only. `make handoff-check-test` failed on the damaged views as it must
 (run X11, on P12).
 
 Results go to `build/`, which may be a link to a folder elsewhere. A stage is redone when the content of its inputs
