@@ -447,18 +447,38 @@ model:
 # Full build and sign-off (outside CI)
 # ============================================================================
 # Every level from a clean checkout to GDS, the top's ECO included, then the
-# sign-off command at both levels and the project's own checks.
-TOP_FINAL = build/hsr_top/results/asap7/hsr_top/base
+# sign-off command at both levels and the project's own checks. The tile's
+# sign-off and checks run beside the top's flow, and the top's checks beside
+# its sign-off run. Each branch runs its own steps one at a time (-j1), since
+# several of them share a work folder. SIGNOFF_ARGS reaches both sign-off
+# runs (--release, say).
+TOP_FINAL    = build/hsr_top/results/asap7/hsr_top/base
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-tile signoff-top-flow signoff-top signoff-top-checks
 
 signoff:
 	$(MAKE) -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views
-	$(SIGNOFF) run signoff/hsr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/hsr_tile
-	$(MAKE) scan-tile scan-tile-test ir-maps-tile check-floorplan-routed check-floorplan-routed-test
-	$(MAKE) -f flow/top.mk top-final top-ir-early top-tile-slews
+	$(MAKE) -j2 --no-print-directory signoff-tile signoff-top-flow
 	$(MAKE) -f flow/tile.mk tile-views-signoff
 	cmp build/hsr_top/power_sources.toml signoff/hsr_top.bumps.toml
-	$(SIGNOFF) run signoff/hsr_top.toml -D tile_views=build/hsr_tile/views_signoff -j $(SIGNOFF_JOBS) --out build/signoff/hsr_top
-	$(MAKE) scan-top scan-top-test scan-capture scan-capture-test mbist-sim mbist-sim-test flat-timing ir-maps-top wells-top wells-test assert-test
+	$(MAKE) -j2 --no-print-directory signoff-top signoff-top-checks
+	$(MAKE) ir-maps-top
+
+signoff-tile:
+	$(SIGNOFF) run signoff/hsr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/hsr_tile
+	$(MAKE) -j1 scan-tile scan-tile-test ir-maps-tile check-floorplan-routed check-floorplan-routed-test
+
+signoff-top-flow:
+	$(MAKE) -j1 -f flow/top.mk top-final top-ir-early top-tile-slews
+
+signoff-top:
+	$(SIGNOFF) run signoff/hsr_top.toml -D tile_views=build/hsr_tile/views_signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/hsr_top
+
+signoff-top-checks:
+	$(MAKE) -j1 scan-top scan-top-test scan-capture scan-capture-test mbist-sim mbist-sim-test flat-timing wells-top \
+	  wells-test assert-test
 
 # ============================================================================
 # Hand-off views (outside CI)

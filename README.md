@@ -115,7 +115,7 @@ Other targets:
 | `make wells-top`, `make wells-test` | the layer check of n-well taps on the top's GDS, in place of sign-off's wells item |
 | `make check-floorplan-routed` | the routed tile's utilisation against 57 to 59% (with `-test`) |
 | `make handoff` | the hand-off views in `build/handoff`, each read back by `make handoff-check` (with `handoff-check-test`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the checks above at both levels (outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the checks above at both levels, the tile's sign-off beside the top's flow and the top's checks beside its sign-off run (outside CI; `SIGNOFF_ARGS=--release` gives both runs the release bars) |
 
 The hand-off views are written to `build/handoff/` by `make handoff`, which then runs `make handoff-check`. They stay out
 of git.
