@@ -93,8 +93,8 @@ The test command that CI runs is
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 26
-minutes in run C10, on a clean clone of 2c40728 with an empty HOME (23 minutes in C9 on 614a6d9). The checks
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 24
+minutes in run C11, on a clean clone of 7f3fdc9 with an empty HOME (26 minutes in C10 on 2c40728). The checks
 on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`,
 `mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`)
 were seen to fail as they must.
