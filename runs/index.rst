@@ -1056,6 +1056,16 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - X35
+     - both
+     - make signoff in a clean clone (224b0fe, then 9bc6439): tile identical to T12 and SIGNOFF PASS; top identical to P14 through its tree and global route; recorded in the top's detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1151,7 +1161,7 @@ without running those stages again, so that only the ECO and finish stages ran.
 The last runs rest on these commits: S18 on P16 with the command's version 1.6d; X31 on P16 and T12 with session
 scripts that are not kept (the path traced in the top with the tile's view and flat, the tile alone at SS, and the
 ratios of the tile's early arrival to the view's tables); P17, S19, X32, X33, X34 and C10 on 2c40728, with P16's router
-result; C11 on 7f3fdc9. P17's ECO stage and finish ran from the committed scripts, with their stamps computed, not written by hand.
+result; C11 on 7f3fdc9; X35 on 224b0fe up to the tile's views and on 9bc6439 after. P17's ECO stage and finish ran from the committed scripts, with their stamps computed, not written by hand.
 
 4. RTL freeze
 =============

@@ -66,11 +66,12 @@ Open, each listed in `signoff/pending` with its figure:
 - The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18, S19): it counts 1,920
   n-wells of the tile instances without a tap, because it counts only taps of the top's own tap master. The layer check
   stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33).
-- P17's placement, tree and routes up to the ECO are P14's, built by the tree script of 5406ef6; the committed tree
-  script differs from it in how it lists candidate taps, and the top has not been rebuilt from synthesis with the
-  committed files since.
+- The top has not been rebuilt from a clean checkout to GDS. A rebuild in a clean clone (X35) gave the tile identical
+  to T12, signed off again, and the top identical to P14 through its clock tree and global route (the committed tree
+  script builds P14's tree); the working window closed during the top's detailed route.
 - Release 1.0 has not been run: `make signoff` from a clean checkout rebuilds both levels and runs every check, about
-  six and a half hours here, and `signoff run --release` at the top fails while the wells item stands open.
+  five and a quarter hours with its parallel phases (estimate), and `signoff run --release` at the top fails while the
+  wells item stands open.
 
 Setup at SS is met by 0.6 ps and the clock-pin slew at TT by 0.3 ps (S19), so every change to the top must be timed
 again.
