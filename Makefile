@@ -452,7 +452,6 @@ model:
 # its sign-off run. Each branch runs its own steps one at a time (-j1), since
 # several of them share a work folder. SIGNOFF_ARGS reaches both sign-off
 # runs (--release, say).
-TOP_FINAL    = build/hsr_top/results/asap7/hsr_top/base
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-tile signoff-top-flow signoff-top signoff-top-checks
