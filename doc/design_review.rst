@@ -495,9 +495,10 @@ requirements, the specification and the change. The findings are listed below wi
    * - F5
      - A fragment could apply nothing: an empty list of files, or a sign-off role other than slow, typical or fast.
      - medium
-     - The ECO and the hand-off always name their files, and a missing file stops the session. An unknown role is
-       not caught; the command's roles are those three.
-     - open (role)
+     - The ECO and the hand-off always name their files, and a missing file stops the session. Each fragment now
+       stops on a role other than slow, typical or fast, the command's three roles (b56c9d0). Sourced under the roles
+       slow, typical and bogus, it passed the first two and stopped on the third.
+     - X36
    * - F6
      - One factor for every output is pessimistic for most, and the extra hold cells could cost setup on ``ev_*`` and
        ``bc_credit`` or break the claim that the macro inputs need no hold cell.

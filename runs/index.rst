@@ -1066,6 +1066,36 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - S20
+     - top
+     - sign-off lvs group again on P17 with the command's version 1.6d: the wells item still counts 1,920 n-wells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - X36
+     - tile
+     - the views' early-derate fragment of b56c9d0 sourced under the roles slow, typical and bogus: stops on the third
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
+   * - C12
+     - both
+     - make test on a clean clone, commit b56c9d0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-closure
    * - X4
      - top
      - global-route RC against the extraction of P10c
