@@ -327,8 +327,8 @@ copy of the sequential Liberty without that condition, and a chip team that time
 8. Known limits
 ===============
 
-The routed top P17 passes every sign-off check but the command's well-tap item (run S19). The limits below stand open,
-each with the run that measured it.
+The routed top P17 passes every sign-off check but the command's well-tap item (run S19), and so does the top of
+release 1.0 (P18, run S22). The limits below stand open, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ each with the run that measured it.
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
        finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
      - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check
-     - S19, ``make wells-top`` (X33)
+     - S19, S22, ``make wells-top`` (X33, X37)
    * - The tile's Liberty carries one early derate for all of its outputs (section 1.1). It is pessimistic for most
        outputs, and covers the table's loads up to 23 fF by its rule. The routed top loads tile outputs up to 33.3 fF,
        where the ratio still lies above the factor.

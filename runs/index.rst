@@ -8,7 +8,8 @@ Scilly-HSR run record
 Every run that decided something is listed below, failed ones too. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and 30 ps of setup uncertainty, hold is the worse of the slow and fast corners, and both are in ps. Area is the
 standard-cell area in um2. A dash means that the run did not produce the figure. Runs named T are tile flows, P top flows,
-S sign-off runs, F function checks, M model checks, X the project's own checks on built levels and C the CI run.
+S sign-off runs, F function checks, M model checks, X the project's own checks on built levels and C the CI run. The
+release run R1 is made of the runs T13, S21, P18, S22 and X37.
 
 .. list-table::
    :header-rows: 1
@@ -1096,6 +1097,56 @@ S sign-off runs, F function checks, M model checks, X the project's own checks o
      - -
      - -
      - top-closure
+   * - T13
+     - tile
+     - release R1: RTL to GDS and views in a clean clone of b56c9d0; identical to T12
+     - +40.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 4,854
+     - release
+   * - S21
+     - tile
+     - release R1: signoff run --release on T13, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 4,854
+     - release
+   * - P18
+     - top
+     - release R1: RTL to GDS with the ECO stage at 8 threads; as P17 but for the wiring of four nets
+     - +0.6
+     - 0
+     - +7.6
+     - -
+     - 0
+     - -
+     - release
+   * - S22
+     - top
+     - release R1: signoff run --release on P18, SIGNOFF FAIL on the wells item of lvs alone (a tool: row)
+     - +0.6
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 4,796
+     - release
+   * - X37
+     - both
+     - release R1: the own checks of both levels on T13 and P18 (scan, capture, BIST, flat timing, wells, IR maps, floorplan), all pass
+     - +0.6
+     - 0
+     - +4.9
+     - -
+     - -
+     - -
+     - release
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1150,6 +1201,7 @@ The records below each describe one run or a group of runs.
   trim on the routed top, and its sign-off runs up to S17.
 * ``top-rc-correlation.rst``: X4, the global route's wire parasitics against the extraction.
 * ``top-wells.rst``: X5, the well-tap finding of S5.
+* ``release.rst``: R1, the release run, with T13, S21, P18, S22 and X37.
 
 3. Commits
 ==========
@@ -1192,6 +1244,9 @@ The last runs rest on these commits: S18 on P16 with the command's version 1.6d;
 scripts that are not kept (the path traced in the top with the tile's view and flat, the tile alone at SS, and the
 ratios of the tile's early arrival to the view's tables); P17, S19, X32, X33, X34 and C10 on 2c40728, with P16's router
 result; C11 on 7f3fdc9; X35 on 224b0fe up to the tile's views and on 9bc6439 after. P17's ECO stage and finish ran from the committed scripts, with their stamps computed, not written by hand.
+
+The release run R1 (T13, S21, P18, S22, X37) rests on b56c9d0, tagged v1.0, as do X36 and C12. S20 ran on P17 with
+the command's version 1.6d.
 
 4. RTL freeze
 =============

@@ -10,12 +10,18 @@ test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports a
 
 ![Routed top P17: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p17.png)
 
-**The design is not signed off as a whole.** The tile passes its full `signoff run` on its final GDS and RTL, recorded
-(S9, S10). The top is routed to GDS with its ECO (P17), and its full `signoff run --record` S19 ends `SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record`.
+**The design is not signed off as a whole.** Release 1.0 (run R1, tag v1.0 on commit b56c9d0) ran `make signoff` once
+from a clean checkout with an empty build folder, with `signoff run --release` at both levels. Its verdicts are
+
+    SIGNOFF PASS hsr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL hsr_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+
 Every check of the top passes except the command's own well-tap item, which counts the tiles' taps wrongly (a `tool:`
-row in `signoff/pending`, with the project's layer check in its place). Flat timing across both levels passes in every
-mode at SS and FF (X32). The figures below come from the runs named beside them (runs/index.rst, section 3, gives each
-run's commit).
+row in `signoff/pending`, with the project's layer check in its place). Without `--release`, the top's full run
+`signoff run --record` S19 on P17 ends `SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs`. Flat timing
+across both levels passes in every mode at SS and FF (X32, and again in R1). The rebuild gave the tile identical to
+T12 and the top as P17 but for the wiring of four nets, with every figure below the same (runs/release.rst). The
+figures below come from the runs named beside them (runs/index.rst, section 3, gives each run's commit).
 
 ## Targets and measured results
 
@@ -41,12 +47,15 @@ described in [runs/index.rst](runs/index.rst)).
 | Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X33 |
 | Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X33 |
 | Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.3 ps at the pins, 54.5 to 69.9 ps on the write strobes | X32 |
-| Sign-off | tile: SIGNOFF PASS, recorded; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded | S9, S10, S19 |
+| Sign-off | tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S9, S10, S19, S21, S22 |
 
 ## Status
 
-Closed in this round, each at its cause (runs/top-closure.rst, section 16):
+Closed in the last rounds, each at its cause (runs/top-closure.rst, sections 16 to 18, and runs/release.rst):
 
+- The release run R1 rebuilt both levels from a clean checkout to GDS and ran every check, in 5 h 59 min.
+- A tile view's early-derate fragment read under an unknown sign-off role now stops the session (design review F5,
+  X36).
 - Hold across the tile boundary. The tile's view has one table for each clock-to-output arc, filled from the tile's
   late analysis, so the top's early derate read the tile's outputs up to 19 ps late, and flat timing missed hold by
   5.4 ps on tile 4's `ev_busy` where the view passed it (X31). Each view now comes with an early derate for the
@@ -61,17 +70,17 @@ RTL (S9, S10); the broadcast's spine stage in two fenced copies; the clock arriv
 +/- 20 ps, X32); tile views written one corner a session, from an SDC without driving cells; gate-level simulation
 from every start; the decoder held through the BIST's slot reset (design review I9).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
-- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18, S19): it counts 1,920
-  n-wells of the tile instances without a tap, because it counts only taps of the top's own tap master. The layer check
-  stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33).
-- The top has not been rebuilt from a clean checkout to GDS. A rebuild in a clean clone (X35) gave the tile identical
-  to T12, signed off again, and the top identical to P14 through its clock tree and global route (the committed tree
-  script builds P14's tree); the working window closed during the top's detailed route.
-- Release 1.0 has not been run: `make signoff` from a clean checkout rebuilds both levels and runs every check, about
-  five and a quarter hours with its parallel phases (estimate), and `signoff run --release` at the top fails while the
-  wells item stands open.
+- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, and S22 in the
+  release run): it counts 1,920 n-wells of the tile instances without a tap, because it counts only taps of the top's
+  own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and
+  on P18 in the release run). It makes the top's release run fail, so the top is not signed off by the command.
+- At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
+  at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
+  and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
+  because `last` is always 1 while the walker is idle (runs/function-bench-mutants.rst, runs/release.rst).
+- The hand-off views were built and read back on P17 and T12 (X34), not rebuilt from the release run.
 
 Setup at SS is met by 0.6 ps and the clock-pin slew at TT by 0.3 ps (S19), so every change to the top must be timed
 again.
@@ -94,8 +103,8 @@ The test command that CI runs is
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
 four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
 the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 24
-minutes in run C11, on a clean clone of 7f3fdc9 with an empty HOME (26 minutes in C10 on 2c40728). The checks
+four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 20
+minutes in run C12, on a clean clone of b56c9d0 with an empty HOME (24 minutes in C11 on 7f3fdc9). The checks
 on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`,
 `mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`)
 were seen to fail as they must.
@@ -116,7 +125,7 @@ Other targets:
 | `make wells-top`, `make wells-test` | the layer check of n-well taps on the top's GDS, in place of sign-off's wells item |
 | `make check-floorplan-routed` | the routed tile's utilisation against 57 to 59% (with `-test`) |
 | `make handoff` | the hand-off views in `build/handoff`, each read back by `make handoff-check` (with `handoff-check-test`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the checks above at both levels, the tile's sign-off beside the top's flow and the top's checks beside its sign-off run (outside CI; `SIGNOFF_ARGS=--release` gives both runs the release bars) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the checks above at both levels, the tile's sign-off beside the top's flow and the top's checks beside its sign-off run (outside CI; `SIGNOFF_ARGS=--release` gives both runs the release bars; 5 h 59 min in R1) |
 
 The hand-off views are written to `build/handoff/` by `make handoff`, which then runs `make handoff-check`. They stay out
 of git.
