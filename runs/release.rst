@@ -50,15 +50,16 @@ P18 repeats P17's stages. Its ECO stage printed the same lines as P17's, step by
 the same files. The routed DEF differs from P17's on four nets (``_03407_``, ``_13115_``, ``clk_link_feed_net`` and
 one leaf net of the resolve entries' clock), because P17's ECO routed at 12 threads and P18's at 8, and the router's
 result depends on the thread count. The tile's sign-off views, written from the top's own transitions, differ from
-those of P17 in the last digits of a few table values.
+those of P17 in the last digits of 10 of the 3,576 table rows in each view.
 
 4. Figures
 ==========
 
 The README's figures come from S9, S19 and X32 to X33 on T12 and P17. The table compares them with R1.
 
-Every figure below is the same in R1 as in the earlier runs. The top's sign-off figures that differ at all (power,
-wire length, vias, clock arrival) differ by less than one part in ten thousand.
+Every figure below is the same in R1 as in the earlier runs, to the precision that the earlier record gives. The top's
+sign-off figures that differ at all (power, wire length and capacitance, vias, clock arrival, port skew, and the stock
+drc markers that are not judged) differ by less than one part in ten thousand.
 
 =============================================  ===========================  ==================  ================
 Figure                                         Earlier run                  Earlier             R1
