@@ -574,8 +574,8 @@ handoff: $(HANDOFF_SEQ_LIBS)
 # ============================================================================
 # Every view is read by the tool that would use it. OpenSTA times each level
 # from its netlist, parasitics, SDC and Liberty (the top with the tile's
-# view), and the worst setup slack must lie within 1% of the period
-# (period_ns) of the sign-off run's figure for that mode and corner. KLayout
+# view), and the worst setup and hold slacks must lie within 1% of the period
+# (period_ns) of the sign-off run's figures for that mode and corner. KLayout
 # opens both GDS files and OpenROAD reads both abstracts.
 HANDOFF_REPORT_hsr_top  = $(HANDOFF_TOP_SIGNOFF)/report.json
 HANDOFF_REPORT_hsr_tile = $(HANDOFF_TILE_SIGNOFF)/report.json
@@ -633,22 +633,24 @@ handoff-check-lef:
 	@grep "^handoff_lef" $(HANDOFF_DIR)/logs/lef.log
 	@! grep "^\[ERROR\|^\[WARNING" $(HANDOFF_DIR)/logs/lef.log
 
-# A copy of the views in which the top's func SDC is its shift SDC, the top's
-# GDS is cut short and the tile's FF parasitics are missing must fail, with
-# a fault reported for each.
+# A copy of the views in which the top's mbist SDC is its shift SDC, the
+# tile's FF Liberty is its SS view, the top's GDS is cut short and the tile's
+# FF parasitics are missing must fail, with a fault reported for each.
 HANDOFF_BAD_DIR = $(HANDOFF_DIR)_bad
 
 handoff-check-test:
 	rm -rf $(HANDOFF_BAD_DIR)
 	mkdir -p $(HANDOFF_BAD_DIR)
 	for view in $(HANDOFF_VIEW_FILES); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD_DIR)/$$view; done
-	ln -sfn $(abspath $(HANDOFF_DIR))/hsr_top_shift.sdc $(HANDOFF_BAD_DIR)/hsr_top_func.sdc
+	ln -sfn $(abspath $(HANDOFF_DIR))/hsr_top_shift.sdc $(HANDOFF_BAD_DIR)/hsr_top_mbist.sdc
+	ln -sfn $(abspath $(HANDOFF_DIR))/hsr_tile_SS.lib $(HANDOFF_BAD_DIR)/hsr_tile_FF.lib
 	rm $(HANDOFF_BAD_DIR)/hsr_top.gds $(HANDOFF_BAD_DIR)/hsr_tile_FF.spef
 	head -c 50000000 $(HANDOFF_DIR)/hsr_top.gds > $(HANDOFF_BAD_DIR)/hsr_top.gds
 	@if $(MAKE) -k --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/check.log 2>&1; then \
 	  echo "handoff-check-test: the check passed the damaged views"; exit 1; \
 	fi
-	@for fault in "no view hsr_tile_FF.spef" "hsr_top func SS: setup slack .* from the sign-off figure" \
+	@for fault in "no view hsr_tile_FF.spef" "hsr_top mbist SS: setup slack .* from the sign-off figure" \
+	    "hsr_top func FF: hold slack .* from the sign-off figure" \
 	    "hsr_tile func FF: hsr_tile_FF.spef" "hsr_top.gds cannot be read"; do \
 	  grep -q "HANDOFF CHECK FAULT: .*$$fault" $(HANDOFF_BAD_DIR)/check.log || \
 	    { echo "handoff-check-test: no fault '$$fault' reported"; tail -20 $(HANDOFF_BAD_DIR)/check.log; exit 1; }; \

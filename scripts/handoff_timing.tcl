@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] kit_liberty.tcl]
 set design  $::env(CHECK_DESIGN)
 set mode    $::env(CHECK_MODE)
 set corner  $::env(CHECK_CORNER)
-set figure  setup_slack_${mode}_${corner}_ns
 set seq     $::env(CHECK_SEQ_DIR)
 set faults  0
 
@@ -48,9 +47,12 @@ set handle [open $::env(CHECK_REPORT)]
 set report [read $handle]
 close $handle
 set number {(-?[0-9.]+(?:[eE][-+]?[0-9]+)?)}
-if {![regexp "\"$figure\":\\s*$number" $report -> signoff_slack]} {
-  fault "no figure $figure in $::env(CHECK_REPORT)"
-  finish
+foreach check {setup hold} {
+  set figure ${check}_slack_${mode}_${corner}_ns
+  if {![regexp "\"$figure\":\\s*$number" $report -> signoff_slack($check)]} {
+    fault "no figure $figure in $::env(CHECK_REPORT)"
+    finish
+  }
 }
 if {![regexp "\"period_ns\":\\s*$number" $report -> period]} {
   fault "no figure period_ns in $::env(CHECK_REPORT)"
@@ -87,18 +89,22 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # ============================================================================
-# Setup slack
+# Setup and hold slack
 # ============================================================================
-# The limit is 1% of the sign-off run's period_ns
-set slack      [expr {[sta::worst_slack_cmd max] * 1e9}]
-set difference [expr {abs($slack - $signoff_slack)}]
-set limit      [expr {0.01 * $period}]
-puts [format "handoff_timing: %s %s %s setup slack %.6f ns, sign-off %.6f ns, difference %.2f ps, limit %.2f ps" \
-  $design $mode $corner $slack $signoff_slack [expr {$difference * 1e3}] [expr {$limit * 1e3}]]
-if {$difference > $limit} {
-  fault [format "setup slack %.6f ns is %.2f ps from the sign-off figure %s = %.6f ns" \
-    $slack [expr {$difference * 1e3}] $figure $signoff_slack]
+# The limit is 1% of the sign-off run's period_ns for each check. Hold is
+# compared too, because a view with another corner's delays moves hold most.
+set limit [expr {0.01 * $period}]
+foreach {check side} {setup max hold min} {
+  set slack      [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set difference [expr {abs($slack - $signoff_slack($check))}]
+  puts [format "handoff_timing: %s %s %s %s slack %.6f ns, sign-off %.6f ns, difference %.2f ps, limit %.2f ps" \
+    $design $mode $corner $check $slack $signoff_slack($check) [expr {$difference * 1e3}] [expr {$limit * 1e3}]]
+  if {$difference > $limit} {
+    fault [format "%s slack %.6f ns is %.2f ps from the sign-off figure %s_slack_%s_%s_ns = %.6f ns" \
+      $check $slack [expr {$difference * 1e3}] $check $mode $corner $signoff_slack($check)]
+  }
 }
 report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
 
 finish
