@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 6
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: function xprop xprop-test ir-maps-test tile-gpl tile-gpl-check-test check-floorplan check-floorplan-test early
+test: function xprop xprop-test formal formal-test ir-maps-test tile-gpl tile-gpl-check-test check-floorplan check-floorplan-test early
 
 function: function-tile function-top
 
@@ -49,6 +49,38 @@ xprop-test: xprop
 	@echo "xprop-test: the check failed without a reset"
 
 # ============================================================================
+# Walker take proof
+# ============================================================================
+# The walker's take keeps a ~active term that no state reached from reset
+# needs, so the control mutant that drops it survives every bench. The proof
+# shows the two takes agree from the first reset on. A walker whose reset
+# leaves rows to walk while idle must fail it.
+FORMAL_WORK = build/formal
+
+formal:
+	rm -rf $(FORMAL_WORK)/walker_take
+	@mkdir -p $(FORMAL_WORK)
+	cd tb/formal && sby -f walker_take.sby -d $(abspath $(FORMAL_WORK))/walker_take > $(abspath $(FORMAL_WORK))/walker_take.log 2>&1 || true
+	@tail -2 $(FORMAL_WORK)/walker_take.log
+	@grep -q "DONE (PASS, rc=0)" $(FORMAL_WORK)/walker_take.log
+
+formal-test:
+	rm -rf $(FORMAL_WORK)/bad
+	@mkdir -p $(FORMAL_WORK)/bad
+	sed -e "0,/has_row   <= 1'b0;/s//has_row   <= 1'b1;/" -e "0,/remaining <= '0;/s//remaining <= '1;/" \
+	  rtl/tile/hsr_tile_walker.sv > $(FORMAL_WORK)/bad/hsr_tile_walker.sv
+	! cmp -s rtl/tile/hsr_tile_walker.sv $(FORMAL_WORK)/bad/hsr_tile_walker.sv
+	sed -e "s|\.\./\.\./rtl/tile/hsr_tile_walker.sv|$(abspath $(FORMAL_WORK))/bad/hsr_tile_walker.sv|" \
+	  tb/formal/walker_take.sby > $(FORMAL_WORK)/bad/walker_take.sby
+	grep -q "$(abspath $(FORMAL_WORK))/bad/hsr_tile_walker.sv" $(FORMAL_WORK)/bad/walker_take.sby
+	cd tb/formal && sby -f $(abspath $(FORMAL_WORK))/bad/walker_take.sby -d $(abspath $(FORMAL_WORK))/bad/run \
+	  > $(abspath $(FORMAL_WORK))/bad/walker_take.log 2>&1 || true
+	@grep -q "DONE (FAIL" $(FORMAL_WORK)/bad/walker_take.log || \
+	  { echo "formal-test: the proof passed a walker that idles with rows left"; tail -5 $(FORMAL_WORK)/bad/walker_take.log; exit 1; }
+	@grep -m1 "Assert failed" $(FORMAL_WORK)/bad/walker_take.log
+	@echo "formal-test: the proof failed on a walker that idles with rows left"
+
+# ============================================================================
 # Write-back assertion check
 # ============================================================================
 # The tile's read to write-back assertion is armed by the first reset. A copy
@@ -64,7 +96,7 @@ ASSERT_FAULT_FILES = $(addprefix $(ASSERT_WORK)/rtl/,$(notdir $(TILE_RTL_FILES))
 ASSERT_VERILATOR   = verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
                      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module hsr_tb
 
-.PHONY: assert-test
+.PHONY: assert-test formal formal-test
 
 assert-test:
 	rm -rf $(ASSERT_WORK)
