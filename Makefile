@@ -128,11 +128,16 @@ assert-test:
 # The tile's final netlist shifts a random stream through every chain in
 # Icarus, with cell models that Yosys writes from the kit's typical Liberty
 # (the clock gate's own model aside, which Yosys cannot read). A netlist with
-# one scan input tied low must fail. Outside CI: it needs the routed tile.
+# one scan input tied low must fail, and so must one with chain 1 fed from
+# scan_in[0]. Each chain must shift the number of flops that the flow's
+# stitch step printed, and a stitch log with one count changed must fail that
+# comparison. Outside CI: it needs the routed tile.
 NLDM_DIR          = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_WORK         = build/scan
 SCAN_TILE_NETLIST = build/hsr_tile/results/asap7/hsr_tile/base/6_final.v
-SCAN_TILE_BENCH   = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv
+SCAN_TILE_STITCH ?= build/hsr_tile/logs/asap7/hsr_tile/base/3_3_place_gp.log
+SCAN_TOP_STITCH  ?= build/hsr_top/logs/asap7/hsr_top/base/3_3_place_gp.log
+SCAN_TILE_BENCH   = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv tb/scan_shift_pkg.sv
 
 $(SCAN_WORK)/cells.v:
 	@mkdir -p $(SCAN_WORK)/lib
@@ -147,13 +152,26 @@ scan-tile: $(SCAN_WORK)/cells.v
 	vvp -n $(SCAN_WORK)/tile.vvp > $(SCAN_WORK)/tile.log
 	@grep "^chain\|^SCAN" $(SCAN_WORK)/tile.log
 	@grep -q "^SCAN PASS" $(SCAN_WORK)/tile.log
+	python3 scripts/scan_lengths.py --bench $(SCAN_WORK)/tile.log --tile-log $(SCAN_TILE_STITCH)
 
 scan-tile-test: $(SCAN_WORK)/cells.v
 	sed -e '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_TILE_NETLIST) > $(SCAN_WORK)/tile_cut.v
 	iverilog -g2012 -s scan_shift_tile_tb -o $(SCAN_WORK)/tile_cut.vvp $(SCAN_TILE_BENCH) $(SCAN_WORK)/tile_cut.v tb/scan_shift_tile_tb.sv
 	vvp -n $(SCAN_WORK)/tile_cut.vvp > $(SCAN_WORK)/tile_cut.log
 	@grep -q "^SCAN FAIL" $(SCAN_WORK)/tile_cut.log || { echo "scan-tile-test: a cut chain shifted"; exit 1; }
-	@echo "scan-tile-test: the simulation failed on a netlist with a cut chain"
+	sed -e '0,/scan_in\[1\]/s//scan_in[0]/' $(SCAN_TILE_NETLIST) > $(SCAN_WORK)/tile_crossed.v
+	! cmp -s $(SCAN_TILE_NETLIST) $(SCAN_WORK)/tile_crossed.v
+	iverilog -g2012 -s scan_shift_tile_tb -o $(SCAN_WORK)/tile_crossed.vvp $(SCAN_TILE_BENCH) $(SCAN_WORK)/tile_crossed.v tb/scan_shift_tile_tb.sv
+	vvp -n $(SCAN_WORK)/tile_crossed.vvp > $(SCAN_WORK)/tile_crossed.log
+	@grep -q "^SCAN FAIL" $(SCAN_WORK)/tile_crossed.log || { echo "scan-tile-test: a chain fed from its neighbour's input shifted"; exit 1; }
+	sed -e 's/^\(Scan chain 3: \)\([0-9]*\)/\1999/' $(SCAN_TILE_STITCH) > $(SCAN_WORK)/stitch_changed.log
+	! cmp -s $(SCAN_TILE_STITCH) $(SCAN_WORK)/stitch_changed.log
+	@if python3 scripts/scan_lengths.py --bench $(SCAN_WORK)/tile.log --tile-log $(SCAN_WORK)/stitch_changed.log \
+	    > $(SCAN_WORK)/stitch_changed.out 2>&1; then \
+	  echo "scan-tile-test: the lengths matched a stitch log with chain 3 changed"; exit 1; fi
+	@grep "^chain 3: [0-9]* flops shifted, 999 stitched" $(SCAN_WORK)/stitch_changed.out || \
+	  { echo "scan-tile-test: no length fault for chain 3"; cat $(SCAN_WORK)/stitch_changed.out; exit 1; }
+	@echo "scan-tile-test: the simulation failed on a netlist with a cut chain and on one with a chain fed from its neighbour's input, and the length comparison on a changed stitch log"
 
 # The top's netlist runs with the tile's netlist below it in Verilator, with
 # its C++ built at -O0. A run takes about five minutes, where Icarus takes
@@ -163,7 +181,8 @@ scan-tile-test: $(SCAN_WORK)/cells.v
 SCAN_TOP_WORK          = build/scan_top
 SCAN_TOP_NETLIST      ?= build/hsr_top/results/asap7/hsr_top/base/6_final.v
 SCAN_TOP_TILE_NETLIST ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.v
-SCAN_TOP_BENCH         = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv tb/models/fakeregfile_64x64.sv $(SCAN_TOP_TILE_NETLIST)
+SCAN_TOP_BENCH         = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv tb/models/fakeregfile_64x64.sv $(SCAN_TOP_TILE_NETLIST) \
+                         tb/scan_shift_pkg.sv
 SCAN_TOP_VERILATOR     = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                          -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_shift_top_tb
 
@@ -173,6 +192,7 @@ scan-top: $(SCAN_WORK)/cells.v
 	timeout 600 $(SCAN_TOP_WORK)/top/Vscan_shift_top_tb > $(SCAN_TOP_WORK)/top.log
 	@grep "^chain\|^SCAN" $(SCAN_TOP_WORK)/top.log
 	@grep -q "^SCAN PASS" $(SCAN_TOP_WORK)/top.log
+	python3 scripts/scan_lengths.py --bench $(SCAN_TOP_WORK)/top.log --tile-log $(SCAN_TILE_STITCH) --top-log $(SCAN_TOP_STITCH)
 
 scan-top-test: $(SCAN_WORK)/cells.v
 	@mkdir -p $(SCAN_TOP_WORK)
@@ -274,7 +294,8 @@ MBIST_NETLIST      ?= build/hsr_top/results/asap7/hsr_top/base/6_final.v
 MBIST_TILE_NETLIST ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.v
 MBIST_FAULT        ?= g_bank[5].u_bank.u_tag0
 MBIST_TESTS         = pass fault reset_after_done
-MBIST_BENCH         = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv tb/models/fakeregfile_64x64.sv $(MBIST_TILE_NETLIST)
+MBIST_BENCH         = $(SCAN_WORK)/cells.v tb/models/asap7_clock_gate.sv tb/models/fakeregfile_64x64.sv $(MBIST_TILE_NETLIST) \
+                      tb/hsr_tb_pkg.sv
 MBIST_VERILATOR     = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module mbist_netlist_tb
 MBIST_TIMEOUT       = 300
