@@ -14,8 +14,8 @@ The block is not signed off yet, and section 8 lists what stands open.
 
 ``make handoff`` collects the views below from the routed levels and reads each one back with the tool that uses it. The
 read-back times both levels from the delivered netlist, parasitics, constraints and Liberty, and fails when the worst
-setup slack differs from the sign-off run's by more than 1% of the period. On P17 and T12 every session lay within
-1.0 ps of the sign-off runs S19 and S9 (run X34).
+setup or hold slack differs from the sign-off run's by more than 1% of the period. On the release run's P18 and T13
+every session lay within 1.11 ps of the sign-off runs S22 and S21 (run X38).
 
 ===============  ==================  ==================  ===========================================================
 View             Top                 Tile                Content
@@ -242,7 +242,8 @@ with the same figures).
 The block has 72 scan chains (``scan_in[71:0]``, ``scan_out[71:0]``), shifted at 100 MHz with ``scan_en`` and
 ``scan_mode`` high and ``rst_n`` held high. ``scan_mode`` holds every clock gate open. The TAP flops and the first stage
 of each synchronizer are kept off the chains. Run X33 shifted a random stream through all 72 chains of the routed top
-P17 with the routed tile T12 in every tile, and each chain returned it. The chains are listed below.
+P17 with the routed tile T12 in every tile, and each chain returned it. On the release run's P18 and T13, each chain
+also shifted exactly the number of flops that the flow stitched into it (run X39). The chains are listed below.
 
 ==============  ===========================  ==================  ============
 Chains          Flops of                     Length              Run
@@ -349,3 +350,8 @@ release 1.0 (P18, run S22). The limits below stand open, each with the run that 
        where the ratio still lies above the factor.
      - factor 0.8555 (SS), 0.8531 (FF); ratios 0.889 to 0.986 at 2.88 fF
      - X31, P17
+   * - The hand-off SDC of each mode is written with all three corners loaded, so it applies the smallest of the
+       corners' early derates on the tile to every corner. Timed from the hand-off views, the top's hold at FF is
+       therefore slightly pessimistic.
+     - 0.848 in place of 0.8531 at FF; hold +6.7 ps against +7.8 ps in sign-off
+     - X38, S22

@@ -40,3 +40,14 @@ the links in shift mode).
 Run C3 repeated ``.ci/run`` on a clean clone of commit 8be1e0c beside a copy of the lock, with an empty HOME and a
 cleared environment, while the top was being routed on eight threads. It passed in 19 min 38 s; the bench runs now
 include the tile bench, and the IR map test includes the combined case.
+
+Run C13 repeated ``.ci/run`` on a clean clone of 17cc219 with an empty HOME and a cleared environment, on a build
+machine that had just been replaced, while R2's tile flow ran beside it on six threads. It passed in 30 min 20 s. It
+includes the walker proof and its bad case (``make formal formal-test``) and the testbenches' shared code:
+
+::
+
+    PASS  bench        16 of 16 items passed, 102 s
+    PASS  mutants      2 of 2 items passed, 459 s
+    SBY [walker_take] summary: successful proof by k-induction.
+    formal-test: the proof failed on a walker that idles with rows left

@@ -61,3 +61,24 @@ mutants caught, control        18 of 20          20 of 20
 
 The control figure of the design's own bench alone is 19 of 20, which is the figure that counts at a release, where
 extra benches are not used. The top's bench and coverage still pass (99.7% of lines, 99.0% of branches).
+
+Run F4, on commit e9cb1db, is a proof for the control mutant that survives the top's draw at the release bars (S22): the
+walker's take without its ``~active`` term, ``take = setup_valid & last``. The sign-off command's own proof of it stops
+at its time limit. ``make formal`` proves with SymbiYosys (k-induction, depth 4, yices) on the walker RTL that, from the first reset
+on, the walker is never idle with rows left (``active | last``), and that the design's take then equals the mutant's in
+every cycle. The two designs start from the same reset state and their takes agree in it, so the mutant's state follows
+the design's cycle by cycle, and no bench can tell them apart. Before the first reset the two can differ, where the
+specification gives the tile no defined state (specification section 2.2). ``make formal-test`` runs the same proof on
+a walker whose reset sets ``has_row`` and ``remaining`` to ones, and it must fail.
+
+::
+
+    make formal
+    SBY [walker_take] summary: successful proof by k-induction.
+    SBY [walker_take] DONE (PASS, rc=0)
+    make formal-test
+    SBY [bad/run] engine_0.basecase: Assert failed in walker_take: walker_take.sv:64.7-64.48
+    formal-test: the proof failed on a walker that idles with rows left
+
+Each run takes under a second. The mutant is still counted as a survivor by the command, whose figure (19 of 20) is
+unchanged. The tile's survivor at the release bars (the queue's ``busy`` stuck at 0) is no equivalent and has no proof.

@@ -335,6 +335,16 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - function-bench-mutants
+   * - F4
+     - tile
+     - proof that the walker's take needs no ~active term from the first reset on (the top's surviving control mutant)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function-bench-mutants
    * - P9
      - top
      - clock tree on the tile's unfinished views, stopped
@@ -1147,6 +1157,46 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - release
+   * - S23
+     - top
+     - sign-off lvs group again on P18 with the command's version 1.6d: the wells item still counts 1,920 n-wells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-wells
+   * - X38
+     - both
+     - make handoff on R1's databases and sign-off runs, read back with hold compared too: every session within 1.11 ps
+     - +0.6
+     - -
+     - +6.7
+     - -
+     - -
+     - -
+     - release
+   * - C13
+     - both
+     - make test on a clean clone, commit 17cc219, with the walker proof and the shared testbench code
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-clean-clone
+   * - X39
+     - both
+     - shared testbench packages, and the tile's scan bench with a stream of its own for every chain; every bench as before on R1's netlists, and a crossed tile chain now fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - testbench-sharing
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1189,7 +1239,7 @@ The records below each describe one run or a group of runs.
 * ``tile-pins-firm.rst``: the floorplan check's first findings on T7 and T8.
 * ``tile-routed.rst``: T8 and the sign-off runs S1 and S1b.
 * ``tile-utilisation.rst``: T9, its rebuild T10 and the sign-off runs S2 to S4.
-* ``function-bench-mutants.rst``: F1 to F3.
+* ``function-bench-mutants.rst``: F1 to F4.
 * ``model-checks.rst``: M1.
 * ``ci-clean-clone.rst``: C1 and C2, the CI runs on a clean checkout.
 * ``top-placement.rst``: P1 to P5 and the early IR runs.
@@ -1200,8 +1250,9 @@ The records below each describe one run or a group of runs.
 * ``top-closure.rst``: P11 to P16, the top with the spine stage copies, the clock arrival targets, the link subtree's
   trim on the routed top, and its sign-off runs up to S17.
 * ``top-rc-correlation.rst``: X4, the global route's wire parasitics against the extraction.
-* ``top-wells.rst``: X5, the well-tap finding of S5.
-* ``release.rst``: R1, the release run, with T13, S21, P18, S22 and X37.
+* ``top-wells.rst``: X5, the well-tap finding of S5, and the command's wells item run again up to S23.
+* ``release.rst``: R1, the release run, with T13, S21, P18, S22 and X37, and the hand-off views built from it (X38).
+* ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 
 3. Commits
 ==========
@@ -1246,7 +1297,10 @@ ratios of the tile's early arrival to the view's tables); P17, S19, X32, X33, X3
 result; C11 on 7f3fdc9; X35 on 224b0fe up to the tile's views and on 9bc6439 after. P17's ECO stage and finish ran from the committed scripts, with their stamps computed, not written by hand.
 
 The release run R1 (T13, S21, P18, S22, X37) rests on b56c9d0, tagged v1.0, as do X36 and C12. S20 ran on P17 with
-the command's version 1.6d.
+the command's version 1.6d. S23, X38 and X39 ran on 2026-12-21 over R1's results, on the build machine of R1, whose
+build folder is no longer on disk: S23 is the command's lvs group (version 1.6d) on P18, X38 the hand-off targets of
+the change committed as e7e4b84, and X39 the benches of the change committed as 17cc219, whose length script was tidied
+after those runs. F4 ran on e9cb1db, and C13 on a clean clone of 17cc219.
 
 4. RTL freeze
 =============

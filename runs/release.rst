@@ -105,12 +105,62 @@ not judge.
 5. What was not run or stays open
 =================================
 
-* The hand-off views (``make handoff``) were not rebuilt from R1. X34 built and read them back on P17 and T12.
+* The hand-off views (``make handoff``) were not rebuilt inside R1. X38 built them afterwards from R1's databases and
+  sign-off runs (section 6).
 * The top's release run fails on the wells item of lvs, whose row (reason starting with ``tool:``) stays in the pending
   list. The layer check stands in for it: 0 of 5,308 n-wells without a tap on P18's GDS.
 * At the release bars, only the design's own bench counts towards the mutant figures, and each level's control figure
   is 19 of 20 (the bar is 70%). The tile's survivor is the queue's ``busy`` stuck at 0, which the tile's extra bench
   catches and the top's bench cannot, since ``ev_busy`` reaches only the BIST's idle wait (F3). The top's survivor is
   the walker's ``~active`` held at 0 in its take, which changes nothing, because ``last`` is always 1 while the walker
-  is idle (F2, ``function-bench-mutants.rst``). The command did not prove it equivalent in this run, so that rests on
-  reasoning.
+  is idle (F2, ``function-bench-mutants.rst``). The command did not prove it equivalent in this run. F4, run after R1,
+  proves it from the first reset on (``make formal``).
+
+6. Hand-off views from R1 (X38)
+===============================
+
+X38 ran ``make handoff`` on 2026-12-21 on R1's build machine, with the hand-off targets of the change committed as
+e7e4b84, on R1's results: P18's and T13's final databases, S22's and S21's parasitics and reports, and T13's timing
+views. That change makes the read-back compare the worst hold slack with the sign-off run's figure as well as the setup
+slack, with the same limit of 1% of the period (9.43 ps). The views took
+7 min to write and read back. Every session passed, and the largest difference was 1.11 ps, as the following table
+shows (slack in ps, hand-off against sign-off).
+
+======  =====  ======  ====================  ================
+Level   Mode   Corner  Setup                 Hold
+======  =====  ======  ====================  ================
+top     func   SS      +0.6 / +0.6           +7.6 / +7.6
+top     func   TT      +155.7 / +155.9       +11.2 / +11.2
+top     func   FF      +210.8 / +209.8       +6.7 / +7.8
+top     shift  SS      +720.4 / +720.4       +7.6 / +7.6
+top     mbist  SS      +0.6 / +0.6           +7.6 / +7.6
+tile    func   SS      +40.3 / +40.3         +24.5 / +24.5
+tile    func   TT      +212.8 / +212.6       +12.5 / +12.5
+tile    func   FF      +287.0 / +286.8       +4.9 / +4.9
+tile    shift  SS      +6,245.8 / +6,246.3   +24.5 / +24.5
+======  =====  ======  ====================  ================
+
+The top's hold at FF reads 1.1 ps worse from the hand-off, because its flat SDC applies the smallest of the three
+corners' early derates on the tile (0.848, from TT) where sign-off applies the FF factor (0.8531). The worst path in
+both starts at tile 4's ``bk_rd_en``, whose clock-to-output reads 185.8 ps in S22, and 185.8 x (1 - 0.848 / 0.8531) is
+1.1 ps. Both GDS files are
+the ones that S22 and S21 judged, the top holds eight tiles, and both abstracts read back (tile 66.96 x 131.76 um with
+898 pins, top 244.8 x 628.4 um with 659 pins).
+
+The tile's timing views are written in one session a corner, so that no view takes another corner's delays. On T13's
+sign-off views, the clock-to-output of the 363 output pins (first table entry, rising output) averages 349.0 ps at SS,
+259.3 ps at TT and 205.8 ps at FF. A view with the slow corner's delays in place of the fast one's hides hold misses,
+and the setup comparison alone did not see it. With T13's SS view read as its FF view, the top's setup at FF was
+unchanged (+210.8 ps) while hold fell to -8.3 ps, 16.1 ps from the sign-off figure. ``make handoff-check-test`` now
+plants that view among its faults, and failed on every planted fault:
+
+::
+
+    HANDOFF CHECK FAULT: hsr_top func FF: hold slack -0.008323 ns is 16.10 ps from the sign-off figure hold_slack_func_FF_ns = 0.007777 ns
+    HANDOFF CHECK FAULT: hsr_top mbist SS: setup slack 0.720388 ns is 719.74 ps from the sign-off figure setup_slack_mbist_SS_ns = 0.000644 ns
+    handoff-check-test: the check failed on the damaged views with every planted fault
+
+The views of X38 were written to a folder of their own outside the release clone. Only the hand-off targets ran, not
+the flow or the sign-off command. R1's build folder is no longer on disk, so X38's logs are kept only as the excerpts
+above, and X38 was not run again on e7e4b84 itself.
+

@@ -110,3 +110,12 @@ S18 ran the command's lvs group alone on P16 on 2026-12-21 (``signoff run signof
 1.6d, the same installation as S17): ``fail wells: 1920 n-wells reach no tap (fill every row)``, the first at 208.728,
 371.454 um as before; the group's other items passed, and the run ended ``SIGNOFF PARTIAL``. The finding and the
 pending row stand.
+
+8. Try again (S23)
+==================
+
+S23 ran the command's lvs group alone on P18, the release run's top, on 2026-12-21 (``signoff run
+signoff/hsr_top.toml --only lvs``, signoff 1.6d, 363 s). The command's files are unchanged since S19 ran. It printed
+``fail wells: 1920 n-wells reach no tap (fill every row)``, the first at 208.728, 371.454 um as before, and the group's
+other six items passed. The finding and the pending row stand, with the layer check of X37 (0 of 5,308 n-wells without
+a tap on P18) in the command's place.

@@ -44,15 +44,24 @@ described in [runs/index.rst](runs/index.rst)).
 | Static IR drop at most 3% at 1.25 x peak | tile 0.77%/0.79% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S9, S19, X33 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
 | 64 depth tests per clock (goal at least 63) | 64.0 | S9, S19 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles | X33 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length | X33, X39 |
 | Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X33 |
 | Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.3 ps at the pins, 54.5 to 69.9 ps on the write strobes | X32 |
 | Sign-off | tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S9, S10, S19, S21, S22 |
 
 ## Status
 
-Closed in the last rounds, each at its cause (runs/top-closure.rst, sections 16 to 18, and runs/release.rst):
+Closed in the last rounds, each at its cause (runs/top-closure.rst, sections 16 to 18, runs/release.rst and
+runs/testbench-sharing.rst):
 
+- The hand-off read-back compares hold as well as setup with the sign-off runs. A tile FF view with the slow corner's
+  delays moved the top's setup at FF by under 1 ps and its hold by 16.1 ps, so only the hold comparison fails it. The
+  views built from R1 lie within 1.11 ps of S22 and S21 in every session (X38).
+- The tile's scan bench fed every chain from one LFSR, so a chain wired to its neighbour's scan input passed one flop
+  short. Every chain now gets a stream of its own, and both scan benches compare each chain's length with the count
+  that the flow stitched (X39).
+- The walker's take is proved to need no `~active` term from the first reset on, which settles the top's surviving
+  control mutant (F4, `make formal` in CI).
 - The release run R1 rebuilt both levels from a clean checkout to GDS and ran every check, in 5 h 59 min.
 - A tile view's early-derate fragment read under an unknown sign-off role now stops the session (design review F5,
   X36).
@@ -72,15 +81,19 @@ from every start; the decoder held through the BIST's slot reset (design review 
 
 Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
-- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, and S22 in the
-  release run): it counts 1,920 n-wells of the tile instances without a tap, because it counts only taps of the top's
-  own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and
-  on P18 in the release run). It makes the top's release run fail, so the top is not signed off by the command.
+- The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, S22 in the release
+  run, and S23 on the release run's top): it counts 1,920 n-wells of the tile instances without a tap, because it
+  counts only taps of the top's own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308
+  n-wells untied on P17, run X33, and on P18 in the release run). It makes the top's release run fail, so the top is not signed off by the command.
 - At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
   at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
-  because `last` is always 1 while the walker is idle (runs/function-bench-mutants.rst, runs/release.rst).
-- The hand-off views were built and read back on P17 and T12 (X34), not rebuilt from the release run.
+  from the first reset on because `last` is always 1 while the walker is idle (proved by `make formal`, run F4;
+  runs/function-bench-mutants.rst, runs/release.rst).
+- Some code repeats in the flow scripts (the set-up of `top_eco_clock.tcl` and `top_eco_route.tcl`, two stage
+  stamps in `flow/tile.mk`). It was left as it is because editing those files would rerun the stages that hash them.
+- The hand-off SDC applies the smallest of the three corners' early derates on the tile, so the top's hold at FF reads
+  1.1 ps worse from the hand-off views than in sign-off (X38).
 
 Setup at SS is met by 0.6 ps and the clock-pin slew at TT by 0.3 ps (S19), so every change to the top must be timed
 again.
@@ -101,13 +114,14 @@ The test command that CI runs is
     make test
 
 It runs `signoff run --only lock,design,bench` on the tile and the same with coverage and mutants on the top, the
-four-state reset check in Icarus, the tile's flow through global placement with its constraint, macro and supply check,
-the floorplan and scan target check, `signoff run --early` on the placed tile and on the synthesised top, and the
-four-state, IR map, placement and floorplan checks once on a bad input that each must fail. It passed in about 20
-minutes in run C12, on a clean clone of b56c9d0 with an empty HOME (24 minutes in C11 on 7f3fdc9). The checks
-on routed levels run outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`,
-`mbist-sim-test`, `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`)
-were seen to fail as they must.
+four-state reset check in Icarus, the proof that the walker's take needs no `~active` term, the tile's flow through
+global placement with its constraint, macro and supply check, the floorplan and scan target check, `signoff run --early`
+on the placed tile and on the synthesised top, and the four-state, proof, IR map, placement and floorplan checks once on
+a bad input that each must fail. It passed in 30 minutes in run C13, on a clean clone of 17cc219 with an empty HOME,
+beside a tile flow on six threads (about 20 minutes alone in C12 on b56c9d0). The checks on routed levels run outside
+CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`, `mbist-sim-test`,
+`flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`) were seen to fail
+as they must.
 
 Other targets:
 
@@ -116,11 +130,12 @@ Other targets:
 | `make model` | Murphi model checks of the slot protocol and the tile pipeline (outside CI; needs the Debian package rumur) |
 | `make -f flow/tile.mk tile-place tile-cts tile-route tile-final tile-views` | the tile's flow stage by stage, and its timing views for the top, one corner a session |
 | `make -f flow/top.mk top-final top-ir-early` | the top's flow to GDS, with the scripted ECO on the routed top (threshold swaps, the link subtree's leaf pads, slew and hold repair, each routed pass timed on a fresh extraction), and the early IR run at the bumps that writes the bump fragment of its sign-off configuration |
-| `make scan-tile`, `make scan-top` | scan shift through every chain of the routed tile and of the routed top (with `-test` targets that must fail on a cut chain) |
+| `make scan-tile`, `make scan-top` | scan shift through every chain of the routed tile and of the routed top and each chain's length against the count that the flow stitched (with `-test` targets that must fail on a cut chain, and the tile's also on a chain fed from its neighbour's scan input and on a changed stitch count) |
 | `make flat-timing` | flat timing of the routed top with its eight tiles, every mode at SS and FF, and the macro clock lead |
 | `make ir-maps-tile`, `make ir-maps-top` | IR maps of both rails at 1.25 x peak: the tile, the top, and both levels combined |
 | `make scan-capture` | one scan load, functional capture and unload on the final netlists, compared with the RTL from the same load (with `-test`) |
 | `make mbist-sim` | March C- from the TAP pins on the final netlists: pass, a stuck bit in one macro, and resets after done (with `-test`) |
+| `make formal`, `make formal-test` | the proof (SymbiYosys, k-induction) that no state reached from reset has an idle walker with rows left, so that its take needs no `~active` term; the test must fail on a walker whose reset leaves rows |
 | `make assert-test` | the tile's write-back assertion on the unchanged RTL and on a planted write-back fault |
 | `make wells-top`, `make wells-test` | the layer check of n-well taps on the top's GDS, in place of sign-off's wells item |
 | `make check-floorplan-routed` | the routed tile's utilisation against 57 to 59% (with `-test`) |
@@ -141,11 +156,12 @@ of git.
 | SPEF per corner | `hsr_top_{SS,TT,FF}.spef`, `hsr_tile_{SS,TT,FF}.spef` | `signoff` (parasitics of the sign-off runs), copied by `handoff` |
 | SDC per mode | `hsr_top_{func,shift,mbist}.sdc`, `hsr_tile_{func,shift}.sdc` | `handoff` (`scripts/handoff_views.tcl`) |
 
-`make handoff` on P17 and T12 (run X34) read every view back: the setup slack of both levels in every mode and corner
-it times lies within 1.0 ps of S19's and S9's figures (the top +0.6 ps at SS in both), both GDS files are the ones the
-sign-off runs judged, and the top holds eight tiles. The top's flat SDC carries the tile views' early derate, the
-smallest of the three corners' factors (0.848). The read-back compares setup only. `make handoff-check-test` failed on the damaged views as it must
-(run X11, on P12).
+`make handoff` on the release run's results (run X38, on P18 and T13) read every view back: the setup and hold slack
+of both levels in every mode and corner it times lies within 1.11 ps of S22's and S21's figures (the top +0.6 ps of
+setup at SS in both), both GDS files are the ones the sign-off runs judged, and the top holds eight tiles. The top's
+flat SDC carries the tile views' early derate, the smallest of the three corners' factors (0.848), which reads the top's
+hold at FF 1.1 ps worse than sign-off does. `make handoff-check-test` failed on the damaged views as it must (X38),
+among them a tile FF view with the slow corner's delays, which only the hold comparison catches.
 
 Results go to `build/`, which may be a link to a folder elsewhere. A stage is redone when the content of its inputs
 changes.
