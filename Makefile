@@ -131,7 +131,8 @@ assert-test:
 # one scan input tied low must fail, and so must one with chain 1 fed from
 # scan_in[0]. Each chain must shift the number of flops that the flow's
 # stitch step printed, and a stitch log with one count changed must fail that
-# comparison. Outside CI: it needs the routed tile.
+# comparison, which reads the bench log of scan-tile, so the test runs that
+# first. Outside CI: it needs the routed tile.
 NLDM_DIR          = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_WORK         = build/scan
 SCAN_TILE_NETLIST = build/hsr_tile/results/asap7/hsr_tile/base/6_final.v
@@ -154,7 +155,7 @@ scan-tile: $(SCAN_WORK)/cells.v
 	@grep -q "^SCAN PASS" $(SCAN_WORK)/tile.log
 	python3 scripts/scan_lengths.py --bench $(SCAN_WORK)/tile.log --tile-log $(SCAN_TILE_STITCH)
 
-scan-tile-test: $(SCAN_WORK)/cells.v
+scan-tile-test: scan-tile
 	sed -e '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_TILE_NETLIST) > $(SCAN_WORK)/tile_cut.v
 	iverilog -g2012 -s scan_shift_tile_tb -o $(SCAN_WORK)/tile_cut.vvp $(SCAN_TILE_BENCH) $(SCAN_WORK)/tile_cut.v tb/scan_shift_tile_tb.sv
 	vvp -n $(SCAN_WORK)/tile_cut.vvp > $(SCAN_WORK)/tile_cut.log
