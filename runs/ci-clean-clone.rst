@@ -42,7 +42,7 @@ cleared environment, while the top was being routed on eight threads. It passed 
 include the tile bench, and the IR map test includes the combined case.
 
 Run C13 repeated ``.ci/run`` on a clean clone of 17cc219 with an empty HOME and a cleared environment, on a build
-machine that had just been replaced, while R2's tile flow ran beside it on six threads. It passed in 30 min 20 s. It
+machine that had just been replaced, while the tile flow T14 ran beside it on six threads. It passed in 30 min 20 s. It
 includes the walker proof and its bad case (``make formal formal-test``) and the testbenches' shared code:
 
 ::

@@ -1197,6 +1197,36 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - testbench-sharing
+   * - T14
+     - tile
+     - make signoff --release repeated on a replaced build machine, in a clean clone of 8923486: RTL to GDS and views, every figure as T13's
+     - +40.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 4,854
+     - release
+   * - S24
+     - tile
+     - signoff run --release on T14 inside that run, SIGNOFF PASS with S21's figures
+     - +40.3
+     - 0
+     - +4.9
+     - -
+     - 0
+     - 4,854
+     - release
+   * - X40
+     - tile
+     - the benches of 17cc219 and the scan targets of 5847adf on T14: scan shift, stitched lengths, the three bad cases, gatesim 24 of 24
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1251,7 +1281,8 @@ The records below each describe one run or a group of runs.
   trim on the routed top, and its sign-off runs up to S17.
 * ``top-rc-correlation.rst``: X4, the global route's wire parasitics against the extraction.
 * ``top-wells.rst``: X5, the well-tap finding of S5, and the command's wells item run again up to S23.
-* ``release.rst``: R1, the release run, with T13, S21, P18, S22 and X37, and the hand-off views built from it (X38).
+* ``release.rst``: R1, the release run, with T13, S21, P18, S22 and X37, the hand-off views built from it (X38), and its
+  repeat on a replaced build machine (T14, S24, X40).
 * ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 
 3. Commits
@@ -1300,7 +1331,8 @@ The release run R1 (T13, S21, P18, S22, X37) rests on b56c9d0, tagged v1.0, as d
 the command's version 1.6d. S23, X38 and X39 ran on 2026-12-21 over R1's results, on the build machine of R1, whose
 build folder is no longer on disk: S23 is the command's lvs group (version 1.6d) on P18, X38 the hand-off targets of
 the change committed as e7e4b84, and X39 the benches of the change committed as 17cc219, whose length script was tidied
-after those runs. F4 ran on e9cb1db, and C13 on a clean clone of 17cc219.
+after those runs. F4 ran on e9cb1db, and C13 on a clean clone of 17cc219. T14 and S24 ran on a replaced build machine on
+8923486, which differs from b56c9d0 only in records and in the pending list; X40 ran on 5847adf over T14.
 
 4. RTL freeze
 =============

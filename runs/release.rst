@@ -164,3 +164,62 @@ The views of X38 were written to a folder of their own outside the release clone
 the flow or the sign-off command. R1's build folder is no longer on disk, so X38's logs are kept only as the excerpts
 above, and X38 was not run again on e7e4b84 itself.
 
+
+7. Repeat on a replaced build machine (T14, S24, X40)
+=====================================================
+
+The build machine was replaced after R1, and its build folder went with it. ``make signoff SIGNOFF_ARGS=--release`` was
+started again on 2026-12-22 at 00:51 UTC, in a clean clone of 8923486 with an empty build folder and the committed
+thread counts. That commit differs from b56c9d0 only in records and in the pending list, which a ``--release`` run does
+not read. The tile's phase ran in full:
+
+=====  =================================================================  ============  ==========
+Run    Part                                                               Start (UTC)   Wall
+=====  =================================================================  ============  ==========
+T14    tile flow, RTL to GDS and timing views                             00:51         1 h 33 min
+S24    tile sign-off, ``--release``                                       02:24         31 min
+X40    the benches of 17cc219 and the scan targets of 5847adf, on T14     02:25         -
+=====  =================================================================  ============  ==========
+
+The tile's phase took half as long again as in R1 (T13 59 min, S21 17 min). For its first 30 min the tile flow shared
+the machine with the CI run C13, and for the rest with the top's flow, the tile's checks and X40, up to 18 threads on
+15 cores.
+
+S24 gives R1's verdict and figures:
+
+::
+
+    SIGNOFF PASS hsr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+=======================================  ====================  ====================
+Figure                                   S21 on T13            S24 on T14
+=======================================  ====================  ====================
+setup at SS, hold (worst, at FF)         +40.3, +4.9 ps        +40.3, +4.9 ps
+utilisation, die                         58.3%, 8,822.6 um2    58.3%, 8,822.6 um2
+cell area                                4,854 um2             4,853.6 um2
+power at peak                            8.16 mW               8.16 mW
+IR at 1.25 x peak, VDD and VSS           0.768%, 0.794%        0.768%, 0.794%
+control mutants, design bench            19 of 20              19 of 20 (95%)
+=======================================  ====================  ====================
+
+The tile's checks inside the run (scan shift, its bad case, IR maps, routed floorplan and its bad case) passed as in
+R1. T13's files are no longer on disk, so T14 was compared with T13 by these figures alone, not file by file.
+
+X40 ran the changed benches and targets on T14. ``make scan-tile-test`` now runs ``scan-tile`` first; the bench shifted
+every chain its stitched length, and each of the three bad cases failed as it must:
+
+::
+
+    SCAN PASS: all 8 chains shift
+    SCAN LENGTH PASS: all 8 chains shift their stitched lengths
+    chain 3: 578 flops shifted, 999 stitched
+    scan-tile-test: the simulation failed on a netlist with a cut chain and on one with a chain fed from its
+    neighbour's input, and the length comparison on a changed stitch log
+
+The command's gate-level item on T14 with the shared benches (``signoff run signoff/hsr_tile.toml --only gatesim``):
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 889 s
+
+The top's phase (P19 onward) was still running when this record was written; section 8 gives where it stood.
