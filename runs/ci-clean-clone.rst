@@ -51,3 +51,6 @@ includes the walker proof and its bad case (``make formal formal-test``) and the
     PASS  mutants      2 of 2 items passed, 459 s
     SBY [walker_take] summary: successful proof by k-induction.
     formal-test: the proof failed on a walker that idles with rows left
+
+Run C14 repeated it on a clean clone of 87f5bb7, the last commit of this round but for records, in the same way, beside
+the top's flow P19 on eight threads. It passed in 30 min 46 s.

@@ -1187,6 +1187,16 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - ci-clean-clone
+   * - C14
+     - both
+     - make test on a clean clone, commit 87f5bb7, with scan-tile-test running its bench first (outside CI)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-clean-clone
    * - X39
      - both
      - shared testbench packages, and the tile's scan bench with a stream of its own for every chain; every bench as before on R1's netlists, and a crossed tile chain now fails
@@ -1331,7 +1341,7 @@ The release run R1 (T13, S21, P18, S22, X37) rests on b56c9d0, tagged v1.0, as d
 the command's version 1.6d. S23, X38 and X39 ran on 2026-12-21 over R1's results, on the build machine of R1, whose
 build folder is no longer on disk: S23 is the command's lvs group (version 1.6d) on P18, X38 the hand-off targets of
 the change committed as e7e4b84, and X39 the benches of the change committed as 17cc219, whose length script was tidied
-after those runs. F4 ran on e9cb1db, and C13 on a clean clone of 17cc219. T14 and S24 ran on a replaced build machine on
+after those runs. F4 ran on e9cb1db, C13 on a clean clone of 17cc219 and C14 on one of 87f5bb7. T14 and S24 ran on a replaced build machine on
 8923486, which differs from b56c9d0 only in records and in the pending list; X40 ran on 5847adf over T14.
 
 4. RTL freeze

@@ -62,6 +62,8 @@ runs/testbench-sharing.rst):
   that the flow stitched (X39).
 - The walker's take is proved to need no `~active` term from the first reset on, which settles the top's surviving
   control mutant (F4, `make formal` in CI).
+- The tile was rebuilt from a clean checkout on a replaced build machine and signed off again at the release bars,
+  with every figure of R1 (T14, S24; runs/release.rst, section 7).
 - The release run R1 rebuilt both levels from a clean checkout to GDS and ran every check, in 5 h 59 min.
 - A tile view's early-derate fragment read under an unknown sign-off role now stops the session (design review F5,
   X36).
@@ -117,9 +119,9 @@ It runs `signoff run --only lock,design,bench` on the tile and the same with cov
 four-state reset check in Icarus, the proof that the walker's take needs no `~active` term, the tile's flow through
 global placement with its constraint, macro and supply check, the floorplan and scan target check, `signoff run --early`
 on the placed tile and on the synthesised top, and the four-state, proof, IR map, placement and floorplan checks once on
-a bad input that each must fail. It passed in 30 minutes in run C13, on a clean clone of 17cc219 with an empty HOME,
-beside a tile flow on six threads (about 20 minutes alone in C12 on b56c9d0). The checks on routed levels run outside
-CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`, `mbist-sim-test`,
+a bad input that each must fail. It passed in 31 minutes in run C14, on a clean clone of 87f5bb7 with an empty HOME,
+beside the top's flow on eight threads (about 20 minutes alone in C12 on b56c9d0). The checks on routed levels run
+outside CI; their bad-input targets (`scan-tile-test`, `scan-top-test`, `scan-capture-test`, `mbist-sim-test`,
 `flat-timing-test`, `wells-test`, `check-floorplan-routed-test`, `handoff-check-test`, `assert-test`) were seen to fail
 as they must.
 
