@@ -1227,6 +1227,16 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - 0
      - 4,854
      - release
+   * - P19
+     - top
+     - the top's flow in that run: stopped in its detailed route (second optimisation pass, 1,744 violations after the first) when the working session ended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release
    * - X40
      - tile
      - the benches of 17cc219 and the scan targets of 5847adf on T14: scan shift, stitched lengths, the three bad cases, gatesim 24 of 24
@@ -1292,7 +1302,7 @@ The records below each describe one run or a group of runs.
 * ``top-rc-correlation.rst``: X4, the global route's wire parasitics against the extraction.
 * ``top-wells.rst``: X5, the well-tap finding of S5, and the command's wells item run again up to S23.
 * ``release.rst``: R1, the release run, with T13, S21, P18, S22 and X37, the hand-off views built from it (X38), and its
-  repeat on a replaced build machine (T14, S24, X40).
+  repeat on a replaced build machine (T14, S24, X40, and P19, not finished).
 * ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 
 3. Commits
@@ -1342,7 +1352,7 @@ the command's version 1.6d. S23, X38 and X39 ran on 2026-12-21 over R1's results
 build folder is no longer on disk: S23 is the command's lvs group (version 1.6d) on P18, X38 the hand-off targets of
 the change committed as e7e4b84, and X39 the benches of the change committed as 17cc219, whose length script was tidied
 after those runs. F4 ran on e9cb1db, C13 on a clean clone of 17cc219 and C14 on one of 87f5bb7. T14 and S24 ran on a replaced build machine on
-8923486, which differs from b56c9d0 only in records and in the pending list; X40 ran on 5847adf over T14.
+8923486, which differs from b56c9d0 only in records and in the pending list, as did P19; X40 ran on 5847adf over T14.
 
 4. RTL freeze
 =============

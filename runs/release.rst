@@ -222,4 +222,25 @@ The command's gate-level item on T14 with the shared benches (``signoff run sign
 
     PASS  gatesim      24 of 24 items passed, 889 s
 
-The top's phase (P19 onward) was still running when this record was written; section 8 gives where it stood.
+The top's phase (P19 onward) had not finished when this record was written; section 8 gives where it stood.
+
+8. The top's phase of the repeat (P19), not finished
+====================================================
+
+P19, the top's flow in the same ``make signoff``, started at 02:20 once T14's views were written. It stood as follows:
+
+=======================================  ============  =====================================================
+Stage                                    Ended (UTC)   Note
+=======================================  ============  =====================================================
+synthesis, floorplan, placement          02:42
+clock tree                               02:56
+global route with repair                 03:58         1 h 2 min
+detailed route, first pass               04:43         17,176 violations after it
+detailed route, first optimisation       05:28         1,744 violations after it; router at 31 GB
+=======================================  ============  =====================================================
+
+At 05:37 the router was in its second optimisation pass, 3 h 17 min after the top's start, where R1's whole top flow
+took 4 h 9 min. The ECO stage, the finish, the top's sign-off run and its checks had not run, so nothing about the
+top is compared with R1 here, and the command's wells item was not tried again on this machine (S23 on P18 is the
+last try). The run was stopped with the working session; its saved stages up to the global route remain in its build
+folder and are redone only where their inputs change.

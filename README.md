@@ -96,6 +96,9 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
   stamps in `flow/tile.mk`). It was left as it is because editing those files would rerun the stages that hash them.
 - The hand-off SDC applies the smallest of the three corners' early derates on the tile, so the top's hold at FF reads
   1.1 ps worse from the hand-off views than in sign-off (X38).
+- The top has not been rebuilt on the replaced build machine: P19, the top's phase of the repeated release run, was
+  stopped in its detailed route (runs/release.rst, section 8). S23, X38 and X39 ran over R1's results on R1's build
+  machine, which are no longer on disk, and X38 was not repeated on the commit that holds its change.
 
 Setup at SS is met by 0.6 ps and the clock-pin slew at TT by 0.3 ps (S19), so every change to the top must be timed
 again.
