@@ -1229,7 +1229,7 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - release
    * - P19
      - top
-     - the top's flow in that run: stopped in its detailed route (second optimisation pass, 1,744 violations after the first) when the working session ended
+     - the top's flow in that run: stopped in its detailed route (second optimisation pass, 1,744 violations after the first), unfinished
      - -
      - -
      - -
@@ -1347,12 +1347,13 @@ scripts that are not kept (the path traced in the top with the tile's view and f
 ratios of the tile's early arrival to the view's tables); P17, S19, X32, X33, X34 and C10 on 2c40728, with P16's router
 result; C11 on 7f3fdc9; X35 on 224b0fe up to the tile's views and on 9bc6439 after. P17's ECO stage and finish ran from the committed scripts, with their stamps computed, not written by hand.
 
-The release run R1 (T13, S21, P18, S22, X37) rests on b56c9d0, tagged v1.0, as do X36 and C12. S20 ran on P17 with
-the command's version 1.6d. S23, X38 and X39 ran on 2026-12-21 over R1's results, on the build machine of R1, whose
-build folder is no longer on disk: S23 is the command's lvs group (version 1.6d) on P18, X38 the hand-off targets of
-the change committed as e7e4b84, and X39 the benches of the change committed as 17cc219, whose length script was tidied
-after those runs. F4 ran on e9cb1db, C13 on a clean clone of 17cc219 and C14 on one of 87f5bb7. T14 and S24 ran on a replaced build machine on
-8923486, which differs from b56c9d0 only in records and in the pending list, as did P19; X40 ran on 5847adf over T14.
+The release run R1 (T13, S21, P18, S22, X37) rests on b56c9d0, tagged v1.0, as do X36 and C12. S20 ran on P17 with the
+command's version 1.6d. S23, X38 and X39 ran on 2026-12-21 over R1's results, on the build machine of R1, whose build
+folder is no longer on disk: S23 is the command's lvs group (version 1.6d) on P18, X38 the hand-off targets of the
+change committed as e7e4b84, and X39 the benches of the change committed as 17cc219, whose length script was tidied
+after those runs. F4 ran on e9cb1db, C13 on a clean clone of 17cc219 and C14 on one of 87f5bb7. T14 and S24 ran on a
+replaced build machine on 8923486, which differs from b56c9d0 only in records and in the pending list, as did P19; X40
+ran on 5847adf over T14.
 
 4. RTL freeze
 =============

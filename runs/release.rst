@@ -242,5 +242,5 @@ detailed route, first optimisation       05:28         1,744 violations after it
 At 05:37 the router was in its second optimisation pass, 3 h 17 min after the top's start, where R1's whole top flow
 took 4 h 9 min. The ECO stage, the finish, the top's sign-off run and its checks had not run, so nothing about the
 top is compared with R1 here, and the command's wells item was not tried again on this machine (S23 on P18 is the
-last try). The run was stopped with the working session; its saved stages up to the global route remain in its build
+last try). The run was stopped there, unfinished; its saved stages up to the global route remain in its build
 folder and are redone only where their inputs change.
