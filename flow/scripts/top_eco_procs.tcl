@@ -73,8 +73,13 @@ proc eco_open {odb spef} {
 
 # New and resized cells are legalised with every other cell locked, the
 # nets whose pins changed or moved lose their wires, and the design is
-# routed again, which must end with no violation and no open net.
-proc eco_route {original output} {
+# routed again, which must end with no violation and no open net. With
+# scope "all", every signal net loses its wires and the router starts again
+# from the guides that the database keeps: after P21's hold repair (796 new
+# cells) the detailed router stopped on the scan pin of an untouched flop
+# beside new cells that kept its old wire (DRT-1231); closing guidance for
+# the kit reports a whole reroute from the kept guides clearing that stop.
+proc eco_route {original output {scope touched}} {
   set block [ord::get_db_block]
   set changed [dict create]
   foreach inst [$block getInsts] {
@@ -116,11 +121,25 @@ proc eco_route {original output} {
     dict incr counts $kind
   }
   eco_note "changed: [dict get $counts new] new cells, [dict get $counts resized] resized, [dict size $touched] nets routed again"
-  dict for {name net} $touched {
+  set cleared [dict values $touched]
+  if {$scope eq "all"} {
+    set cleared {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend cleared $net
+      }
+    }
+  } elseif {$scope ne "touched"} {
+    error "eco_route: scope $scope is neither touched nor all"
+  }
+  set wires 0
+  foreach net $cleared {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr wires
     }
   }
+  eco_note "wires removed from $wires nets (scope $scope)"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$output.rpt
   set drc $::env(REPORTS_DIR)/${output}_drc.rpt

@@ -20,5 +20,7 @@ eco_figures repaired
 # ============================================================================
 # Routing
 # ============================================================================
-eco_route $original $::env(TOP_ECO_OUT)
+# Hundreds of hold cells land among routed cells here: every net is routed
+# again from its kept guide (eco_route, scope all).
+eco_route $original $::env(TOP_ECO_OUT) all
 close $::eco_report
