@@ -36,7 +36,7 @@ TOP_PLACE_IN    := flow/scripts/top_layer_rc.tcl flow/scripts/top_pre_place.tcl 
 TOP_ROUTE_IN    := $(TOP_CONFIG)
 TOP_TILE_EARLY  := $(TILE_VIEWS)/hsr_tile_early_slow.sdc $(TILE_VIEWS)/hsr_tile_early_fast.sdc
 TOP_ECO_IN      := $(TOP_TILE_EARLY) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl \
-                   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_procs.tcl \
+                   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_hold.tcl flow/scripts/top_eco_procs.tcl \
                    flow/scripts/top_link_procs.tcl flow/scripts/top_tree_procs.tcl flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
 
@@ -105,8 +105,13 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 #      (5_5_eco_clock); top_eco_extract.tcl extracts the result.
 #   3. top_eco_route.tcl mends slew and inserts hold cells on that
 #      extraction, and routes (5_6_eco_route).
-#   4. top_eco.tcl and top_eco_apply.tcl again (5_7_eco), which replaces
-#      5_route.odb for the finish stage.
+#   4. top_eco.tcl and top_eco_apply.tcl again (5_7_eco).
+#   5. top_eco_hold.tcl on step 4's result and extraction: clock-pin slew by
+#      driver clones, slew and hold, rerouting only the nets that it touches
+#      (5_8_eco_hold). Step 3 routes every net again, which moved long nets'
+#      loads and clock arrivals (S28 on step 4's result).
+#   6. top_eco.tcl and top_eco_apply.tcl a third time (5_9_eco), which
+#      replaces 5_route.odb for the finish stage.
 # Each step times the tile views with the early derate that tile_views.tcl
 # writes beside them.
 TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) TOP_ECO_REPORT=$(TOP_WORK)/$(2)_report.txt \
@@ -133,7 +138,17 @@ top-eco: top-route $(TOP_STAMPS)/eco.hash
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
 	  $(call TOP_ECO_RUN,top_eco,5_7_eco) TOP_ECO_IN=5_6_eco_route.odb TOP_ECO_OUT=5_7_eco || exit 1; \
 	  $(call TOP_ECO_RUN,top_eco_apply,5_7_eco_apply) TOP_ECO_IN=5_6_eco_route.odb TOP_ECO_OUT=5_7_eco || exit 1; \
-	  cp $(TOP_RESULTS)/5_7_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_8_eco_hold.odb ] || [ $(TOP_RESULTS)/5_7_eco.odb -nt $(TOP_RESULTS)/5_8_eco_hold.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco_hold,5_8_eco_hold) TOP_ECO_IN=5_7_eco.odb \
+	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_7_eco.spef TOP_ECO_OUT=5_8_eco_hold || exit 1; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_9_eco.odb ] || [ $(TOP_RESULTS)/5_8_eco_hold.odb -nt $(TOP_RESULTS)/5_9_eco.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco,5_9_eco) TOP_ECO_IN=5_8_eco_hold.odb TOP_ECO_OUT=5_9_eco || exit 1; \
+	  $(call TOP_ECO_RUN,top_eco_apply,5_9_eco_apply) TOP_ECO_IN=5_8_eco_hold.odb TOP_ECO_OUT=5_9_eco || exit 1; \
+	  cp $(TOP_RESULTS)/5_9_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 top-final: top-eco $(TOP_STAMPS)/final.hash

@@ -156,5 +156,49 @@ Its repair gave the same figures and the same 796 new cells, and its route stopp
 optimisation pass (120 violations). The padding therefore did not cure it and was taken back, and the cause is still
 open: the neighbours and the guides of that pin were not read, because the failing pass writes no database.
 
-The WNS in the runs table is that of step 3 before its route. Step 4, the threshold swaps that mend the setup that the
-routes cost, the finish, the top's sign-off and its checks had not run when this round ended.
+The neighbours of that flop were read later on step 2's database: it sits in a row beside a tap cell, among other
+resolve-entry flops, and its scan-in net kept the wires of the first route.
+
+6. The top's ECO, continued
+===========================
+
+Guidance for the kit names this stop (DRT-1231 on nets that the ECO did not touch) and two ways out that served: the
+failing nets' wires destroyed too, or every wire destroyed and the guides kept. The database keeps a guide for each of
+its 42,202 routed nets, so ffa5cd5 gives the third step the second way (``eco_route`` with scope ``all``): its hold
+repair is unchanged, and every signal net is then routed again from its guide.
+
+P21c ran that third step on P21's step-2 database (the same repair, 796 new cells, hold +8.0 ps at SS and +8.5 ps at FF on
+the old extraction). Its route took 46 min at 8 threads and ended with 0 violations, 33.0 GB at peak. Step 4 then read,
+on the new extraction, setup -32.0 ps and hold -6.3 ps at SS; 492 threshold swaps took setup to +14.1 ps, 223 drivers
+of nets near the slew limit took a faster flavour, and hold stayed at -6.3 ps at SS on one input (``prim_data[75]`` to a
+decoder entry), with no slower flavour left on its path. The finish stage wrote the GDS.
+
+S28 (``signoff run`` on that result, stopped after its routing group, so not recorded) failed three groups:
+
+::
+
+    FAIL  electrical  slew at SS, TT and FF: 40, 42 and 60 pins over, worst _24860_/B 339.1, 346.5 and 370.6 ps
+                      (one net of 125 loads)
+    FAIL  slack       hold at SS: -2.8 ps, prim_data[75] to u_decoder.g_entry[1].packet[75]
+    FAIL  clocks      clock-pin slew at TT: 24 of 4,979 pins over 60 ps, worst 66.2 ps on a bank-4 resolve-entry flop
+    OPEN  lvs         the wells item alone (pending row, tool:), 1,904 n-wells
+
+and passed lock, size, placement, structure, design, parasitics, crossings, corners, equiv, grid, bench, exceptions,
+constrained, sdc, coverage, power, macros, gatesim, rtl, ir and routing.
+
+The slew and hold misses came with the whole reroute: the step 3 repair had judged the old wires. The clock-pin slew
+did not: the leaf nets of the bank-4 resolve entries kept their capacitance within 0.05 fF through the reroute (12.5 fF
+on the worst one in P21's step-1 extraction and after). These are the first clock-pin slews of the top's new register
+tree after routing, and release 1.0's top, with BUFx24 buffers throughout, read 59.7 ps.
+
+X42, a session on step 4's database, listed every clock net with a pin over 50 ps at SS (63 nets) and swapped each
+driver up the ladder BUFx4, 6f, 8, 12f, 16f, 24 until its pins met 50 ps: the bank-4 leaf nets stayed at 59.9 to 65.2
+ps on a BUFx24, and the gated nets of the level-4 tree at up to 209 ps on their leaf buffers' inputs. Their wires,
+not their drivers, set the slew, so the upsizing was not kept.
+
+R2, the release run ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ffa5cd5, started at 22:14 beside P21c.
+Its tile part (T18) gave the final netlist, DEF and database of T17 byte for byte, and its tile sign-off read
+``SIGNOFF PASS hsr_tile: 27 passed`` at 6.882 mW; the clone stood outside the project's place beside the locked limits,
+so the lock item did not apply. R2 was stopped in its top's global route once S28 showed that the top's ECO stage needed
+another step.
+
