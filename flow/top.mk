@@ -110,7 +110,11 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 #      driver clones, slew and hold, rerouting only the nets that it touches
 #      (5_8_eco_hold). Step 3 routes every net again, which moved long nets'
 #      loads and clock arrivals (S28 on step 4's result).
-#   6. top_eco.tcl and top_eco_apply.tcl a third time (5_9_eco), which
+#   6. top_eco.tcl and top_eco_apply.tcl a third time (5_9_eco).
+#   7. top_eco_hold.tcl again, on step 6's extraction (5_10_eco_hold): step 5
+#      repairs hold before its new clock nets are extracted, and step 6 found
+#      a shift path 7.4 ps short of hold at FF behind a split leaf (P21d).
+#   8. top_eco.tcl and top_eco_apply.tcl a fourth time (5_11_eco), which
 #      replaces 5_route.odb for the finish stage.
 # Each step times the tile views with the early derate that tile_views.tcl
 # writes beside them.
@@ -148,7 +152,17 @@ top-eco: top-route $(TOP_STAMPS)/eco.hash
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
 	  $(call TOP_ECO_RUN,top_eco,5_9_eco) TOP_ECO_IN=5_8_eco_hold.odb TOP_ECO_OUT=5_9_eco || exit 1; \
 	  $(call TOP_ECO_RUN,top_eco_apply,5_9_eco_apply) TOP_ECO_IN=5_8_eco_hold.odb TOP_ECO_OUT=5_9_eco || exit 1; \
-	  cp $(TOP_RESULTS)/5_9_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_10_eco_hold.odb ] || [ $(TOP_RESULTS)/5_9_eco.odb -nt $(TOP_RESULTS)/5_10_eco_hold.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco_hold,5_10_eco_hold) TOP_ECO_IN=5_9_eco.odb \
+	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_9_eco.spef TOP_ECO_OUT=5_10_eco_hold || exit 1; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_11_eco.odb ] || [ $(TOP_RESULTS)/5_10_eco_hold.odb -nt $(TOP_RESULTS)/5_11_eco.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_RUN,top_eco,5_11_eco) TOP_ECO_IN=5_10_eco_hold.odb TOP_ECO_OUT=5_11_eco || exit 1; \
+	  $(call TOP_ECO_RUN,top_eco_apply,5_11_eco_apply) TOP_ECO_IN=5_10_eco_hold.odb TOP_ECO_OUT=5_11_eco || exit 1; \
+	  cp $(TOP_RESULTS)/5_11_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 top-final: top-eco $(TOP_STAMPS)/final.hash

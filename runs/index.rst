@@ -1407,6 +1407,46 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - clock-power
+   * - P21c
+     - top
+     - P21's third ECO step with every net routed again from its kept guide (ffa5cd5): 0 violations; step 4 and the finish
+     - +14.1
+     - 0
+     - -6.3
+     - 0
+     - 0
+     - -
+     - clock-power
+   * - S28
+     - top
+     - signoff run on P21c, stopped after its routing group: slew (one net, 370.6 ps at FF), hold at SS (-2.8 ps) and clock-pin slew at TT (66.2 ps) fail; lvs open on the wells item alone
+     - -
+     - -
+     - -2.8
+     - -
+     - -
+     - -
+     - clock-power
+   * - X42
+     - top
+     - session on P21c's step-4 database: clock drivers swapped up to BUFx24 until their pins met 50 ps at SS; the bank-4 leaf nets stayed at up to 65.2 ps, so upsizing was not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
+   * - R2
+     - both
+     - make signoff --release in a clean clone of ffa5cd5: the tile (T18) identical to T17, SIGNOFF PASS hsr_tile at 6.882 mW; stopped in the top's global route after S28
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
    * - C15
      - both
      - .ci/run on a clean clone of 0cbe4e2 with an empty HOME, beside the top's flow: pass in 16 min 30 s
@@ -1485,7 +1525,7 @@ The records below each describe one run or a group of runs.
   repeat on a replaced build machine (T14, S24, X40, and P19, not finished).
 * ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 * ``clock-power.rst``: release 1.1's clock-tree power: T15 and S25 (the 1.0 baseline), the tree candidates T15a to
-  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21 and P21b, and C15 and C16.
+  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28 and X42, the stopped release run R2, and C15 and C16.
 
 3. Commits
 ==========
@@ -1543,6 +1583,9 @@ b3fb3b6 and S26 on T16; T17 and S27 on cd7c47c, X41 on e4358ba's checks over T17
 P20 ran with the top's clock scripts of 64dd750 (its tree log names the LVT buffers of that commit) and T16's views, and
 P21 on aeda015 with T17's views, and P21b on P21's step-2 database with the ECO procedures of fb8ddd2, taken back in the next
 commit.
+P21c ran P21's third and fourth ECO steps and the finish on ffa5cd5 (the third step's ``make`` line run by hand on P21's
+step-2 database, the stage stamp then written for the changed scripts, so that steps 1 and 2 were not run again), S28
+ran on it, and X42 with a session script that is not kept. R2 ran in a clean clone of ffa5cd5.
 
 4. RTL freeze
 =============

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # top_eco_hold.tcl  Clock-pin slew, slew and hold on the rerouted top
 # ----------------------------------------------------------------------------
-# Step 5 of the top's ECO stage (flow/top.mk), on step 4's database and the
-# extraction that step 4 made of it. Step 3 routes every net again, which
+# Steps 5 and 7 of the top's ECO stage (flow/top.mk), each on the previous
+# swap step's database and the extraction that that step made of it. Step 3 routes every net again, which
 # moved long nets' loads and clock arrivals: S28, on step 4's result, failed
 # slew on one 125-load net (370.6 ps at FF), hold at SS on one input by
 # 2.8 ps, and clock-pin slew at TT on 24 pins (66.2 ps against 60 ps). Here
