@@ -196,6 +196,17 @@ driver up the ladder BUFx4, 6f, 8, 12f, 16f, 24 until its pins met 50 ps: the ba
 ps on a BUFx24, and the gated nets of the level-4 tree at up to 209 ps on their leaf buffers' inputs. Their wires,
 not their drivers, set the slew, so the upsizing was not kept.
 
+P21d continues P21c with the fifth and sixth steps of 5b40560 and the seventh and eighth of 8cad1a5. The fifth
+(``top_eco_hold.tcl``) found the worst register or clock-gate pin at 87.0 ps at SS and split 41 clock nets by a clone of
+their driver at the far half's centre: five leaf nets of the register tree, two leaves that reach a bank's clock gate,
+five level-4 nets of the gated bank-4 resolve tree, two level-4 nets of the register tree whose leaf buffers saw over 80
+ps, and 27 leaves of the link subtree. Its hold repair then added 82 cells, and its route of the 211 nets that it touched
+ended with 0 violations. The sixth step read setup +1.2 ps at SS and hold -7.4 ps at FF on the new extraction, the
+link registers -9.1 to +30.7 ps at SS and -34.6 to -9.1 ps at FF from the mean; the hold miss is a shift path between
+two BIST flops whose capture clock came later behind a split leaf, with no slower flavour on it. The fifth step had
+repaired hold before its new nets were extracted, so the seventh step runs the same pass on the sixth step's
+extraction, and the eighth swaps again.
+
 R2, the release run ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ffa5cd5, started at 22:14 beside P21c.
 Its tile part (T18) gave the final netlist, DEF and database of T17 byte for byte, and its tile sign-off read
 ``SIGNOFF PASS hsr_tile: 27 passed`` at 6.882 mW; the clone stood outside the project's place beside the locked limits,

@@ -121,7 +121,22 @@ proc eco_route {original output {scope touched}} {
     dict incr counts $kind
   }
   eco_note "changed: [dict get $counts new] new cells, [dict get $counts resized] resized, [dict size $touched] nets routed again"
-  set cleared [dict values $touched]
+  # The cells on a touched net lose the wires of their other nets too: with
+  # them kept, the router found no access point on the scan pin of a flop
+  # whose scan net alone was rerouted (DRT-1231, P21 step 3 and P21d step 7).
+  set cleared [dict create]
+  dict for {name net} $touched {
+    dict set cleared $name $net
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set neighbour [$other getNet]
+        if {$neighbour ne "NULL" && ![$neighbour isSpecial] && [$neighbour getSigType] ni {POWER GROUND}} {
+          dict set cleared [$neighbour getName] $neighbour
+        }
+      }
+    }
+  }
+  set cleared [dict values $cleared]
   if {$scope eq "all"} {
     set cleared {}
     foreach net [$block getNets] {
