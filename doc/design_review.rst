@@ -540,13 +540,15 @@ below with the same columns.
        a BUFx8 on a macro's two clock pins 102 ps against 71 ps with the BUFx12f, to save about 30 uW.
      - low
      - The macro leaves stay BUFx12f, and the top's register tree takes LVT BUFx8 leaves of up to 20 registers.
-     - P21's tree (LVT BUFx8 leaves); the top's clock-pin slew check waits for its sign-off run (open)
+     - P21's tree (LVT BUFx8 leaves); after routing, 24 pins missed 60 ps at TT (S28, 66.2 ps); the ECO's driver
+       clones pass the clock-pin slew item (S29), which moved one bank's gated tree outside the port-skew window (open)
    * - G2
      - Section 14 still gave the tile's tree as 127 ps at FF, and the target table R - 127 ps, while the trunk reads
        the tile's insertion delay from its view.
      - low
      - Section 14 now gives the target as R - I, with I from the view's session and its value for the new tree.
-     - document; P21's tree (tile pins within half a pad of R - I at FF); flat timing waits for the routed top (open)
+     - document; P21's tree (tile pins within half a pad of R - I at FF); flat timing on P21d fails the macro lead at FF
+       on tiles 4 and 5 (42.2 ps against 50 ps, X43; open)
    * - G3
      - Sections 13.1, 13.2 and 14.1 gave figures of the old tile and of the candidate tree on the old core.
      - low

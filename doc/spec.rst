@@ -664,6 +664,18 @@ The pads clock the link registers later against the rest of the top, which gives
 it from the paths into them, the link inputs at their 0 ps minimum delay among them. The pads are therefore routed and
 extracted first, and the ECO stage's hold repair, with an 8 ps margin, is timed on that extraction.
 
+With release 1.1's register tree (BUFx8 leaves) the ECO stage has eight steps (``flow/top.mk``). The first swaps
+threshold flavours for setup, the second pads the link subtree, and the third repairs slew and hold and routes every
+net again from the guides that the database keeps, since a reroute of the touched nets alone stopped on a flop's scan
+pin without an access point (run P21). The whole reroute moves long nets' loads and clock arrivals, so the fourth step
+swaps flavours on the new extraction, and the fifth splits every clock net with a register or clock-gate pin over 55
+ps at SS (about 52 ps at TT) by a clone of its driver, of the same master and on the same input, at the centre of the
+half of its sinks farther from the driver; a driver whose input is over 80 ps has its input net split too. A larger
+driver does not serve there: on the bank-4 resolve leaves a BUFx24 left 65 ps at SS, since the wire sets the slew (run
+X42). The fifth step then repairs slew and hold; it times hold before its new nets are extracted, so the sixth step
+swaps flavours on the extraction, the seventh runs the fifth step's pass again on it, and the eighth swaps a last
+time. Steps from the fifth on route only what they touch, with the other nets of every cell on a touched net.
+
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a
 macro input is shown below.

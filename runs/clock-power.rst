@@ -207,6 +207,61 @@ two BIST flops whose capture clock came later behind a split leaf, with no slowe
 repaired hold before its new nets were extracted, so the seventh step runs the same pass on the sixth step's
 extraction, and the eighth swaps again.
 
+The seventh step found every clock pin within 54.7 ps at SS, split nothing, and added 29 hold and slew cells. Its
+route of the 57 touched nets stopped again on the scan pin of ``g_bank[1].u_bank.resolve_tags[119]`` (DRT-1231), the
+flop of P21's stop, in the router's second optimisation pass. The cells on a touched net now lose the wires of their
+other nets as well (a467322): run again, the step removed the wires of 1,960 nets, and its route ended with 0 violations
+in about 40 min. The eighth step then read setup +2.0 ps at SS, hold +6.7 ps at SS and +8.1 ps at FF, the link
+registers -8.6 to +31.2 ps at SS and -34.1 to -8.6 ps at FF from the mean, and swapped six drivers for slew; 333 of
+54,661 cells are SLVT. P21d's fifth and sixth steps ran with the route procedure of 8cad1a5, before that change; a
+rebuild runs them with it.
+
+S29, ``signoff run --record`` on P21d (a467322's files; the record item did not apply, since the run fails), ended
+
+::
+
+    SIGNOFF FAIL hsr_top (not signed off): 26 passed; failed: clocks, electrical; open: lvs; not applicable: frozen,
+    antenna, rebuilt, faults, record
+    FAIL  electrical  slew at FF: 26 pins over; worst _24806_/B 336.2 ps (at most 320)
+    FAIL  clocks      port_skew at SS (func, mbist): 52.9 ps (at most 47.15), g_bank[0].u_bank.resolve_tags[5]/CLK
+                      at 734.1 ps, mean 787.0 ps; 1 of 828 port registers over
+    OPEN  lvs         the wells item alone (pending row, tool:), 1,904 n-wells
+
+Slack passes in every mode and corner (72 of 72), and the clock-pin slew at TT passes: the driver clones of the fifth
+step mended S28's 24 pins. The 26 slew pins are the loads of one 107-load net of the resolve path, ``net25432``,
+driven by a BUFx16f wire buffer that the slew repair put back in each ECO step (wire22086, wire25353, wire25433); the
+flow's sessions read 316.2 ps on it, sign-off at FF 336.2 ps, and a buffer on the wire does not mend a net that needs
+its loads split. The port-skew register lies in bank 0, whose clock gate took a driver clone in the fifth step (87.0 ps
+of clock-pin slew at SS before): its gated tree now arrives earlier than the rest.
+
+X43, the top's own checks on P21d beside S29 (``make signoff-top-checks``, then ``ir-maps-top``, ``power-classes-top``
+and ``bump-currents``):
+
+::
+
+    scan-top        SCAN PASS: all 72 chains shift; SCAN LENGTH PASS (their stitched lengths); the cut-chain case fails
+    scan-capture    41,837 scan cells compared, 0 mismatches, in both patterns (func, gates_open); the case with an
+                    inverter turned into a buffer fails with one mismatch
+    mbist-sim       MBIST PASS in pass, fault and reset_after_done; the case with one macro's write enable tied
+                    low fails (tile 0 u_depth0 reads as faulty)
+    flat-timing     FLAT TIMING FAIL: setup +14.1 ps at SS, hold +6.7 ps at SS and +6.4 ps at FF, macro hold +33.1 ps
+                    at FF, in every mode; the macro lead at FF is 42.2 to 70.5 ps at the pins and 46.3 to 73.7 ps on
+                    the strobes, under the 50 ps floor on the banks beside tiles 4 and 5 (42.2 to 54.1 ps), whose
+                    tile clock pins arrive at 313.0 and 312.6 ps against 322.1 to 333.3 ps for the others
+    ir-maps-top     the top 0.679% (VDD) and 0.767% (VSS) of its 1.875% share, both levels combined 0.903% and 0.933%
+                    of 3%, at 1.25 x peak
+    power-classes   FAIL: the classes add up to 14.559 mW, the run's power_mw is 129.612 mW; the per-instance table
+                    holds the top's own cells only, and the script does not yet take the tiles' and macros' power
+                    (macro_power_mw, 115.209 mW) from the report
+    bump-currents   FAIL: 342 feed points of signoff/hsr_top.bumps.toml have no wire in the run's VDD current table
+
+``make`` stopped at flat timing's failure, so ``wells-top`` and ``assert-test`` did not run on P21d, and neither did
+``make handoff``. The top's own cells draw 14.559 mW at peak in S29 (internal 7.712, switching 6.829, leakage 0.018
+mW; the clock network 5.733 mW), against about 16.3 mW in release 1.0 (S19: 141.55 mW less the SRAMs' 60 mW and eight
+tiles at 8.16 mW), 10.6% less; the block at peak draws 129.612 mW against 141.55 mW. The drop maps are in
+``img/hsr_top_ir_vdd_p21d.png``, ``img/hsr_top_ir_vss_p21d.png``, ``img/combined_ir_vdd_p21d.png`` and
+``img/combined_ir_vss_p21d.png``, and the routed top in ``img/hsr_top_p21d.png``.
+
 R2, the release run ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ffa5cd5, started at 22:14 beside P21c.
 Its tile part (T18) gave the final netlist, DEF and database of T17 byte for byte, and its tile sign-off read
 ``SIGNOFF PASS hsr_tile: 27 passed`` at 6.882 mW; the clone stood outside the project's place beside the locked limits,

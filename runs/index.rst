@@ -1447,6 +1447,36 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - clock-power
+   * - P21d
+     - top
+     - P21c's ECO steps 5 to 8 (41 clock nets split by driver clones, 111 hold and slew cells) and the finish; step 7 routed clean once the touched cells' other nets were rerouted too (a467322)
+     - +2.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - -
+     - clock-power
+   * - S29
+     - top
+     - signoff run --record on P21d: slack, clock-pin slew and power pass; slew at FF fails on one 107-load net (336.2 ps, 26 pins), port skew at SS on one resolve-entry register (52.9 ps against 47.15); lvs open on the wells item alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
+   * - X43
+     - top
+     - checks on P21d: scan shift of 72 chains and capture (0 mismatches) pass, BIST passes, IR maps 0.68%/0.77% and combined 0.90%/0.93%; flat timing fails on the macro lead at FF (42.2 ps, tiles 4 and 5); power-classes-top and bump-currents fail on their inputs
+     - +14.1
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+     - clock-power
    * - C15
      - both
      - .ci/run on a clean clone of 0cbe4e2 with an empty HOME, beside the top's flow: pass in 16 min 30 s
@@ -1525,7 +1555,7 @@ The records below each describe one run or a group of runs.
   repeat on a replaced build machine (T14, S24, X40, and P19, not finished).
 * ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 * ``clock-power.rst``: release 1.1's clock-tree power: T15 and S25 (the 1.0 baseline), the tree candidates T15a to
-  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28 and X42, the stopped release run R2, and C15 and C16.
+  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28, X42, P21d, S29 and X43, the stopped release run R2, and C15 and C16.
 
 3. Commits
 ==========
@@ -1585,7 +1615,8 @@ P21 on aeda015 with T17's views, and P21b on P21's step-2 database with the ECO 
 commit.
 P21c ran P21's third and fourth ECO steps and the finish on ffa5cd5 (the third step's ``make`` line run by hand on P21's
 step-2 database, the stage stamp then written for the changed scripts, so that steps 1 and 2 were not run again), S28
-ran on it, and X42 with a session script that is not kept. R2 ran in a clean clone of ffa5cd5.
+ran on it, and X42 with a session script that is not kept. R2 ran in a clean clone of ffa5cd5. P21d ran the fifth and sixth ECO steps on 5b40560 (by hand, then by ``make`` with the stamp
+written for 8cad1a5), and the seventh and eighth steps and the finish on a467322; S29 and X43 ran on P21d with a467322's files.
 
 4. RTL freeze
 =============

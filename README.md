@@ -8,7 +8,7 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P17: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p17.png)
+![Routed top P21d (release 1.1): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p21d.png)
 
 **The design is not signed off as a whole.** Release 1.1 cuts the clock trees' power (runs/clock-power.rst). Its tile,
 with a tree of BUFx8 leaves under a BUFx16f and BUFx12f trunk in place of BUFx24 throughout, draws 6.88 mW at peak
@@ -17,10 +17,13 @@ against 8.16 mW in release 1.0 (S27 against S25), and signs off:
     SIGNOFF PASS hsr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The top is rebuilt with release 1.1's tile, the trunk's tile target taken from the tile view, and its register tree
-built as the tile's (P21). Its ECO stage stopped in the route of its third step on a scan pin without an access point
-(DRT-1231), and a retry with padded new cells (P21b) stopped on the same pin (runs/clock-power.rst, section 5), so the
-top's figures below are still release 1.0's, and so is its verdict. The release run of 1.1 (`make signoff
-SIGNOFF_ARGS=--release` from a clean checkout) has not been made.
+built as the tile's (P21 to P21d). Its ECO stage now has eight steps (specification section 14), and its sign-off run
+S29 passes slack at every corner and mode, clock-pin slew and power, and fails three items (runs/clock-power.rst,
+section 6): Liberty's slew at FF on one 107-load net (336.2 ps against 320 ps, 26 pins), the port skew at SS of one
+bank-0 resolve-entry register (52.9 ps against 47.15 ps), and, in flat timing, the macro lead at FF of the banks beside
+tiles 4 and 5 (42.2 ps against the 50 ps floor). The top of 1.1 is therefore not signed off, and the table below gives
+1.0's top figures where 1.1's are not yet met. The release run of 1.1 was started (R2, from ffa5cd5) and stopped when
+the top's ECO stage had to change; it has not been made.
 
 Release 1.0 (run R1, tag v1.0 on commit b56c9d0) ran `make signoff` once from a clean checkout with an empty build
 folder, with `signoff run --release` at both levels. Its verdicts are
@@ -39,29 +42,31 @@ figures below come from the runs named beside them (runs/index.rst, section 3, g
 
 The table gives each target of the specification against the figure measured, with the run that measured it (runs are
 described in [runs/index.rst](runs/index.rst)). Tile figures are release 1.1's (T17, S27); top and flat figures are
-release 1.0's (S19, X32, X33), measured with 1.0's tile.
+release 1.1's (P21d, S29, X43) where the row says so, and otherwise release 1.0's (S19, X32, X33), measured with 1.0's
+tile.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top +0.6 ps; flat +0.6 ps | S27, S19, X32 |
-| Hold at SS, TT and FF | tile +3.2 ps; top +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat +7.6 ps (SS), +4.9 ps (FF) | S27, S19, X32 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 passes (+2.0 ps in the ECO's last step), 1.0 +0.6 ps; flat 1.1 +14.1 ps | S27, S29, P21d, X43 |
+| Hold at SS, TT and FF | tile +3.2 ps; top 1.1 passes at every corner (S29), flat 1.1 +6.7 ps (SS), +6.4 ps (FF) (X43); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat +7.6 ps (SS), +4.9 ps (FF) | S27, S19, X32 |
 | Modes func, shift, mbist | pass at both levels | S27, S19 |
 | Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S27, S19 |
-| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | P17, S19 |
-| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 59.7 ps at TT; pass | S27, S19 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival (1.1: one port register 52.9 ps early, S29) | -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | P17, S19 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 1.1: clock-pin slew passes, Liberty's slew fails at FF on one net (336.2 ps, 26 pins); 1.0: 59.7 ps, pass | S27, S29, S19 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.26 x 128.52 um at 57.4% (cells and taps over the core), die 8,679.8 um2 | S27, `make check-floorplan-routed` (X41) |
 | Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S19 |
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
 | Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S27, S19 |
 | SLVT at most 25% of cells | tile 15.2%; top 1.1% (591 of 53,670 cells) | T17, P17 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.67%/0.78% of its 1.875%; both levels combined 1.10%/1.20% (VDD/VSS) | S27, S19, X33 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.68%/0.77% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS), release 1.1 | S27, S29, X43 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
 | 64 depth tests per clock (goal at least 63) | 64.0 | S27, S19 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length | X33, X39 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X33 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 54.8 to 70.3 ps at the pins, 54.5 to 69.9 ps on the write strobes | X32 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length; capture of 41,837 cells with 0 mismatches (release 1.1's netlists) | X43 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified (release 1.1's netlists) | X43 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 1.1: 42.2 to 70.5 ps at the pins, 46.3 to 73.7 ps on the strobes (fails on tiles 4 and 5); 1.0: 54.8 to 70.3 ps | X43, X32 |
 | Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.88 mW, against 8.16 mW in 1.0 | S27, S25 |
-| Sign-off | tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S9, S10, S19, S21, S22 |
+| Top's own logic at peak at least 10% below 1.0's (about 16.3 mW) | 14.56 mW (10.6% less; clock network 5.73 mW against 7.67 mW); block 129.6 mW against 141.6 mW | S29, S19 |
+| Sign-off | release 1.1: tile SIGNOFF PASS (S27, and R2's tile at the release bars), top SIGNOFF FAIL on slew at FF, one port register's skew and the wells item (S29); release 1.0: tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S27, R2, S29, S9, S10, S19, S21, S22 |
 
 ## Status
 
@@ -77,6 +82,10 @@ Closed in release 1.1 (runs/clock-power.rst):
 - The top's trunk reads the tile's insertion delay from the tile view's session instead of a constant.
 - The ECO passes share one set-up, and both levels' stage stamps one rule (`flow/stamp.mk`).
 - The hand-off gives each corner its own tile early derate (not yet read back, see below).
+- The top's ECO route no longer stops on a pin without an access point (DRT-1231): the hold-repair step routes every
+  net again from its kept guide, and later steps reroute the other nets of every cell on a touched net (P21c, P21d).
+- The top's clock-pin slew at TT with the BUFx8 register tree: 24 pins over 60 ps after routing (S28) pass once the
+  ECO splits each leaf net with a pin over 55 ps at SS by a clone of its driver (S29).
 
 Closed in the earlier rounds, each at its cause (runs/top-closure.rst, sections 16 to 18, runs/release.rst and
 runs/testbench-sharing.rst):
@@ -119,12 +128,15 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
   from the first reset on because `last` is always 1 while the walker is idle (proved by `make formal`, run F4;
   runs/function-bench-mutants.rst, runs/release.rst).
-- Release 1.1's top has not been signed off: P21's ECO stage stopped in the route of its third step (DRT-1231, the scan
-  pin of one bank flop without an access point; cause not found, padding the new cells did not help, P21b), so the top's
-  power target (its own logic 10% below 1.0's 16.3 mW), flat timing with the macro lead, the top's IR maps, the scan,
-  capture and BIST simulations on its netlists, the bump currents and the hand-off read-back with the per-corner derate
-  all wait for it, as does the release run of 1.1. The top's split by class for 1.0 was not measured, because 1.0's top
-  was not rebuilt on this build machine.
+- Release 1.1's top is not signed off (S29 on P21d, runs/clock-power.rst, section 6): slew at FF on the resolve path's
+  107-load net `net25432` (336.2 ps against 320 ps; the flow's sessions read 316.2 ps on it, and its repair keeps a
+  single BUFx16f wire buffer, where a fanout split is needed), port skew at SS on `g_bank[0].u_bank.resolve_tags[5]`
+  (52.9 ps early against 47.15 ps, after the clock-gate clone of the ECO's fifth step shortened that bank's gated tree),
+  and the macro lead at FF on the banks beside tiles 4 and 5 (42.2 to 54.1 ps, whose tile pins lie 10 to 20 ps before
+  the others'; macro hold still passes by 33.1 ps). Each needs a further pass of the top's ECO stage or its tree. The
+  top's power by class, its IR maps, the bump currents and the hand-off read-back with the per-corner derate were not
+  run on it within this round, and the release run of 1.1 waits for a top that signs off. The top's split by class for
+  1.0 was not measured, because 1.0's top was not rebuilt on this build machine.
 - The tile's clock-pin slew is 51.5 ps at TT, 8.5 ps under the limit (S27), against 26.4 ps with 1.0's tree.
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
   on the commit that holds its change.
