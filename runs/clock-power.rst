@@ -227,7 +227,8 @@ S29, ``signoff run --record`` on P21d (a467322's files; the record item did not 
                       at 734.1 ps, mean 787.0 ps; 1 of 828 port registers over
     OPEN  lvs         the wells item alone (pending row, tool:), 1,904 n-wells
 
-Slack passes in every mode and corner (72 of 72), and the clock-pin slew at TT passes: the driver clones of the fifth
+The run wrote its figures to ``signoff.csv`` (setup +3.2 ps, hold +6.7 ps, 129.612 mW, cell area 4,762.11 um2 as the
+command counts it). Slack passes in every mode and corner (72 of 72), and the clock-pin slew at TT passes: the driver clones of the fifth
 step mended S28's 24 pins. The 26 slew pins are the loads of one 107-load net of the resolve path, ``net25432``,
 driven by a BUFx16f wire buffer that the slew repair put back in each ECO step (wire22086, wire25353, wire25433); the
 flow's sessions read 316.2 ps on it, sign-off at FF 336.2 ps, and a buffer on the wire does not mend a net that needs

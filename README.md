@@ -47,7 +47,7 @@ tile.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 passes (+2.0 ps in the ECO's last step), 1.0 +0.6 ps; flat 1.1 +14.1 ps | S27, S29, P21d, X43 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 +3.2 ps, 1.0 +0.6 ps; flat 1.1 +14.1 ps | S27, S29, S19, X43 |
 | Hold at SS, TT and FF | tile +3.2 ps; top 1.1 passes at every corner (S29), flat 1.1 +6.7 ps (SS), +6.4 ps (FF) (X43); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat +7.6 ps (SS), +4.9 ps (FF) | S27, S19, X32 |
 | Modes func, shift, mbist | pass at both levels | S27, S19 |
 | Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S27, S19 |
