@@ -1477,6 +1477,16 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - clock-power
+   * - X44
+     - both
+     - make handoff on P21d and T17 with per-corner tile derate fragments: every read-back session within 2.13 ps of S29 and S27, GDS check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
    * - C15
      - both
      - .ci/run on a clean clone of 0cbe4e2 with an empty HOME, beside the top's flow: pass in 16 min 30 s
@@ -1555,7 +1565,7 @@ The records below each describe one run or a group of runs.
   repeat on a replaced build machine (T14, S24, X40, and P19, not finished).
 * ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 * ``clock-power.rst``: release 1.1's clock-tree power: T15 and S25 (the 1.0 baseline), the tree candidates T15a to
-  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28, X42, P21d, S29 and X43, the stopped release run R2, and C15 and C16.
+  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28, X42, P21d, S29, X43 and X44, the stopped release run R2, and C15 and C16.
 
 3. Commits
 ==========
@@ -1616,7 +1626,7 @@ commit.
 P21c ran P21's third and fourth ECO steps and the finish on ffa5cd5 (the third step's ``make`` line run by hand on P21's
 step-2 database, the stage stamp then written for the changed scripts, so that steps 1 and 2 were not run again), S28
 ran on it, and X42 with a session script that is not kept. R2 ran in a clean clone of ffa5cd5. P21d ran the fifth and sixth ECO steps on 5b40560 (by hand, then by ``make`` with the stamp
-written for 8cad1a5), and the seventh and eighth steps and the finish on a467322; S29 and X43 ran on P21d with a467322's files.
+written for 8cad1a5), and the seventh and eighth steps and the finish on a467322; S29 and X43 ran on P21d with a467322's files, X44 on bde9a5b.
 
 4. RTL freeze
 =============
