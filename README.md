@@ -81,7 +81,7 @@ Closed in release 1.1 (runs/clock-power.rst):
   at 1.25 x peak from the top's drop analysis. Each has a bad-input test in CI.
 - The top's trunk reads the tile's insertion delay from the tile view's session instead of a constant.
 - The ECO passes share one set-up, and both levels' stage stamps one rule (`flow/stamp.mk`).
-- The hand-off gives each corner its own tile early derate (not yet read back, see below).
+- The hand-off gives each corner its own tile early derate; read back on P21d within 2.13 ps of sign-off (X44).
 - The top's ECO route no longer stops on a pin without an access point (DRT-1231): the hold-repair step routes every
   net again from its kept guide, and later steps reroute the other nets of every cell on a touched net (P21c, P21d).
 - The top's clock-pin slew at TT with the BUFx8 register tree: 24 pins over 60 ps after routing (S28) pass once the
@@ -134,8 +134,11 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
   (52.9 ps early against 47.15 ps, after the clock-gate clone of the ECO's fifth step shortened that bank's gated tree),
   and the macro lead at FF on the banks beside tiles 4 and 5 (42.2 to 54.1 ps, whose tile pins lie 10 to 20 ps before
   the others'; macro hold still passes by 33.1 ps). Each needs a further pass of the top's ECO stage or its tree. The
-  top's power by class, its IR maps, the bump currents and the hand-off read-back with the per-corner derate were not
-  run on it within this round, and the release run of 1.1 waits for a top that signs off. The top's split by class for
+  top's split by class fails its own sum check (the per-instance table holds the top's own cells, 14.559 mW, and the
+  script does not take the blocks' 115.2 mW from the report), `make bump-currents` finds 342 feed points without a
+  wire in the run's current table, so the per-rail bump current is still not measured, and flat timing's failure
+  stopped the checks before `wells-top` and `assert-test` (X43). The hand-off read-back with each corner's tile derate
+  lies within 2.13 ps of S29 and S27 (X44). The release run of 1.1 waits for a top that signs off. The top's split by class for
   1.0 was not measured, because 1.0's top was not rebuilt on this build machine.
 - The tile's clock-pin slew is 51.5 ps at TT, 8.5 ps under the limit (S27), against 26.4 ps with 1.0's tree.
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
