@@ -266,7 +266,7 @@ tiles at 8.16 mW), 10.6% less; the block at peak draws 129.612 mW against 141.55
 X44, ``make handoff`` on P21d and T17 with S29's and S27's parasitics (bde9a5b), the first read-back with a tile early
 derate for each corner: every session within 2.13 ps of the sign-off runs (tile TT hold, 4.3 against 6.4 ps); the top
 at FF reads hold +9.8 ps and at SS +6.7 ps, the same as S29 to 0.01 ps, and setup at SS +1.8 against +3.2 ps; the GDS
-check passes.
+check passes. ``make handoff-check-test`` then failed the damaged views with every planted fault.
 
 R2, the release run ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ffa5cd5, started at 22:14 beside P21c.
 Its tile part (T18) gave the final netlist, DEF and database of T17 byte for byte, and its tile sign-off read

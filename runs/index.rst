@@ -1479,7 +1479,7 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - clock-power
    * - X44
      - both
-     - make handoff on P21d and T17 with per-corner tile derate fragments: every read-back session within 2.13 ps of S29 and S27, GDS check passes
+     - make handoff on P21d and T17 with per-corner tile derate fragments: every read-back session within 2.13 ps of S29 and S27, GDS check passes; handoff-check-test fails the damaged views with every planted fault
      - -
      - -
      - -
