@@ -121,11 +121,20 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) TOP_ECO_REPORT=$(TOP_WORK)/$(2)_report.txt \
               TOP_TILE_EARLY_SDC="$(TOP_TILE_EARLY)"
 
+# $(call TOP_ECO_SWAPS,INPUT,OUTPUT): top_eco.tcl finds the flavour swaps on
+# INPUT.odb and top_eco_apply.tcl applies them to it as OUTPUT (steps 1, 4, 6, 8)
+TOP_ECO_SWAPS = $(call TOP_ECO_RUN,top_eco,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_OUT=$(2) || exit 1; \
+                $(call TOP_ECO_RUN,top_eco_apply,$(2)_apply) TOP_ECO_IN=$(1).odb TOP_ECO_OUT=$(2) || exit 1
+
+# $(call TOP_ECO_HOLD,INPUT,OUTPUT): top_eco_hold.tcl on INPUT.odb and the
+# extraction that the swap step wrote beside it (steps 5 and 7)
+TOP_ECO_HOLD  = $(call TOP_ECO_RUN,top_eco_hold,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_SPEF=$(TOP_RESULTS)/$(1).spef \
+                TOP_ECO_OUT=$(2) || exit 1
+
 top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco,5_4_eco) TOP_ECO_IN=5_3_fillcell.odb TOP_ECO_OUT=5_4_eco || exit 1; \
-	  $(call TOP_ECO_RUN,top_eco_apply,5_4_eco_apply) TOP_ECO_IN=5_3_fillcell.odb TOP_ECO_OUT=5_4_eco || exit 1; \
+	  $(call TOP_ECO_SWAPS,5_3_fillcell,5_4_eco); \
 	fi
 	@if [ ! -f $(TOP_RESULTS)/5_5_eco_clock.spef ] || [ $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_5_eco_clock.spef ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
@@ -140,28 +149,23 @@ top-eco: top-route $(TOP_STAMPS)/eco.hash
 	fi
 	@if [ ! -f $(TOP_RESULTS)/5_7_eco.odb ] || [ $(TOP_RESULTS)/5_6_eco_route.odb -nt $(TOP_RESULTS)/5_7_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco,5_7_eco) TOP_ECO_IN=5_6_eco_route.odb TOP_ECO_OUT=5_7_eco || exit 1; \
-	  $(call TOP_ECO_RUN,top_eco_apply,5_7_eco_apply) TOP_ECO_IN=5_6_eco_route.odb TOP_ECO_OUT=5_7_eco || exit 1; \
+	  $(call TOP_ECO_SWAPS,5_6_eco_route,5_7_eco); \
 	fi
 	@if [ ! -f $(TOP_RESULTS)/5_8_eco_hold.odb ] || [ $(TOP_RESULTS)/5_7_eco.odb -nt $(TOP_RESULTS)/5_8_eco_hold.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco_hold,5_8_eco_hold) TOP_ECO_IN=5_7_eco.odb \
-	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_7_eco.spef TOP_ECO_OUT=5_8_eco_hold || exit 1; \
+	  $(call TOP_ECO_HOLD,5_7_eco,5_8_eco_hold); \
 	fi
 	@if [ ! -f $(TOP_RESULTS)/5_9_eco.odb ] || [ $(TOP_RESULTS)/5_8_eco_hold.odb -nt $(TOP_RESULTS)/5_9_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco,5_9_eco) TOP_ECO_IN=5_8_eco_hold.odb TOP_ECO_OUT=5_9_eco || exit 1; \
-	  $(call TOP_ECO_RUN,top_eco_apply,5_9_eco_apply) TOP_ECO_IN=5_8_eco_hold.odb TOP_ECO_OUT=5_9_eco || exit 1; \
+	  $(call TOP_ECO_SWAPS,5_8_eco_hold,5_9_eco); \
 	fi
 	@if [ ! -f $(TOP_RESULTS)/5_10_eco_hold.odb ] || [ $(TOP_RESULTS)/5_9_eco.odb -nt $(TOP_RESULTS)/5_10_eco_hold.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco_hold,5_10_eco_hold) TOP_ECO_IN=5_9_eco.odb \
-	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_9_eco.spef TOP_ECO_OUT=5_10_eco_hold || exit 1; \
+	  $(call TOP_ECO_HOLD,5_9_eco,5_10_eco_hold); \
 	fi
 	@if [ ! -f $(TOP_RESULTS)/5_11_eco.odb ] || [ $(TOP_RESULTS)/5_10_eco_hold.odb -nt $(TOP_RESULTS)/5_11_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco,5_11_eco) TOP_ECO_IN=5_10_eco_hold.odb TOP_ECO_OUT=5_11_eco || exit 1; \
-	  $(call TOP_ECO_RUN,top_eco_apply,5_11_eco_apply) TOP_ECO_IN=5_10_eco_hold.odb TOP_ECO_OUT=5_11_eco || exit 1; \
+	  $(call TOP_ECO_SWAPS,5_10_eco_hold,5_11_eco); \
 	  cp $(TOP_RESULTS)/5_11_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 

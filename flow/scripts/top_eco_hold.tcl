@@ -14,7 +14,6 @@ source [file join [file dirname [info script]] top_tree_procs.tcl]
 source [file join [file dirname [info script]] top_link_procs.tcl]
 set original [eco_start top_eco_hold]
 eco_link_notes
-set block [ord::get_db_block]
 
 # ============================================================================
 # Clock-pin slew by driver clones
@@ -59,7 +58,6 @@ proc clock_buffer {net} {
 }
 
 proc split_net {net number} {
-  set block  [ord::get_db_block]
   set driver [clock_buffer $net]
   set sinks {}
   foreach iterm [$net getITerms] {

@@ -71,6 +71,11 @@ proc eco_open {odb spef} {
   return $original
 }
 
+# A net that the router wires: a signal or clock net, not a supply
+proc eco_routed_net {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
 # New and resized cells are legalised with every other cell locked, the
 # nets whose pins changed or moved lose their wires, and the design is
 # routed again, which must end with no violation and no open net. With
@@ -110,7 +115,7 @@ proc eco_route {original output {scope touched}} {
     if {[dict exists $changed $name] || $moved} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        if {[eco_routed_net $net]} {
           dict set touched [$net getName] $net
         }
       }
@@ -121,30 +126,31 @@ proc eco_route {original output {scope touched}} {
     dict incr counts $kind
   }
   eco_note "changed: [dict get $counts new] new cells, [dict get $counts resized] resized, [dict size $touched] nets routed again"
-  # The cells on a touched net lose the wires of their other nets too: with
-  # them kept, the router found no access point on the scan pin of a flop
-  # whose scan net alone was rerouted (DRT-1231, P21 step 3 and P21d step 7).
-  set cleared [dict create]
-  dict for {name net} $touched {
-    dict set cleared $name $net
-    foreach iterm [$net getITerms] {
-      foreach other [[$iterm getInst] getITerms] {
-        set neighbour [$other getNet]
-        if {$neighbour ne "NULL" && ![$neighbour isSpecial] && [$neighbour getSigType] ni {POWER GROUND}} {
-          dict set cleared [$neighbour getName] $neighbour
-        }
-      }
-    }
-  }
-  set cleared [dict values $cleared]
   if {$scope eq "all"} {
     set cleared {}
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {[eco_routed_net $net]} {
         lappend cleared $net
       }
     }
-  } elseif {$scope ne "touched"} {
+  } elseif {$scope eq "touched"} {
+    # The cells on a touched net lose the wires of their other nets too: with
+    # them kept, the router found no access point on the scan pin of a flop
+    # whose scan net alone was rerouted (DRT-1231, P21 step 3 and P21d step 7).
+    set cleared [dict create]
+    dict for {name net} $touched {
+      dict set cleared $name $net
+      foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+          set neighbour [$other getNet]
+          if {[eco_routed_net $neighbour]} {
+            dict set cleared [$neighbour getName] $neighbour
+          }
+        }
+      }
+    }
+    set cleared [dict values $cleared]
+  } else {
     error "eco_route: scope $scope is neither touched nor all"
   }
   set wires 0
