@@ -1626,7 +1626,8 @@ commit.
 P21c ran P21's third and fourth ECO steps and the finish on ffa5cd5 (the third step's ``make`` line run by hand on P21's
 step-2 database, the stage stamp then written for the changed scripts, so that steps 1 and 2 were not run again), S28
 ran on it, and X42 with a session script that is not kept. R2 ran in a clean clone of ffa5cd5. P21d ran the fifth and sixth ECO steps on 5b40560 (by hand, then by ``make`` with the stamp
-written for 8cad1a5), and the seventh and eighth steps and the finish on a467322; S29 and X43 ran on P21d with a467322's files, X44 on bde9a5b.
+written for 8cad1a5), and the seventh and eighth steps and the finish on a467322; S29 and X43 ran on P21d with a467322's files, X44 on bde9a5b. d2c788d then gave the ECO's repeated make lines one macro each and
+tidied eco_route, with ``make -n`` printing the same commands; no ECO step ran on it.
 
 4. RTL freeze
 =============
