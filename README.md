@@ -133,7 +133,7 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
   single BUFx16f wire buffer, where a fanout split is needed), port skew at SS on `g_bank[0].u_bank.resolve_tags[5]`
   (52.9 ps early against 47.15 ps, after the clock-gate clone of the ECO's fifth step shortened that bank's gated tree),
   and the macro lead at FF on the banks beside tiles 4 and 5 (42.2 to 54.1 ps, whose tile pins lie 10 to 20 ps before
-  the others'; macro hold still passes by 33.1 ps). Each needs a further pass of the top's ECO stage or its tree. The
+  the others'; macro hold still passes by 33.1 ps). Each needs a further pass of the top's ECO stage or its tree, and each stands in `signoff/pending` with its figure. The
   top's split by class fails its own sum check (the per-instance table holds the top's own cells, 14.559 mW, and the
   script does not take the blocks' 115.2 mW from the report), `make bump-currents` finds 342 feed points without a
   wire in the run's current table, so the per-rail bump current is still not measured, and flat timing's failure
