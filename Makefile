@@ -332,14 +332,16 @@ mbist-sim-test: $(SCAN_WORK)/cells.v
 # ============================================================================
 # The sign-off run's power at the peak workload, instance by instance, summed
 # by class: clock tree by stage, clock gates, flops, combinational, repair
-# and hold buffers, macros and tiles, with leakage by threshold. The classes
-# must add up to the run's power_mw. Outside CI: they need the sign-off runs.
+# and hold buffers, with leakage by threshold; at the top, the tiles and
+# macros as one class of the run's macro_power_mw. The classes must add up
+# to the run's power_mw. Outside CI: they need the sign-off runs.
 POWER_CLASSES       = python3 scripts/power_classes.py
 POWER_TILE_RUN     ?= build/signoff/hsr_tile
 POWER_TOP_RUN      ?= build/signoff/hsr_top
 POWER_TILE_NETLIST ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.v
 POWER_TOP_NETLIST  ?= build/hsr_top/results/asap7/hsr_top/base/6_final.v
 POWER_CASES         = tests/cases/power_classes
+POWER_TOP_BLOCKS    = --block hsr_tile=tiles --block "fakeregfile_64x64=SRAM macros"
 
 .PHONY: power-classes-tile power-classes-top power-classes-test
 power-classes-tile:
@@ -348,11 +350,14 @@ power-classes-tile:
 
 power-classes-top:
 	$(POWER_CLASSES) --design hsr_top --netlist $(POWER_TOP_NETLIST) --instances $(POWER_TOP_RUN)/power/instances.tsv \
-	  --report $(POWER_TOP_RUN)/report.json --block hsr_tile=tiles --block "fakeregfile_64x64=SRAM macros" \
+	  --report $(POWER_TOP_RUN)/report.json $(POWER_TOP_BLOCKS) \
 	  | tee $(POWER_TOP_RUN)/power_classes.txt
 
-# A table that misses an instance, and one whose classes do not add up to
-# the run's figure, must each fail.
+# A table that misses an instance, one whose classes do not add up to the
+# run's figure, and a top's report without the blocks' figure
+# (macro_power_mw) must each fail. The top case's report gives 8.382 mW to
+# its tile and macro and 8.413012 mW in all: its own cells' 0.031012 mW
+# beside them.
 power-classes-test:
 	$(POWER_CLASSES) --design hsr_tile --netlist $(POWER_CASES)/tile.v --instances $(POWER_CASES)/instances.tsv \
 	  --report $(POWER_CASES)/report.json > build/power_classes_good.log
@@ -366,13 +371,22 @@ power-classes-test:
 	  grep "^POWER CLASSES FAIL: .*$${case#*:}" build/power_classes_$$table.log || \
 	    { echo "power-classes-test: no fault '$${case#*:}' for the $$table table"; exit 1; }; \
 	done
-	@echo "power-classes-test: the good table passed and both bad ones failed"
+	$(POWER_CLASSES) --design hsr_top --netlist $(POWER_CASES)/top.v --instances $(POWER_CASES)/top_instances.tsv \
+	  --report $(POWER_CASES)/top_report.json $(POWER_TOP_BLOCKS) > build/power_classes_top_good.log
+	@grep -q "^SRAM macros, tiles (macro_power_mw) .* 8.382 " build/power_classes_top_good.log || \
+	  { echo "power-classes-test: the top case has no blocks' class of 8.382 mW"; exit 1; }
+	@if $(POWER_CLASSES) --design hsr_top --netlist $(POWER_CASES)/top.v --instances $(POWER_CASES)/top_instances.tsv \
+	    --report $(POWER_CASES)/top_no_macro_report.json $(POWER_TOP_BLOCKS) > build/power_classes_top_no_macro.log 2>&1; then \
+	  echo "power-classes-test: the top report without macro_power_mw passed"; exit 1; fi
+	@grep "^POWER CLASSES FAIL: .*has no figure macro_power_mw" build/power_classes_top_no_macro.log
+	@echo "power-classes-test: the good tables passed and the three bad cases failed"
 
 # ============================================================================
 # Bump currents at 1.25 times peak
 # ============================================================================
 # Each bump's current from the top's sign-off drop analysis, scaled to 1.25
-# times the peak workload. A table that misses a feed point's wire must fail.
+# times the peak workload. A table in which a feed point's pin holds no node,
+# and a run whose source pins are not the bump list's feed points, must each fail.
 BUMP_CASES = tests/cases/bump_currents
 
 .PHONY: bump-currents bump-currents-test
@@ -381,11 +395,16 @@ bump-currents:
 
 bump-currents-test:
 	python3 scripts/bump_currents.py --bumps $(BUMP_CASES)/bumps.toml --ir $(BUMP_CASES)/good > build/bump_currents_good.log
-	@if python3 scripts/bump_currents.py --bumps $(BUMP_CASES)/bumps.toml --ir $(BUMP_CASES)/bad \
-	    > build/bump_currents_bad.log 2>&1; then \
-	  echo "bump-currents-test: a table without a feed point's wire passed"; exit 1; fi
-	@grep "^BUMP CURRENTS FAIL: 1 feed points have no wire" build/bump_currents_bad.log
-	@echo "bump-currents-test: the good table passed and the bad one failed"
+	@for case in "bad:1 feed points hold no node" "unmatched:is no feed point of the bump list"; do \
+	  folder=$${case%%:*}; \
+	  if python3 scripts/bump_currents.py --bumps $(BUMP_CASES)/bumps.toml --ir $(BUMP_CASES)/$$folder \
+	      > build/bump_currents_$$folder.log 2>&1; then \
+	    echo "bump-currents-test: the $$folder case passed"; exit 1; \
+	  fi; \
+	  grep "^BUMP CURRENTS FAIL: .*$${case#*:}" build/bump_currents_$$folder.log || \
+	    { echo "bump-currents-test: no fault '$${case#*:}' for the $$folder case"; exit 1; }; \
+	done
+	@echo "bump-currents-test: the good case passed and both bad ones failed"
 
 # ============================================================================
 # IR maps at 1.25 times peak

@@ -20,6 +20,10 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 THRESHOLD_NAME = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
+# The class of a level's hardened blocks and macros, whose power the run
+# gives as one figure
+BLOCKS_CLASS = "{} (macro_power_mw)"
+
 # The sign-off power figure and the table's sum may differ by rounding
 SUM_TOLERANCE = 0.005
 
@@ -136,14 +140,14 @@ def read_power(path):
     return power
 
 
-def report_power_mw(path):
+def report_figure(path, name):
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
         raise PowerClassError(f"cannot read {path}: {error}")
-    figure = report.get("figures", {}).get("power_mw")
+    figure = report.get("figures", {}).get(name)
     if not isinstance(figure, (int, float)):
-        raise PowerClassError(f"{path} has no figure power_mw")
+        raise PowerClassError(f"{path} has no figure {name}")
     return float(figure)
 
 
@@ -177,8 +181,29 @@ def power_classes(arguments):
         if flavour:
             leakage[THRESHOLD_NAME[flavour.group(1)]] += power[name]["leakage"] * 1000.0
 
+    # At a level with blocks, the table holds only the switching at their
+    # pins; the run adds each block's own power, the tiles' from their
+    # sign-off and the macros' fixed figure, as macro_power_mw. The blocks
+    # are then one class of that figure, which includes their table rows.
+    if blocks:
+        classes = sorted(set(blocks.values()))
+        counted = [kind for kind in classes if kind in sums]
+        if not counted:
+            raise PowerClassError(f"the table has no row of the blocks {sorted(blocks)}")
+        merged = {"count": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
+        pins = 0.0
+        for kind in counted:
+            entry = sums.pop(kind)
+            merged["count"] += entry["count"]
+            pins += entry["total"]
+        merged["total"] = report_figure(arguments.report, "macro_power_mw")
+        if merged["total"] < pins:
+            raise PowerClassError(f"macro_power_mw {merged['total']:.3f} mW is below the blocks' pin power "
+                                  f"{pins:.3f} mW in the table")
+        sums[BLOCKS_CLASS.format(", ".join(counted))] = merged
+
     total = sum(entry["total"] for entry in sums.values())
-    signed_off = report_power_mw(arguments.report)
+    signed_off = report_figure(arguments.report, "power_mw")
     if abs(total - signed_off) > SUM_TOLERANCE * signed_off:
         raise PowerClassError(f"the classes add up to {total:.3f} mW, the sign-off run gives {signed_off:.3f} mW")
     return sums, leakage, total
@@ -189,6 +214,10 @@ def order(kind):
         return (0, int(kind.rsplit(" ", 1)[1]))
     ranks = ["clock gates", "flops", "combinational", "repair buffers", "hold cells", "taps and fill"]
     return (1, ranks.index(kind)) if kind in ranks else (2, kind)
+
+
+def blocks_class(kind):
+    return kind.endswith(BLOCKS_CLASS.format(""))
 
 
 def main():
@@ -206,14 +235,17 @@ def main():
     except PowerClassError as error:
         sys.exit(f"POWER CLASSES FAIL: {error}")
 
-    print(f"{'class':28s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s} {'share':>6s}")
+    print(f"{'class':36s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s} {'share':>6s}")
     for kind in sorted(sums, key=order):
         entry = sums[kind]
-        print(f"{kind:28s} {entry['count']:7d} {entry['internal']:9.3f} {entry['switching']:9.3f} "
+        print(f"{kind:36s} {entry['count']:7d} {entry['internal']:9.3f} {entry['switching']:9.3f} "
               f"{entry['leakage']:9.4f} {entry['total']:9.3f} {100.0 * entry['total'] / total:5.1f}%")
     tree = sum(entry["total"] for kind, entry in sums.items() if kind.startswith("clock tree"))
-    print(f"{'clock tree, all stages':28s} {'':7s} {'':9s} {'':9s} {'':9s} {tree:9.3f} {100.0 * tree / total:5.1f}%")
-    print(f"{'total':28s} {sum(e['count'] for e in sums.values()):7d} {'':9s} {'':9s} {'':9s} {total:9.3f}")
+    print(f"{'clock tree, all stages':36s} {'':7s} {'':9s} {'':9s} {'':9s} {tree:9.3f} {100.0 * tree / total:5.1f}%")
+    print(f"{'total':36s} {sum(e['count'] for e in sums.values()):7d} {'':9s} {'':9s} {'':9s} {total:9.3f}")
+    own = sum(entry["total"] for kind, entry in sums.items() if not blocks_class(kind))
+    if own != total:
+        print(f"{'own cells (total less blocks)':36s} {'':7s} {'':9s} {'':9s} {'':9s} {own:9.3f} {100.0 * own / total:5.1f}%")
     for flavour in ("LVT", "RVT", "SLVT"):
         print(f"leakage {flavour:5s} {leakage[flavour]:.4f} mW")
     print(f"POWER CLASSES PASS: {total:.3f} mW in {len(sums)} classes")
