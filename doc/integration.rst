@@ -204,15 +204,20 @@ The bumps stand on a 50 um area array of 16 um pads centred on the die. Bump (i,
 32 VSS bumps, and same-rail bumps are 70.7 um apart. Each pad feeds the M9 straps of its rail beneath it, at 651 VDD and
 630 VSS points in all (run S6). The bump currents are listed below.
 
-=====================================================  ==================  ==================  ============
-Basis                                                  Per rail            Per VDD bump        Run
-=====================================================  ==================  ==================  ============
-grid sizing, 437.5 mW (1.25 x the 350 mW estimate)     625 mA              19 mA (mean)        P2
-measured peak x 1.25, 176.9 mW                         253 mA              7.7 mA (mean)       from S19
-=====================================================  ==================  ==================  ============
+==================================================  ========  ====================  ========
+Basis                                               Per rail  Per bump              Run
+==================================================  ========  ====================  ========
+grid sizing, 437.5 mW (1.25 x the 350 mW estimate)  625 mA    19 mA (VDD mean)      P2
+measured peak x 1.25, 176.9 mW                      253 mA    7.7 mA (VDD mean)     from S19
+measured peak x 1.25, 162.0 mW (release 1.1)        231.4 mA  7.01 mA (VDD mean)    S29, X45
+most loaded VDD bump, 1.25 x peak (release 1.1)     -         9.92 mA, bump (2, 4)  S29, X45
+most loaded VSS bump, 1.25 x peak (release 1.1)     -         9.95 mA, bump (1, 4)  S29, X45
+==================================================  ========  ====================  ========
 
-The current of the most loaded bump was not measured. ``make bump-currents`` gives it per rail from the top's sign-off
-drop analysis at 1.25 x peak; it has not run yet on a top of release 1.1.
+``make bump-currents`` reads the top's sign-off drop analysis at peak: each bump gives the current of the wires that
+leave the source pins on its feed points, scaled by 1.25. In X45, on S29's tables, the bumps of each rail gave 231.4 mA
+in all, which is the run's 129.612 mW at 0.7 V times 1.25, so no current is lost or counted twice. The 32 VSS bumps
+carry 7.23 mA on the mean.
 
 5.3 Static drop
 ---------------

@@ -664,7 +664,7 @@ The pads clock the link registers later against the rest of the top, which gives
 it from the paths into them, the link inputs at their 0 ps minimum delay among them. The pads are therefore routed and
 extracted first, and the ECO stage's hold repair, with an 8 ps margin, is timed on that extraction.
 
-With release 1.1's register tree (BUFx8 leaves) the ECO stage has eight steps (``flow/top.mk``). The first swaps
+With release 1.1's register tree (BUFx8 leaves) the ECO stage has twelve steps (``flow/top.mk``). The first swaps
 threshold flavours for setup, the second pads the link subtree, and the third repairs slew and hold and routes every
 net again from the guides that the database keeps, since a reroute of the touched nets alone stopped on a flop's scan
 pin without an access point (run P21). The whole reroute moves long nets' loads and clock arrivals, so the fourth step
@@ -674,7 +674,17 @@ half of its sinks farther from the driver; a driver whose input is over 80 ps ha
 driver does not serve there: on the bank-4 resolve leaves a BUFx24 left 65 ps at SS, since the wire sets the slew (run
 X42). The fifth step then repairs slew and hold; it times hold before its new nets are extracted, so the sixth step
 swaps flavours on the extraction, the seventh runs the fifth step's pass again on it, and the eighth swaps a last
-time. Steps from the fifth on route only what they touch, with the other nets of every cell on a touched net.
+time. The ninth step mends what sign-off and flat timing found on the eighth step's result (runs S29 and X43): a
+signal net of more than 32 loads with a load over 280 ps in the flow (40 ps under the 320 ps limit at FF, since the
+flow read 316.2 ps where sign-off read 336.2 ps) has its loads cut along the longer side of their box into groups of at
+most 24, each behind a BUFx4 at the group's centre; a leaf that drives a port register more than 40 ps from the mean
+arrival at SS or FF (7 ps inside the 47.15 ps limit) gets the fewest pads that bring its port registers within 40 ps;
+and a tap buffer that drives tile clock pins alone gets the pads that bring its latest pin nearest R minus the tile's
+insertion delay at FF, which the trunk set at the tree stage and which the reroute had moved 15 ps early on tiles 4 and
+5. It then repairs slew and hold as the fifth step does. The tenth step swaps flavours, the eleventh runs the fifth
+step's pass on the tenth step's extraction (with nothing to mend it writes its input again without a route), and the
+twelfth swaps a last time. Steps from the fifth on route only what they touch, with the other nets of every cell on a
+touched net.
 
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a

@@ -71,6 +71,18 @@ proc eco_open {odb spef} {
   return $original
 }
 
+# gclk arrival in ps at each corner at one pin, given as an odb iterm (the
+# same lookup as pin_arrival in top_link_tree.tcl, a stage script that the
+# ECO does not source)
+proc eco_pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times gclk]} {
+    return {}
+  }
+  return [dict map {corner value} [dict get $times gclk] {expr {1e12 * $value}}]
+}
+
 # A net that the router wires: a signal or clock net, not a supply
 proc eco_routed_net {net} {
   return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
@@ -126,6 +138,16 @@ proc eco_route {original output {scope touched}} {
     dict incr counts $kind
   }
   eco_note "changed: [dict get $counts new] new cells, [dict get $counts resized] resized, [dict size $touched] nets routed again"
+  # A pass that changed no cell and moved none writes its input again, its
+  # fillers put back, without a route
+  if {$scope eq "touched" && [dict size $changed] == 0 && [dict size $touched] == 0} {
+    eco_note "nothing to route"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/$output.odb
+    return
+  }
   if {$scope eq "all"} {
     set cleared {}
     foreach net [$block getNets] {
