@@ -137,7 +137,8 @@ foreach pin [clock_sinks] {
 }
 eco_note [format "clock pins: worst %.1f ps at SS; %d nets over %.0f ps (or feeding a buffer over %.0f ps) to split" \
   $worst_pin [dict size $split] $pin_target $input_target]
-set clones 0
+# Step 7 numbers its clones on from step 5's
+set clones [eco_last_index clk_eco_clone]
 dict for {name net} $split {
   set line [split_net $net [incr clones]]
   if {$line eq ""} {

@@ -83,6 +83,18 @@ proc eco_pin_arrival {iterm} {
   return [dict map {corner value} [dict get $times gclk] {expr {1e12 * $value}}]
 }
 
+# The highest N of the cells named PREFIX_N, or 0: a pass that runs twice
+# numbers its new cells on from the first run's
+proc eco_last_index {prefix} {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> number]} {
+      set last [expr {max($last, $number)}]
+    }
+  }
+  return $last
+}
+
 # A net that the router wires: a signal or clock net, not a supply
 proc eco_routed_net {net} {
   return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
