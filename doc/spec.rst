@@ -664,27 +664,31 @@ The pads clock the link registers later against the rest of the top, which gives
 it from the paths into them, the link inputs at their 0 ps minimum delay among them. The pads are therefore routed and
 extracted first, and the ECO stage's hold repair, with an 8 ps margin, is timed on that extraction.
 
-With release 1.1's register tree (BUFx8 leaves) the ECO stage has twelve steps (``flow/top.mk``). The first swaps
+With release 1.1's register tree (BUFx8 leaves) the ECO stage has eight steps (``flow/top.mk``). The first swaps
 threshold flavours for setup, the second pads the link subtree, and the third repairs slew and hold and routes every
 net again from the guides that the database keeps, since a reroute of the touched nets alone stopped on a flop's scan
 pin without an access point (run P21). The whole reroute moves long nets' loads and clock arrivals, so the fourth step
-swaps flavours on the new extraction, and the fifth splits every clock net with a register or clock-gate pin over 55
-ps at SS (about 52 ps at TT) by a clone of its driver, of the same master and on the same input, at the centre of the
-half of its sinks farther from the driver; a driver whose input is over 80 ps has its input net split too. A larger
-driver does not serve there: on the bank-4 resolve leaves a BUFx24 left 65 ps at SS, since the wire sets the slew (run
-X42). The fifth step then repairs slew and hold; it times hold before its new nets are extracted, so the sixth step
-swaps flavours on the extraction, the seventh runs the fifth step's pass again on it, and the eighth swaps a last
-time. The ninth step mends what sign-off and flat timing found on the eighth step's result (runs S29 and X43): a
-signal net of more than 32 loads with a load over 280 ps in the flow (40 ps under the 320 ps limit at FF, since the
-flow read 316.2 ps where sign-off read 336.2 ps) has its loads cut along the longer side of their box into groups of at
-most 24, each behind a BUFx4 at the group's centre; a leaf that drives a port register more than 40 ps from the mean
-arrival at SS or FF (7 ps inside the 47.15 ps limit) gets the fewest pads that bring its port registers within 40 ps;
-and a tap buffer that drives tile clock pins alone gets the pads that bring its latest pin nearest R minus the tile's
-insertion delay at FF, which the trunk set at the tree stage and which the reroute had moved 15 ps early on tiles 4 and
-5. It then repairs slew and hold as the fifth step does. The tenth step swaps flavours, the eleventh runs the fifth
-step's pass on the tenth step's extraction (with nothing to mend it writes its input again without a route), and the
-twelfth swaps a last time. Steps from the fifth on route only what they touch, with the other nets of every cell on a
-touched net.
+swaps flavours on the new extraction, and the fifth mends what the reroute left:
+
+- every clock net with a register or clock-gate pin over 55 ps at SS (about 52 ps at TT) is split by a clone of its
+  driver, of the same master and on the same input, at the centre of the half of its sinks farther from the driver; a
+  driver whose input is over 80 ps has its input net split too. A larger driver does not serve there: on the bank-4
+  resolve leaves a BUFx24 left 65 ps at SS, since the wire sets the slew (run X42);
+- a signal net of more than 32 loads with a load over 280 ps in the flow (40 ps under the 320 ps limit at FF, since
+  the flow read 316.2 ps where sign-off read 336.2 ps on one such net in S29) has its loads cut along the longer side
+  of their box into groups of at most 24, each behind a BUFx4 at the group's centre;
+- a leaf that drives a register on a port path (the 828 that the link and scan ports reach or that reach them) more
+  than 40 ps from the mean arrival at SS or FF, 7 ps inside the 47.15 ps limit, gets the fewest pads that bring its
+  port registers within 40 ps (S29: one bank-0 register 52.9 ps early at SS behind the clock gate's driver clone);
+- a tap buffer that drives tile clock pins alone gets the pads that bring its latest pin nearest R minus the tile's
+  insertion delay at FF, which the trunk set at the tree stage (X43: tiles 4 and 5 at 15 ps early, and their banks'
+  macro lead under 50 ps).
+
+It then repairs slew and hold. It times hold before its new nets are extracted, so the sixth step swaps flavours on the
+extraction, the seventh runs the fifth step's pass again on it (with nothing to mend it writes its input again without
+a route), and the eighth swaps a last time. Steps from the fifth on route only what they touch, with the other nets of
+every cell on a touched net. Run P22 gave the second, third and fourth of these mends on P21d's result as a ninth step
+of their own, with three more steps after it, since P21d's fifth and seventh steps had none.
 
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a

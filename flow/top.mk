@@ -36,7 +36,7 @@ TOP_PLACE_IN    := flow/scripts/top_layer_rc.tcl flow/scripts/top_pre_place.tcl 
 TOP_ROUTE_IN    := $(TOP_CONFIG)
 TOP_TILE_EARLY  := $(TILE_VIEWS)/hsr_tile_early_slow.sdc $(TILE_VIEWS)/hsr_tile_early_fast.sdc
 TOP_ECO_IN      := $(TOP_TILE_EARLY) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl \
-                   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_hold.tcl flow/scripts/top_eco_balance.tcl flow/scripts/top_eco_procs.tcl \
+                   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_hold.tcl flow/scripts/top_eco_mend_procs.tcl flow/scripts/top_eco_procs.tcl \
                    flow/scripts/top_link_procs.tcl flow/scripts/top_tree_procs.tcl flow/scripts/top_layer_rc.tcl $(TOP_CONFIG)
 TOP_FINAL_IN    := flow/scripts/top_pre_final.tcl $(TOP_CONFIG) $(TILE_GDS_FILE)
 
@@ -107,27 +107,21 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 #      extraction, and routes (5_6_eco_route).
 #   4. top_eco.tcl and top_eco_apply.tcl again (5_7_eco).
 #   5. top_eco_hold.tcl on step 4's result and extraction: clock-pin slew by
-#      driver clones, slew and hold, rerouting only the nets that it touches
-#      (5_8_eco_hold). Step 3 routes every net again, which moved long nets'
-#      loads and clock arrivals (S28 on step 4's result).
+#      driver clones, the loads of wide nets near the slew limit split behind
+#      buffers, pads ahead of early port registers' leaves and early tile
+#      clock pins (top_eco_mend_procs.tcl), slew and hold, rerouting only the
+#      nets that it touches (5_8_eco_hold). Step 3 routes every net again,
+#      which moved long nets' loads and clock arrivals (S28 on step 4's
+#      result).
 #   6. top_eco.tcl and top_eco_apply.tcl a third time (5_9_eco).
 #   7. top_eco_hold.tcl again, on step 6's extraction (5_10_eco_hold): step 5
 #      repairs hold before its new clock nets are extracted, and step 6 found
 #      a shift path 7.4 ps short of hold at FF behind a split leaf (P21d).
-#   8. top_eco.tcl and top_eco_apply.tcl a fourth time (5_11_eco).
-#   9. top_eco_balance.tcl on step 8's result and extraction
-#      (5_12_eco_balance): the loads of wide nets near the slew limit split
-#      behind buffers, pads ahead of early port registers' leaves and of
-#      early tile clock pins, then slew and hold as in step 5. S29 and flat
-#      timing on P21d (step 8's result) failed one 107-load net's slew at
-#      FF, one bank-0 register's port skew at SS and the macro lead at FF
-#      beside tiles 4 and 5.
-#  10. top_eco.tcl and top_eco_apply.tcl a fifth time (5_13_eco).
-#  11. top_eco_hold.tcl on step 10's extraction (5_14_eco_hold), for the
-#      hold that step 9's new nets show once extracted; with nothing to
-#      mend it writes its input again without a route.
-#  12. top_eco.tcl and top_eco_apply.tcl a sixth time (5_15_eco), which
+#      With nothing to mend it writes its input again without a route.
+#   8. top_eco.tcl and top_eco_apply.tcl a fourth time (5_11_eco), which
 #      replaces 5_route.odb for the finish stage.
+# P22 ran the load splits and pads as a ninth step of their own, with three
+# more steps after it, on P21d's result, whose steps 5 and 7 had none.
 # Each step times the tile views with the early derate that tile_views.tcl
 # writes beside them.
 TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) TOP_ECO_REPORT=$(TOP_WORK)/$(2)_report.txt \
@@ -138,10 +132,9 @@ TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_
 TOP_ECO_SWAPS = $(call TOP_ECO_RUN,top_eco,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_OUT=$(2) || exit 1; \
                 $(call TOP_ECO_RUN,top_eco_apply,$(2)_apply) TOP_ECO_IN=$(1).odb TOP_ECO_OUT=$(2) || exit 1
 
-# $(call TOP_ECO_HOLD,INPUT,OUTPUT[,SCRIPT]): top_eco_hold.tcl, or SCRIPT,
-# on INPUT.odb and the extraction that the swap step wrote beside it (steps
-# 5, 7, 9 and 11)
-TOP_ECO_HOLD  = $(call TOP_ECO_RUN,$(or $(3),top_eco_hold),$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_SPEF=$(TOP_RESULTS)/$(1).spef \
+# $(call TOP_ECO_HOLD,INPUT,OUTPUT): top_eco_hold.tcl on INPUT.odb and the
+# extraction that the swap step wrote beside it (steps 5 and 7)
+TOP_ECO_HOLD  = $(call TOP_ECO_RUN,top_eco_hold,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_SPEF=$(TOP_RESULTS)/$(1).spef \
                 TOP_ECO_OUT=$(2) || exit 1
 
 top-eco: top-route $(TOP_STAMPS)/eco.hash
@@ -179,23 +172,7 @@ top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_11_eco.odb ] || [ $(TOP_RESULTS)/5_10_eco_hold.odb -nt $(TOP_RESULTS)/5_11_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
 	  $(call TOP_ECO_SWAPS,5_10_eco_hold,5_11_eco); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_12_eco_balance.odb ] || [ $(TOP_RESULTS)/5_11_eco.odb -nt $(TOP_RESULTS)/5_12_eco_balance.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_HOLD,5_11_eco,5_12_eco_balance,top_eco_balance); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_13_eco.odb ] || [ $(TOP_RESULTS)/5_12_eco_balance.odb -nt $(TOP_RESULTS)/5_13_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_12_eco_balance,5_13_eco); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_14_eco_hold.odb ] || [ $(TOP_RESULTS)/5_13_eco.odb -nt $(TOP_RESULTS)/5_14_eco_hold.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_HOLD,5_13_eco,5_14_eco_hold); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_15_eco.odb ] || [ $(TOP_RESULTS)/5_14_eco_hold.odb -nt $(TOP_RESULTS)/5_15_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_14_eco_hold,5_15_eco); \
-	  cp $(TOP_RESULTS)/5_15_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	  cp $(TOP_RESULTS)/5_11_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 top-final: top-eco $(TOP_STAMPS)/final.hash

@@ -5,13 +5,17 @@
 # swap step's database and the extraction that that step made of it. Step 3 routes every net again, which
 # moved long nets' loads and clock arrivals: S28, on step 4's result, failed
 # slew on one 125-load net (370.6 ps at FF), hold at SS on one input by
-# 2.8 ps, and clock-pin slew at TT on 24 pins (66.2 ps against 60 ps). Here
-# only the nets that the pass touches are routed again.
+# 2.8 ps, and clock-pin slew at TT on 24 pins (66.2 ps against 60 ps). After
+# its clock-net splits, the pass splits the loads of wide nets near the slew
+# limit and pads early port registers' leaves and early tile clock pins
+# (top_eco_mend_procs.tcl). Only the nets that the pass touches are routed
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_eco_procs.tcl]
 source [file join [file dirname [info script]] top_tree_procs.tcl]
 source [file join [file dirname [info script]] top_link_procs.tcl]
+source [file join [file dirname [info script]] top_eco_mend_procs.tcl]
 set original [eco_start top_eco_hold]
 eco_link_notes
 
@@ -153,6 +157,14 @@ foreach pin [clock_sinks] {
 }
 eco_note [format "clock pins after the splits: worst %.1f ps at SS (new nets unextracted)" $worst_pin]
 eco_figures split
+
+# ============================================================================
+# Load splits and clock pads (top_eco_mend_procs.tcl)
+# ============================================================================
+mend_load_splits
+mend_port_pads
+mend_tile_pads
+eco_figures balanced
 
 # ============================================================================
 # Slew and hold
