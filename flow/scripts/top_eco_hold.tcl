@@ -115,10 +115,21 @@ proc split_net {net number} {
 }
 
 set split [dict create]
-set worst_pin 0.0
-foreach pin [clock_sinks] {
-  set slew [get_property $pin slew_max]
-  set worst_pin [expr {max($worst_pin, $slew)}]
+# Every sink pin's slew, and the worst
+proc sink_slews {} {
+  set slews {}
+  foreach pin [clock_sinks] {
+    lappend slews $pin [get_property $pin slew_max]
+  }
+  return $slews
+}
+proc worst_slew {slews} {
+  return [tcl::mathfunc::max 0.0 {*}[dict values $slews]]
+}
+
+set slews [sink_slews]
+set worst_pin [worst_slew $slews]
+foreach {pin slew} $slews {
   if {$slew <= $pin_target} {
     continue
   }
@@ -129,9 +140,7 @@ foreach pin [clock_sinks] {
     continue
   }
   dict set split [$net getName] $net
-  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  set input_pin [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction==input"]
-  set input_slew [get_property $input_pin slew_max]
+  set input_slew [get_property [get_pins "[$driver getName]/A"] slew_max]
   if {$input_slew > $input_target} {
     set input_net [[$driver findITerm A] getNet]
     if {[clock_buffer $input_net] ne "NULL"} {
@@ -151,19 +160,15 @@ dict for {name net} $split {
     eco_note "clock split $line"
   }
 }
-set worst_pin 0.0
-foreach pin [clock_sinks] {
-  set worst_pin [expr {max($worst_pin, [get_property $pin slew_max])}]
-}
-eco_note [format "clock pins after the splits: worst %.1f ps at SS (new nets unextracted)" $worst_pin]
+eco_note [format "clock pins after the splits: worst %.1f ps at SS (new nets unextracted)" [worst_slew [sink_slews]]]
 eco_figures split
 
 # ============================================================================
 # Load splits and clock pads (top_eco_mend_procs.tcl)
 # ============================================================================
 mend_load_splits
-mend_port_pads
-mend_tile_pads
+mend_port_pads $original
+mend_tile_pads $original
 eco_figures balanced
 
 # ============================================================================

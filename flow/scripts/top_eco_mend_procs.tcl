@@ -108,6 +108,37 @@ proc mend_mean {arrivals} {
   return $mean
 }
 
+# Whether the clock path into a pin (odb) passes a cell that is not in the
+# pass's original cells: the arrivals behind it are then estimates on
+# unextracted nets. After step 5's driver clones, the bank-0 leaf read 81 ps
+# early at SS where the extraction gave 52.9 ps (P21c's step-4 database
+# against S29), so such a leaf or tap waits for the next pass.
+proc mend_new_on_path {iterm original} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![dict exists $original [$inst getName]]} {
+      return 1
+    }
+    set next NULL
+    foreach name {A CLK} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        set next [$inst findITerm $name]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set net [$next getNet]
+  }
+  return 0
+}
+
 # ============================================================================
 # Pads ahead of early port registers' leaves
 # ============================================================================
@@ -150,7 +181,7 @@ proc mend_spread {names arrivals mean} {
 # that drives a port register more than margin early gets the fewest pads
 # (up to three) that bring its port registers within margin at every corner.
 # The margin keeps 7 ps inside the 47.15 ps limit.
-proc mend_port_pads {{margin 40.0}} {
+proc mend_port_pads {original {margin 40.0}} {
   set ::mend_port_pad_count [eco_last_index clk_port_eco_pad]
   lassign [mend_arrivals] arrivals pins
   set mean [mend_mean $arrivals]
@@ -195,11 +226,15 @@ proc mend_port_pads {{margin 40.0}} {
       }
     }
     set spread [mend_spread $names $arrivals $mean]
+    set input [[[ord::get_db_block] findInst $leaf] findITerm A]
+    if {[mend_new_on_path $input $original]} {
+      eco_note "port leaf $leaf ([llength $names] port registers, $spread): a new cell on its clock path, left to the next pass"
+      continue
+    }
     if {$chosen < 0} {
       eco_note "port leaf $leaf ([llength $names] port registers, $spread): no pad count fits, left"
       continue
     }
-    set input [[[ord::get_db_block] findInst $leaf] findITerm A]
     lassign [tree_pin_xy $input] x y
     tree_pads [list $input] $chosen $::mend_pad_master [expr {$x - 2.0}] $y clk_port_eco_pad ::mend_port_pad_count
     eco_note "port leaf $leaf ([llength $names] port registers, $spread): $chosen pads"
@@ -214,7 +249,7 @@ proc mend_port_pads {{margin 40.0}} {
 # A tap buffer that drives tile clock pins alone gets pads ahead of its
 # input, the count that brings its latest pin nearest that target without
 # passing it by more than half a pad.
-proc mend_tile_pads {} {
+proc mend_tile_pads {original} {
   set ::mend_tile_pad_count [eco_last_index clk_tile_eco_pad]
   lassign [mend_arrivals] arrivals pins
   set mean [mend_mean $arrivals]
@@ -251,6 +286,11 @@ proc mend_tile_pads {} {
       continue
     }
     set input [[$block findInst $tap] findITerm A]
+    if {[mend_new_on_path $input $original]} {
+      eco_note [format "tile tap %s: %d pads wanted (latest pin %.1f ps at FF), a new cell on its clock path, left to the next pass" \
+        $tap $number $latest]
+      continue
+    }
     lassign [tree_pin_xy $input] x y
     tree_pads [list $input] $number $::mend_pad_master [expr {$x - 2.0}] $y clk_tile_eco_pad ::mend_tile_pad_count
     eco_note [format "tile tap %s: %d pads (latest pin %.1f ps at FF)" $tap $number $latest]
