@@ -5,13 +5,17 @@
 # swap step's database and the extraction that that step made of it. Step 3 routes every net again, which
 # moved long nets' loads and clock arrivals: S28, on step 4's result, failed
 # slew on one 125-load net (370.6 ps at FF), hold at SS on one input by
-# 2.8 ps, and clock-pin slew at TT on 24 pins (66.2 ps against 60 ps). Here
-# only the nets that the pass touches are routed again.
+# 2.8 ps, and clock-pin slew at TT on 24 pins (66.2 ps against 60 ps). After
+# its clock-net splits, the pass splits the loads of wide nets near the slew
+# limit and pads early port registers' leaves and early tile clock pins
+# (top_eco_mend_procs.tcl). Only the nets that the pass touches are routed
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_eco_procs.tcl]
 source [file join [file dirname [info script]] top_tree_procs.tcl]
 source [file join [file dirname [info script]] top_link_procs.tcl]
+source [file join [file dirname [info script]] top_eco_mend_procs.tcl]
 set original [eco_start top_eco_hold]
 eco_link_notes
 
@@ -111,10 +115,21 @@ proc split_net {net number} {
 }
 
 set split [dict create]
-set worst_pin 0.0
-foreach pin [clock_sinks] {
-  set slew [get_property $pin slew_max]
-  set worst_pin [expr {max($worst_pin, $slew)}]
+# Every sink pin's slew, and the worst
+proc sink_slews {} {
+  set slews {}
+  foreach pin [clock_sinks] {
+    lappend slews $pin [get_property $pin slew_max]
+  }
+  return $slews
+}
+proc worst_slew {slews} {
+  return [tcl::mathfunc::max 0.0 {*}[dict values $slews]]
+}
+
+set slews [sink_slews]
+set worst_pin [worst_slew $slews]
+foreach {pin slew} $slews {
   if {$slew <= $pin_target} {
     continue
   }
@@ -125,9 +140,7 @@ foreach pin [clock_sinks] {
     continue
   }
   dict set split [$net getName] $net
-  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  set input_pin [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction==input"]
-  set input_slew [get_property $input_pin slew_max]
+  set input_slew [get_property [get_pins "[$driver getName]/A"] slew_max]
   if {$input_slew > $input_target} {
     set input_net [[$driver findITerm A] getNet]
     if {[clock_buffer $input_net] ne "NULL"} {
@@ -147,12 +160,16 @@ dict for {name net} $split {
     eco_note "clock split $line"
   }
 }
-set worst_pin 0.0
-foreach pin [clock_sinks] {
-  set worst_pin [expr {max($worst_pin, [get_property $pin slew_max])}]
-}
-eco_note [format "clock pins after the splits: worst %.1f ps at SS (new nets unextracted)" $worst_pin]
+eco_note [format "clock pins after the splits: worst %.1f ps at SS (new nets unextracted)" [worst_slew [sink_slews]]]
 eco_figures split
+
+# ============================================================================
+# Load splits and clock pads (top_eco_mend_procs.tcl)
+# ============================================================================
+mend_load_splits
+mend_port_pads $original
+mend_tile_pads $original
+eco_figures balanced
 
 # ============================================================================
 # Slew and hold
