@@ -19,16 +19,16 @@ hsr_top,bench_cycles,2468
 hsr_top,bench_depth_tests_per_clock,64
 hsr_top,bench_peak_end_ns,1652.61
 hsr_top,bench_peak_start_ns,324.864
-hsr_top,cell_area_um2,4762.11
+hsr_top,cell_area_um2,4763.4
 hsr_top,core_area_um2,150007
 hsr_top,die_area_um2,153832
 hsr_top,excepted_endpoints,306
 hsr_top,exceptions,16
-hsr_top,hold_slack_ns,0.006728
+hsr_top,hold_slack_ns,0.008955
 hsr_top,max_delays_ns,0.943
 hsr_top,period_ns,0.943
-hsr_top,power_mw,129.612
-hsr_top,setup_slack_ns,0.00324
+hsr_top,power_mw,129.615
+hsr_top,setup_slack_ns,0.003257
 hsr_top,synth_cells,23235
 hsr_top,timed_endpoints,60228
-hsr_top,wire_length_um,889119
+hsr_top,wire_length_um,889192
