@@ -209,15 +209,15 @@ Basis                                               Per rail  Per bump          
 ==================================================  ========  ====================  ========
 grid sizing, 437.5 mW (1.25 x the 350 mW estimate)  625 mA    19 mA (VDD mean)      P2
 measured peak x 1.25, 176.9 mW                      253 mA    7.7 mA (VDD mean)     from S19
-measured peak x 1.25, 162.0 mW (release 1.1)        231.4 mA  7.01 mA (VDD mean)    S29, X45
-most loaded VDD bump, 1.25 x peak (release 1.1)     -         9.92 mA, bump (2, 4)  S29, X45
-most loaded VSS bump, 1.25 x peak (release 1.1)     -         9.95 mA, bump (1, 4)  S29, X45
+measured peak x 1.25, 162.0 mW (release 1.1)        231.5 mA  7.01 mA (VDD mean)    S30, X46
+most loaded VDD bump, 1.25 x peak (release 1.1)     -         9.92 mA, bump (2, 4)  S30, X46
+most loaded VSS bump, 1.25 x peak (release 1.1)     -         9.95 mA, bump (1, 4)  S30, X46
 ==================================================  ========  ====================  ========
 
 ``make bump-currents`` reads the top's sign-off drop analysis at peak: each bump gives the current of the wires that
-leave the source pins on its feed points, scaled by 1.25. In X45, on S29's tables, the bumps of each rail gave 231.4 mA
-in all, which is the run's 129.612 mW at 0.7 V times 1.25, so no current is lost or counted twice. The 32 VSS bumps
-carry 7.23 mA on the mean.
+leave the source pins on its feed points, scaled by 1.25. In X46, on S30's tables, the bumps of each rail gave 231.5 mA
+in all, which is the run's 129.615 mW at 0.7 V times 1.25, so no current is lost or counted twice (X45 on S29's: 231.4
+mA and the same largest bumps). The 32 VSS bumps carry 7.23 mA on the mean.
 
 5.3 Static drop
 ---------------
@@ -229,13 +229,14 @@ rail's measured drop are listed below.
 ================================================  ===============  ==========================  ============
 Level                                             Share            Measured, 1.25 x peak       Run
 ================================================  ===============  ==========================  ============
-tile, pins to cells                               1.0%             0.79% (tile T12)            S9, X10
-top, bumps to tile pins and spine cells           1.875%           0.78% (top P17)             S19, X33
+tile, pins to cells                               1.0%             0.60% (tile T17)            S27, X41
+top, bumps to tile pins and spine cells           1.875%           0.77% (top P22)             S30, X46
 tile M6 between the top's M7 landings             0.125%           not analysed                -
-both levels combined                              3.0%             1.20%                       X33
+both levels combined                              3.0%             0.93%                       X46
 ================================================  ===============  ==========================  ============
 
-The combined figure stacks the tile's drop of S9 on the top's worst drop at each tile's supply pins. The tile on its 58%
+The figures are release 1.1's; release 1.0's were 0.79% (tile T12, S9 and X10), 0.78% (top P17, S19 and X33) and
+1.20% combined (X33). The combined figure stacks the tile's drop on the top's worst drop at each tile's supply pins. The tile on its 58%
 core first read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, because its last M5 strap pair ended 5 um short of the
 port edge; the M5 straps now span the core, and the signed-off tile T12 reads 0.61% and 0.64% at peak (S9). ``make
 ir-maps-top`` draws the maps of both rails for the top and for both levels combined (runs X29 on P16 and X33 on P17,

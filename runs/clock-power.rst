@@ -258,8 +258,8 @@ and ``bump-currents``):
 
 ``make`` stopped at flat timing's failure, so ``wells-top`` and ``assert-test`` did not run on P21d, and neither did
 ``make handoff``. The top's own cells draw 14.559 mW at peak in S29 (internal 7.712, switching 6.829, leakage 0.018
-mW; the clock network 5.733 mW), against about 16.3 mW in release 1.0 (S19: 141.55 mW less the SRAMs' 60 mW and eight
-tiles at 8.16 mW), 10.6% less; the block at peak draws 129.612 mW against 141.55 mW. The drop maps are in
+mW; the clock network 5.733 mW), against 16.27 mW in release 1.0 (S19: 141.55 mW less the SRAMs' 60 mW and eight
+tiles at 8.16 mW), 10.5% less; the block at peak draws 129.612 mW against 141.55 mW. The drop maps are in
 ``img/hsr_top_ir_vdd_p21d.png``, ``img/hsr_top_ir_vss_p21d.png``, ``img/combined_ir_vdd_p21d.png`` and
 ``img/combined_ir_vss_p21d.png``, and the routed top in ``img/hsr_top_p21d.png``.
 
@@ -274,3 +274,139 @@ Its tile part (T18) gave the final netlist, DEF and database of T17 byte for byt
 so the lock item did not apply. R2 was stopped in its top's global route once S28 showed that the top's ECO stage needed
 another step.
 
+
+7. The top's last mends and its sign-off
+========================================
+
+S29 and X43 left three misses on P21d, each traced to its cause in X45, sessions (not kept) on step 8's database and
+extraction:
+
+- ``net25432`` has 107 AO21 loads in an 8 x 29 um box behind a chain of three BUFx16f wire buffers. Its driver's output
+  slew is 21.8 ps at SS and its far loads' 308.1 ps in the flow (336.2 ps at FF in sign-off): the wire's resistance to
+  the far loads, not the driver, sets the slew, and the slew repair of each ECO step put back one more wire buffer.
+- The bank-0 resolve leaf ``clkbuf_4_0_0_g_bank[0].u_bank.resolve_return_clk`` drives eight registers at 734.1 ps at
+  SS against the top's mean of 787.0 ps; of them only ``resolve_tags[5]`` is on a port path. The fifth step had split
+  the bank's clock-gate input behind a driver clone (``clk_eco_clone_4``), which shortened the whole gated tree.
+- The tile clock pins read 317.4, 326.1, 304.9 and 313.5 ps at FF on the taps of tiles 0 and 1, 2 and 3, 4 and 5, and
+  6 and 7, against the trunk's target of R minus the tile's insertion delay, 433.9 - 114.2 = 319.7 ps. Tiles 4 and 5
+  were 15 ps early, so their banks' macros led their registers by too little. The paths that a pad at their tap would
+  lengthen had room: setup at SS out of tiles 4 and 5 +129.5 and +137.6 ps, hold at FF into them +49.4 and +41.6 ps.
+
+P22 ran a ninth to twelfth ECO step on P21d's result. The ninth (``top_eco_balance.tcl``, 21417d7) splits the loads of
+every signal net of more than 32 loads with a load over 280 ps into groups of at most 24 behind BUFx4 buffers, pads
+every leaf whose port register lies more than 40 ps from the mean, and pads every tile tap to the trunk's target; then
+it repairs slew and hold and routes what it touched. It took four starts to run: two stopped on a script fault before
+any edit, and two were stopped by hand when the port registers came out as 4,855 (every register that the reset and
+scan ports reach) and as 811 (the tree stage's count, one worst path an output). Counted as the registers that the link
+and scan inputs reach and that reach the link and scan outputs, they are 828, sign-off's own count. One start also ran
+the first step again, since the edited script changed the stage stamp: its database was the same as before byte for
+byte. The step ran as follows:
+
+::
+
+    load splits   net25432: 107 loads, 308.1 ps, into 5 groups of at most 22
+    port pads     828 port registers; the bank-0 leaf (-52.9 ps at SS, -35.6 ps at FF): 1 pad
+    tile pads     tap of tiles 4 and 5 (304.9 ps at FF, target 319.7 ps): 1 pad; the others within half a pad
+    repair        hold at FF -0.5 ps after the pads, +8.1 ps after repair; 14 new cells, 592 nets cleared
+    route         0 violations
+    step 10       on the new extraction: setup +1.8 ps at SS, hold +8.6 / +7.8 ps (SS / FF); no swap
+    step 11       clock pins within 54.7 ps at SS, nothing split; one hold cell; route of 10 nets, 0 violations
+    step 12       setup +1.9 ps at SS, hold +9.0 / +8.7 ps; no swap; 336 SLVT of 54,676 cells
+
+The tenth to twelfth steps ran on f7fe705, which numbers a second run's driver clones on from the first run's.
+
+S30, ``signoff run --record`` on P22, failed only where the pending list still held the three rows of S29 and X43:
+
+::
+
+    SIGNOFF FAIL hsr_top (not signed off): 26 passed; failed: clocks, electrical; open: lvs; not applicable: frozen,
+    antenna, rebuilt, faults, record
+    FAIL  electrical  nothing fails under the pending row hsr_top:electrical:slew/*/FF: remove the row
+    FAIL  clocks      nothing fails under the pending row hsr_top:clocks:port_skew/*/SS/gclk: remove the row
+    OPEN  lvs         the wells item alone (pending row, tool:), 1,904 n-wells
+
+Its figures: Liberty's slew 286.5 ps at SS, 254.2 ps at TT and 251.2 ps at FF, all under 320 ps (336.2 ps at FF in
+S29); port skew 33.9 ps at SS, 26.6 ps at TT and 38.0 ps at FF against 47.15 ps (52.9 ps at SS in S29; the worst at FF
+is still ``u_decoder.g_entry[0].packet[220]``, 9.1 ps inside the limit); clock-pin slew 53.0 ps at TT; setup +3.3 ps
+at SS, hold +9.0 ps at SS and +9.8 ps at FF; 129.615 mW at peak, of which the clock network 5.735 mW and the blocks
+115.209 mW. The rows went with e5c772c, and so did the macro-lead row, since flat timing passes (below).
+
+X46, the top's own checks on P22 beside S30 (``make signoff-top-checks``, ``ir-maps-top``, ``power-classes-top``,
+``bump-currents``):
+
+::
+
+    scan-top        SCAN PASS, all 72 chains at their stitched lengths; the cut-chain case fails
+    scan-capture    41,837 scan cells, 0 mismatches in both patterns; the inverted-cell case fails with one mismatch
+    mbist-sim       MBIST PASS in pass, fault and reset_after_done; the tied write-enable case fails
+    flat-timing     FLAT TIMING PASS: setup +17.7 ps at SS, hold +9.0 ps at SS and +6.4 ps at FF, macro hold +33.3 ps,
+                    lead 50.5 to 70.5 ps at the pins and 54.6 to 74.3 ps on the strobes at FF, in every mode
+    wells-top       5,292 n-wells, 0 without a tap
+    assert-test     the unmodified RTL passes and the write-back fault trips the assertion
+    ir-maps-top     the top 0.679% (VDD) and 0.767% (VSS) of its 1.875% share, combined 0.903% and 0.933% of 3%
+    power-classes   129.615 mW in 33 classes: blocks 115.209 mW (macro_power_mw), the top's own cells 14.405 mW,
+                    clock tree 5.715 mW over 26 stages, flops 4.047 mW, repair buffers 2.412 mW, logic 2.107 mW
+    bump-currents   231.5 mA a rail at 1.25 x peak; largest bump 9.92 mA (VDD) and 9.95 mA (VSS)
+
+Flat timing's tile clock pins at FF are now 322.3 to 333.5 ps, tiles 4 and 5 at 329.4 and 329.0 ps (313.0 and 312.6 ps
+in X43), and their banks lead by 58.5 to 70.3 ps. The smallest lead, 50.5 ps, is on tile 2, whose tap was 6.4 ps late
+and took no pad; it is 0.5 ps inside the floor.
+
+The top's own logic by the job's measure (the block at peak less the SRAMs' 60 mW and eight tiles at 6.882 mW) draws
+14.559 mW in S30, 10.5% below release 1.0's 16.27 mW (S19: 141.55 mW less 60 mW and eight tiles at 8.16 mW).
+The class table gives 14.405 mW, since the run counts the 0.156 mW that the top's nets switch at the blocks' pins into
+macro_power_mw.
+
+S31, ``signoff run --record`` on P22 again with e5c772c's pending list, in which the wells row alone is left, ended
+
+::
+
+    SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+with S30's figures (the record item writes them to ``signoff.csv`` and compares nothing). As in release 1.0, only the
+command's wells item stays open, a ``tool:`` row; the project's layer check finds no untied n-well (X46).
+
+X48, ``make handoff`` on P22 and T17 with S30's and S27's parasitics: each of the 18 read-back sessions lies within
+2.13 ps of the sign-off runs, the top's hold equal to S30's at SS, TT and FF and its setup at SS 1.32 ps below it; the
+GDS check passes, and ``make handoff-check-test`` failed the damaged views with every planted fault.
+
+The committed stage (4376051) has eight steps again: the load splits and the pads run inside the hold pass of the fifth
+and seventh steps, after its clock-net splits (``top_eco_mend_procs.tcl``), so that a rebuild routes at most four times
+in the stage where P22's twelve steps route six times. A leaf or tap whose clock path passes a cell that the same pass
+added (a driver clone) waits for the next pass, since its arrival is then an estimate on unextracted nets: on P21c's
+step-4 database the bank-0 leaf read 81.0 ps early at SS right after the fifth step's clones, where the extraction gave
+52.9 ps in S29. The merged pass ran up to its detailed route on P21c's step-4 database (41 clock nets split, the
+107-load net split, the bank-0 leaf left to the next pass, one pad at the tap of tiles 4 and 5) and, in the version
+before that deferral, on P21d's step-8 database, where it made the ninth step's edits (14 new cells, 592 nets cleared).
+It has not run through a route or from the router's result.
+
+Each detailed route of the top takes 38 to 47 min at 8 threads, however few nets it carries (P22's eleventh step
+routed 10 nets in 38 min, and each of the router's first passes walks the whole die), and peaks at 33 GB. From the stage times
+of T17, P21 and P22, a clean ``make signoff`` at the committed thread counts would take about 6.7 h: the tile 41 min,
+the top to its routed result 87 min, the eight ECO steps about 200 min (four routes, one of them the whole reroute), the
+finish and views 17 min, and the top's sign-off with its checks 57 min.
+
+C17, ``.ci/run`` on a clean clone of e5c772c with an empty HOME, beside S31, passed in 19 min.
+
+The table compares the top of 1.0 with that of 1.1 (each with its own release's tile).
+
+=======================================  ==========================  ==========================
+Figure                                   1.0 (P17, S19, X32, X33)    1.1 (P22, S30, X46)
+=======================================  ==========================  ==========================
+Block at peak                            141.554 mW                  129.615 mW (-8.4%)
+Top's own logic (less 60 mW, 8 tiles)    16.27 mW                    14.559 mW (-10.5%)
+Top's clock network (clock_power_mw)     7.67 mW                     5.735 mW
+Setup at SS                              +0.6 ps                     +3.3 ps
+Hold at SS, FF                           +7.6 ps, +7.8 ps            +9.0 ps, +9.8 ps
+Clock-pin slew at TT                     59.7 ps                     53.0 ps
+Mean register clock arrival at SS        not recorded                787.0 ps
+Port skew, worst corner                  within 47.15 ps             38.0 ps (FF)
+Hold cells (class table)                 not split                   6,868
+SLVT share of cells                      1.1% of 53,670              0.6% of 54,676
+Cell area (sign-off figure)              4,795.95 um2                4,763.4 um2
+IR at 1.25 x peak, worse rail            0.78% top, 1.20% combined   0.77% top, 0.93% combined
+Flat timing, macro lead at FF            54.8 to 70.3 ps             50.5 to 70.5 ps
+=======================================  ==========================  ==========================
+
+1.0's top clock-network figure is the command's clock_power_mw in S19's figures; 1.0's top split by class was not
+measured, since 1.0's top was not rebuilt on this build machine.

@@ -1507,6 +1507,86 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - clock-power
+   * - X45
+     - top
+     - sessions on P21d's step-8 database that traced S29's and X43's misses to their causes (not kept); power-classes-top and bump-currents of 282934c on S29's tables: 129.612 mW in classes, 231.4 mA a rail at 1.25 x peak
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
+   * - P22
+     - top
+     - ECO steps 9 to 12 on P21d's result (21417d7, then f7fe705): one 107-load net split into 5 groups, one pad on a bank-0 leaf and one at the tap of tiles 4 and 5, 15 new cells; both routes 0 violations; finish
+     - +1.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - -
+     - clock-power
+   * - S30
+     - top
+     - signoff run --record on P22: fails only where the pending list still named S29's slew and port-skew items; slew 251.2 ps at FF, port skew 33.9 ps at SS, 129.615 mW; lvs open on the wells item alone
+     - +3.3
+     - -
+     - +9.0
+     - -
+     - -
+     - -
+     - clock-power
+   * - X46
+     - top
+     - checks on P22: scan shift and capture (0 mismatches), BIST, flat timing pass (lead 50.5 to 70.5 ps), wells-top 0 of 5,292 untied, assert-test; IR maps 0.68%/0.77%, combined 0.90%/0.93%; classes 129.615 mW; bumps 231.5 mA a rail
+     - +17.7
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+     - clock-power
+   * - X48
+     - both
+     - make handoff on P22 and T17 with S30's and S27's parasitics: 18 read-back sessions within 2.13 ps of the sign-off runs (the top's hold equal to S30's at SS, TT and FF), GDS check passes; handoff-check-test fails the damaged views with every planted fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
+   * - S31
+     - top
+     - signoff run --record on P22 with the three rows gone from the pending list: SIGNOFF OPEN, 28 passed, lvs open on the wells item alone (tool: row); figures as S30's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
+   * - C17
+     - both
+     - .ci/run on a clean clone of e5c772c with an empty HOME, beside the top's sign-off S31: pass in 19 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
+   * - X47
+     - top
+     - X47_STAGE
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1565,7 +1645,8 @@ The records below each describe one run or a group of runs.
   repeat on a replaced build machine (T14, S24, X40, and P19, not finished).
 * ``testbench-sharing.rst``: X39, the testbenches' shared code and the tile's scan bench streams.
 * ``clock-power.rst``: release 1.1's clock-tree power: T15 and S25 (the 1.0 baseline), the tree candidates T15a to
-  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28, X42, P21d, S29, X43 and X44, the stopped release run R2, and C15 and C16.
+  T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28, X42, P21d, S29, X43 and
+  X44, the stopped release run R2, C15 and C16, and in section 7 X45, P22, S30, X46, X48, S31, X47 and C17.
 
 3. Commits
 ==========
@@ -1627,7 +1708,12 @@ P21c ran P21's third and fourth ECO steps and the finish on ffa5cd5 (the third s
 step-2 database, the stage stamp then written for the changed scripts, so that steps 1 and 2 were not run again), S28
 ran on it, and X42 with a session script that is not kept. R2 ran in a clean clone of ffa5cd5. P21d ran the fifth and sixth ECO steps on 5b40560 (by hand, then by ``make`` with the stamp
 written for 8cad1a5), and the seventh and eighth steps and the finish on a467322; S29 and X43 ran on P21d with a467322's files, X44 on bde9a5b. d2c788d then gave the ECO's repeated make lines one macro each and
-tidied eco_route, with ``make -n`` printing the same commands; no ECO step ran on it.
+tidied eco_route, with ``make -n`` printing the same commands; no ECO step ran on it. X45's sessions ran on d2c788d's
+scripts, its power-classes and bump-currents on 282934c. P22 ran ECO steps 9 and 10 on 21417d7 and steps 11, 12 and
+the finish on f7fe705, with the stage stamp written for the changed scripts so that steps 1 to 8 kept P21d's results;
+one start before that ran step 1 again from the router's result, and its database equalled P21d's byte for byte. S30,
+X46 and X48 ran on P22 with 4376051's files, and S31 with e5c772c's; 4376051 merged the eight-step ECO stage, whose hold
+pass ran only ahead of its detailed route (on P21c's step-4 and P21d's step-8 databases).
 
 4. RTL freeze
 =============

@@ -8,7 +8,7 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P21d (release 1.1): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p21d.png)
+![Routed top P22 (release 1.1): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p22.png)
 
 **The design is not signed off as a whole.** Release 1.1 cuts the clock trees' power (runs/clock-power.rst). Its tile,
 with a tree of BUFx8 leaves under a BUFx16f and BUFx12f trunk in place of BUFx24 throughout, draws 6.88 mW at peak
@@ -17,13 +17,18 @@ against 8.16 mW in release 1.0 (S27 against S25), and signs off:
     SIGNOFF PASS hsr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The top is rebuilt with release 1.1's tile, the trunk's tile target taken from the tile view, and its register tree
-built as the tile's (P21 to P21d). Its ECO stage now has eight steps (specification section 14), and its sign-off run
-S29 passes slack at every corner and mode, clock-pin slew and power, and fails three items (runs/clock-power.rst,
-section 6): Liberty's slew at FF on one 107-load net (336.2 ps against 320 ps, 26 pins), the port skew at SS of one
-bank-0 resolve-entry register (52.9 ps against 47.15 ps), and, in flat timing, the macro lead at FF of the banks beside
-tiles 4 and 5 (42.2 ps against the 50 ps floor). The top of 1.1 is therefore not signed off, and the table below gives
-1.0's top figures where 1.1's are not yet met. The release run of 1.1 was started (R2, from ffa5cd5) and stopped when
-the top's ECO stage had to change; it has not been made.
+built as the tile's (P21 to P22). S29 on P21d failed three items; P22 mended them with a further ECO pass (load splits
+on one wide net, a pad on one bank-0 leaf and one at the clock tap of tiles 4 and 5; runs/clock-power.rst, section 7),
+and S30 on P22 failed only because the pending list still named them. With those rows gone, S31 reads
+
+    SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+and flat timing passes in every mode at SS and FF, the macro lead included (X46). The top of 1.1 is not signed off by
+the command, since the wells item stays open (a `tool:` row, as in 1.0). The committed ECO stage has eight steps, with
+P22's mends inside its fifth and seventh steps (specification section 14); P22 itself ran them as a ninth step of a
+twelve-step stage on P21d's result, and the eight-step stage has not yet run from start to end. The release run of 1.1
+(`make signoff SIGNOFF_ARGS=--release` from a clean checkout) has not been made: R2 was stopped when the top's ECO
+stage had to change, and the stage's length now sets the run's (about 6.7 h at the committed 8 threads, section 7).
 
 Release 1.0 (run R1, tag v1.0 on commit b56c9d0) ran `make signoff` once from a clean checkout with an empty build
 folder, with `signoff run --release` at both levels. Its verdicts are
@@ -42,31 +47,31 @@ figures below come from the runs named beside them (runs/index.rst, section 3, g
 
 The table gives each target of the specification against the figure measured, with the run that measured it (runs are
 described in [runs/index.rst](runs/index.rst)). Tile figures are release 1.1's (T17, S27); top and flat figures are
-release 1.1's (P21d, S29, X43) where the row says so, and otherwise release 1.0's (S19, X32, X33), measured with 1.0's
-tile.
+release 1.1's (P22, S30, S31, X46) where the row says so, and otherwise release 1.0's (S19, X32, X33), measured with
+1.0's tile.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 +3.2 ps, 1.0 +0.6 ps; flat 1.1 +14.1 ps | S27, S29, S19, X43 |
-| Hold at SS, TT and FF | tile +3.2 ps; top 1.1 passes at every corner (S29), flat 1.1 +6.7 ps (SS), +6.4 ps (FF) (X43); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat +7.6 ps (SS), +4.9 ps (FF) | S27, S19, X32 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 +3.3 ps, 1.0 +0.6 ps; flat 1.1 +17.7 ps | S27, S30, S19, X46 |
+| Hold at SS, TT and FF | tile +3.2 ps; top 1.1 +9.0 ps (SS), +18.0 ps (TT), +9.8 ps (FF) (S30), flat 1.1 +9.0 ps (SS), +6.4 ps (FF) (X46); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat 1.0 +7.6 ps (SS), +4.9 ps (FF) | S27, S30, X46, S19, X32 |
 | Modes func, shift, mbist | pass at both levels | S27, S19 |
 | Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S27, S19 |
-| Link registers within 5% of the period (47.15 ps) of the mean clock arrival (1.1: one port register 52.9 ps early, S29) | -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | P17, S19 |
-| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 1.1: clock-pin slew passes, Liberty's slew fails at FF on one net (336.2 ps, 26 pins); 1.0: 59.7 ps, pass | S27, S29, S19 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | 1.1: the 828 port registers within 33.9 ps (SS), 26.6 ps (TT) and 38.0 ps (FF) (S29: 52.9 ps at SS on one bank-0 register); 1.0: -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | S30, P17, S19 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 1.1 53.0 ps, Liberty's slew at most 286.5 ps (SS) and 251.2 ps (FF) against 320 ps (S29: 336.2 ps at FF on one net); 1.0: 59.7 ps, pass | S27, S30, S19 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.26 x 128.52 um at 57.4% (cells and taps over the core), die 8,679.8 um2 | S27, `make check-floorplan-routed` (X41) |
 | Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S19 |
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
 | Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S27, S19 |
-| SLVT at most 25% of cells | tile 15.2%; top 1.1% (591 of 53,670 cells) | T17, P17 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.68%/0.77% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS), release 1.1 | S27, S29, X43 |
+| SLVT at most 25% of cells | tile 15.2%; top 1.1 0.6% (336 of 54,676 cells), 1.0 1.1% (591 of 53,670) | T17, P22, P17 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.68%/0.77% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS), release 1.1 | S27, S30, X46 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
 | 64 depth tests per clock (goal at least 63) | 64.0 | S27, S19 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length; capture of 41,837 cells with 0 mismatches (release 1.1's netlists) | X43 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified (release 1.1's netlists) | X43 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 1.1: 42.2 to 70.5 ps at the pins, 46.3 to 73.7 ps on the strobes (fails on tiles 4 and 5); 1.0: 54.8 to 70.3 ps | X43, X32 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length; capture of 41,837 cells with 0 mismatches (release 1.1's netlists) | X46 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified (release 1.1's netlists) | X46 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 1.1: 50.5 to 70.5 ps at the pins, 54.6 to 74.3 ps on the strobes (X43 on P21d: 42.2 ps beside tiles 4 and 5); 1.0: 54.8 to 70.3 ps | X46, X32 |
 | Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.88 mW, against 8.16 mW in 1.0 | S27, S25 |
-| Top's own logic at peak at least 10% below 1.0's (about 16.3 mW) | 14.56 mW (10.6% less; clock network 5.73 mW against 7.67 mW); block 129.6 mW against 141.6 mW | S29, S19 |
-| Sign-off | release 1.1: tile SIGNOFF PASS (S27, and R2's tile at the release bars), top SIGNOFF FAIL on slew at FF, one port register's skew and the wells item (S29); release 1.0: tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S27, R2, S29, S9, S10, S19, S21, S22 |
+| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | 14.56 mW (10.5% less; clock network 5.73 mW against 7.67 mW); block 129.6 mW against 141.6 mW | S30, S19 |
+| Sign-off | release 1.1: tile SIGNOFF PASS (S27, and R2's tile at the release bars), top SIGNOFF OPEN with only the wells item of lvs open (a `tool:` row) (S31; S29 had failed slew at FF and one port register's skew); release 1.0: tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S27, R2, S31, S29, S9, S10, S19, S21, S22 |
 
 ## Status
 
@@ -86,6 +91,16 @@ Closed in release 1.1 (runs/clock-power.rst):
   net again from its kept guide, and later steps reroute the other nets of every cell on a touched net (P21c, P21d).
 - The top's clock-pin slew at TT with the BUFx8 register tree: 24 pins over 60 ps after routing (S28) pass once the
   ECO splits each leaf net with a pin over 55 ps at SS by a clone of its driver (S29).
+- The top's three misses of S29 and X43, each traced to its cause (runs/clock-power.rst, section 7): Liberty's slew at
+  FF on the 107 loads of one net behind a chain of wire buffers (336.2 ps, now 251.2 ps once its loads are split into
+  five groups), the port skew at SS of one bank-0 register behind the clock gate's driver clone (52.9 ps early, now
+  33.9 ps within the mean after a pad on its leaf), and the macro lead at FF beside tiles 4 and 5, whose clock tap lay
+  15 ps before the trunk's target (42.2 ps, now 58.5 ps after a pad at the tap; 50.5 ps at least over all banks). P22
+  ran the mends; S30, S31 and X46 judged them.
+- `make power-classes-top` takes the blocks' power from the run's `macro_power_mw` (115.209 mW in S30, beside 14.405
+  mW of the top's own cells), and `make bump-currents` counts the wires that leave the run's source pins, 231.5 mA a
+  rail at 1.25 x peak with the most loaded bump at 9.92 mA (VDD) and 9.95 mA (VSS) (X46; doc/integration.rst, section
+  5.2).
 
 Closed in the earlier rounds, each at its cause (runs/top-closure.rst, sections 16 to 18, runs/release.rst and
 runs/testbench-sharing.rst):
@@ -120,26 +135,23 @@ from every start; the decoder held through the BIST's slot reset (design review 
 Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
 - The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, S22 in the release
-  run, and S23 on the release run's top): it counts 1,920 n-wells of the tile instances without a tap, because it
-  counts only taps of the top's own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308
-  n-wells untied on P17, run X33, and on P18 in the release run). It makes the top's release run fail, so the top is not signed off by the command.
+  run, S23 on the release run's top, and S28 to S31 on release 1.1's top): it counts 1,920 n-wells of the tile
+  instances without a tap (1,904 in release 1.1), because it counts only taps of the top's own tap master. The layer
+  check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and on P18 in the release run;
+  0 of 5,292 on P22, X46). It makes the top's release run fail, so the top is not signed off by the command.
 - At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
   at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
   from the first reset on because `last` is always 1 while the walker is idle (proved by `make formal`, run F4;
   runs/function-bench-mutants.rst, runs/release.rst).
-- Release 1.1's top is not signed off (S29 on P21d, runs/clock-power.rst, section 6): slew at FF on the resolve path's
-  107-load net `net25432` (336.2 ps against 320 ps; the flow's sessions read 316.2 ps on it, and its repair keeps a
-  single BUFx16f wire buffer, where a fanout split is needed), port skew at SS on `g_bank[0].u_bank.resolve_tags[5]`
-  (52.9 ps early against 47.15 ps, after the clock-gate clone of the ECO's fifth step shortened that bank's gated tree),
-  and the macro lead at FF on the banks beside tiles 4 and 5 (42.2 to 54.1 ps, whose tile pins lie 10 to 20 ps before
-  the others'; macro hold still passes by 33.1 ps). Each needs a further pass of the top's ECO stage or its tree, and each stands in `signoff/pending` with its figure. The
-  top's split by class fails its own sum check (the per-instance table holds the top's own cells, 14.559 mW, and the
-  script does not take the blocks' 115.2 mW from the report), `make bump-currents` finds 342 feed points without a
-  wire in the run's current table, so the per-rail bump current is still not measured, and flat timing's failure
-  stopped the checks before `wells-top` and `assert-test` (X43). The hand-off read-back with each corner's tile derate
-  lies within 2.13 ps of S29 and S27 (X44). The release run of 1.1 waits for a top that signs off. The top's split by class for
-  1.0 was not measured, because 1.0's top was not rebuilt on this build machine.
+- Release 1.1's top is not signed off by the command: S31 on P22 ends SIGNOFF OPEN with the wells item alone open
+  (the `tool:` row above), as release 1.0's did. The committed ECO stage of eight steps, with P22's mends in its fifth
+  and seventh steps, has not run from start to end: P22 ran them as a ninth step of the twelve-step stage on P21d's
+  result, and the merged pass ran only up to its detailed route, on P21c's and P21d's databases. The release run of
+  1.1 has not been made. From the stage times of P21 to P22 at the committed 8 threads, a clean `make signoff` takes
+  about 6.7 h, most of it in the top's five detailed routes (runs/clock-power.rst, section 7). The smallest macro lead
+  is 50.5 ps on tile 2, 0.5 ps inside the floor, and the port skew at FF 38.0 ps, 9.1 ps inside the limit (X46, S30).
+  The top's split by class for 1.0 was not measured, because 1.0's top was not rebuilt on this build machine.
 - The tile's clock-pin slew is 51.5 ps at TT, 8.5 ps under the limit (S27), against 26.4 ps with 1.0's tree.
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
   on the commit that holds its change.
