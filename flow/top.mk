@@ -8,7 +8,10 @@ TOP_CONFIG      := flow/hsr_top/config.mk
 TOP_WORK        := build/hsr_top
 TOP_RESULTS     := $(TOP_WORK)/results/asap7/hsr_top/base
 TOP_STAMPS      := $(TOP_WORK)/stamps
-TOP_THREADS     ?= 8
+# 12 threads: the top's detailed route from P21's global route took 38.9 min
+# at 12 threads against 47.1 at 8, peaked at 33.7 GB against 32.5 GB, and
+# wrote the same database byte for byte (run X47)
+TOP_THREADS     ?= 12
 TOP_SRAM_LIB    := build/views/fakeregfile_64x64_zero_power.lib
 TILE_VIEWS      ?= build/hsr_tile/views
 TILE_GDS_FILE   ?= build/hsr_tile/results/asap7/hsr_tile/base/6_final.gds

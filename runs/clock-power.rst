@@ -386,6 +386,12 @@ of T17, P21 and P22, a clean ``make signoff`` at the committed thread counts wou
 the top to its routed result 87 min, the eight ECO steps about 200 min (four routes, one of them the whole reroute), the
 finish and views 17 min, and the top's sign-off with its checks 57 min.
 
+X47 ran the top's detailed route again from P21's global-route database at 12 threads (ORFS ``do-5_2_route`` in a
+folder of its own): 38.9 min against P21's 47.1 min at 8 threads, a peak of 33.7 GB against 32.5 GB, the same count of
+violations after every pass (15,540, 1,950, 1,210, 23, 2, 2, 0) and the same database byte for byte. The top's flow
+now runs at 12 threads (``TOP_THREADS``), which takes about 8 min off each of its five detailed routes and brings the
+release run to about 6 h; the other stages at 12 threads have not been compared with their 8-thread results.
+
 C17, ``.ci/run`` on a clean clone of e5c772c with an empty HOME, beside S31, passed in 19 min.
 
 The table compares the top of 1.0 with that of 1.1 (each with its own release's tile).

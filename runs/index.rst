@@ -1579,7 +1579,7 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - clock-power
    * - X47
      - top
-     - X47_STAGE
+     - the top's detailed route (ORFS do-5_2_route) from P21's global route at 12 threads: 38.9 min against P21's 47.1 min at 8, peak 33.7 GB against 32.5 GB, the same violations in every pass and the same database byte for byte
      - -
      - -
      - -
@@ -1712,7 +1712,7 @@ tidied eco_route, with ``make -n`` printing the same commands; no ECO step ran o
 scripts, its power-classes and bump-currents on 282934c. P22 ran ECO steps 9 and 10 on 21417d7 and steps 11, 12 and
 the finish on f7fe705, with the stage stamp written for the changed scripts so that steps 1 to 8 kept P21d's results;
 one start before that ran step 1 again from the router's result, and its database equalled P21d's byte for byte. S30,
-X46 and X48 ran on P22 with 4376051's files, and S31 with e5c772c's; 4376051 merged the eight-step ECO stage, whose hold
+X46 and X48 ran on P22 with 4376051's files, and S31 with e5c772c's, X47 on e5c772c's flow files with P21's global-route database; 4376051 merged the eight-step ECO stage, whose hold
 pass ran only ahead of its detailed route (on P21c's step-4 and P21d's step-8 databases).
 
 4. RTL freeze

@@ -19,7 +19,8 @@ against 8.16 mW in release 1.0 (S27 against S25), and signs off:
 The top is rebuilt with release 1.1's tile, the trunk's tile target taken from the tile view, and its register tree
 built as the tile's (P21 to P22). S29 on P21d failed three items; P22 mended them with a further ECO pass (load splits
 on one wide net, a pad on one bank-0 leaf and one at the clock tap of tiles 4 and 5; runs/clock-power.rst, section 7),
-and S30 on P22 failed only because the pending list still named them. With those rows gone, S31 reads
+and S30 on P22 failed only because the pending list still named the two that the command judges. With those rows
+gone, S31 reads
 
     SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
 
@@ -28,7 +29,8 @@ the command, since the wells item stays open (a `tool:` row, as in 1.0). The com
 P22's mends inside its fifth and seventh steps (specification section 14); P22 itself ran them as a ninth step of a
 twelve-step stage on P21d's result, and the eight-step stage has not yet run from start to end. The release run of 1.1
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) has not been made: R2 was stopped when the top's ECO
-stage had to change, and the stage's length now sets the run's (about 6.7 h at the committed 8 threads, section 7).
+stage had to change, and the stage's length now sets the run's: about 6.7 h at 8 threads, about 6 h with the top at
+12 threads, whose detailed route gave the same database byte for byte in 38.9 min against 47.1 (X47; section 7).
 
 Release 1.0 (run R1, tag v1.0 on commit b56c9d0) ran `make signoff` once from a clean checkout with an empty build
 folder, with `signoff run --release` at both levels. Its verdicts are
@@ -148,8 +150,9 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
   (the `tool:` row above), as release 1.0's did. The committed ECO stage of eight steps, with P22's mends in its fifth
   and seventh steps, has not run from start to end: P22 ran them as a ninth step of the twelve-step stage on P21d's
   result, and the merged pass ran only up to its detailed route, on P21c's and P21d's databases. The release run of
-  1.1 has not been made. From the stage times of P21 to P22 at the committed 8 threads, a clean `make signoff` takes
-  about 6.7 h, most of it in the top's five detailed routes (runs/clock-power.rst, section 7). The smallest macro lead
+  1.1 has not been made. From the stage times of P21 to P22 at 8 threads, a clean `make signoff` takes about 6.7 h,
+  most of it in the top's five detailed routes; the top now runs at 12 threads, about 6 h in all (X47,
+  runs/clock-power.rst, section 7), and its stages other than the detailed route were not compared at 12 threads. The smallest macro lead
   is 50.5 ps on tile 2, 0.5 ps inside the floor, and the port skew at FF 38.0 ps, 9.1 ps inside the limit (X46, S30).
   The top's split by class for 1.0 was not measured, because 1.0's top was not rebuilt on this build machine.
 - The tile's clock-pin slew is 51.5 ps at TT, 8.5 ps under the limit (S27), against 26.4 ps with 1.0's tree.
