@@ -159,8 +159,8 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
   on the commit that holds its change.
 
-Setup at SS is met by 0.6 ps and the clock-pin slew at TT by 0.3 ps (S19), so every change to the top must be timed
-again.
+Setup at SS is met by 3.3 ps and the clock-pin slew at TT by 7.0 ps in release 1.1 (S30; 0.6 and 0.3 ps in 1.0,
+S19), so every change to the top must be timed again.
 
 Attempts on the top's slack and clocks, each recorded in runs/top-closure.rst: the link subtree padded from the port
 (P12), joined straight to a tree branch (P13), joined through a buffer with the threshold-swap ECO (P14), padded at its
