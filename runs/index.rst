@@ -9,7 +9,8 @@ Every run that decided something is listed below, failed ones too. Timing is at 
 5% OCV and 30 ps of setup uncertainty, hold is the worse of the slow and fast corners, and both are in ps. Area is the
 standard-cell area in um2. A dash means that the run did not produce the figure. Runs named T are tile flows, P top flows,
 S sign-off runs, F function checks, M model checks, X the project's own checks on built levels and C the CI run. The
-release run R1 is made of the runs T13, S21, P18, S22 and X37.
+release run R1 is made of the runs T13, S21, P18, S22 and X37, and release 1.1's release run R3 of T19, S32, X49, P23,
+S33 and X50.
 
 .. list-table::
    :header-rows: 1
@@ -1587,6 +1588,76 @@ release run R1 is made of the runs T13, S21, P18, S22 and X37.
      - -
      - -
      - clock-power
+   * - T19
+     - tile
+     - release run R3: RTL to GDS and views in a clean clone of 1ec8e61; every file identical to T17's
+     - +34.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 4,695
+     - release-1-1
+   * - S32
+     - tile
+     - release run R3: signoff run --release on T19, SIGNOFF PASS, 6.882 mW
+     - +34.9
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 4,695
+     - release-1-1
+   * - X49
+     - tile
+     - release run R3: the tile's own checks on T19 (scan, IR maps, routed floorplan, power classes), all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1-1
+   * - P23
+     - top
+     - release run R3: RTL to GDS with the eight-step ECO stage, its first run from the router's result to the end; 327 SLVT of 54,668 cells
+     - +17.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,762
+     - release-1-1
+   * - S33
+     - top
+     - release run R3: signoff run --release on P23, SIGNOFF FAIL on the wells item of lvs alone (the tool: row); setup +10.3 ps, 129.609 mW
+     - +10.3
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 4,762
+     - release-1-1
+   * - X50
+     - top
+     - release run R3: the top's own checks on P23 (scan, capture, BIST, flat timing with the macro lead, wells, assertion, IR maps, classes, bump currents), all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1-1
+   * - X51
+     - both
+     - make handoff in R3's clone on P23 and T19 with S33's and S32's parasitics: 18 read-back sessions within 2.13 ps of the sign-off runs, GDS check pass; make handoff-check-test fails the damaged views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1-1
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1647,6 +1718,8 @@ The records below each describe one run or a group of runs.
 * ``clock-power.rst``: release 1.1's clock-tree power: T15 and S25 (the 1.0 baseline), the tree candidates T15a to
   T15f, the new tile T16, T17, S26 and S27, its checks X41, the top's P20, P21, P21b, P21c, S28, X42, P21d, S29, X43 and
   X44, the stopped release run R2, C15 and C16, and in section 7 X45, P22, S30, X46, X48, S31, X47 and C17.
+* ``release-1-1.rst``: R3, release 1.1's release run, with T19, S32, X49, P23, S33 and X50, the hand-off views built
+  from it (X51), and release 1.1 against release 1.0 level by level.
 
 3. Commits
 ==========
@@ -1697,6 +1770,9 @@ change committed as e7e4b84, and X39 the benches of the change committed as 17cc
 after those runs. F4 ran on e9cb1db, C13 on a clean clone of 17cc219 and C14 on one of 87f5bb7. T14 and S24 ran on a
 replaced build machine on 8923486, which differs from b56c9d0 only in records and in the pending list, as did P19; X40
 ran on 5847adf over T14.
+
+Release 1.1's release run R3 (T19, S32, X49, P23, S33, X50) rests on 1ec8e61, tagged v1.1; X51, its hand-off views,
+ran in the same clone after it.
 
 Release 1.1's runs rest on these commits: T15 and S25 on 3ecc2de (release 1.0's files), T15a to T15f on T15's
 placement with the tree settings given on the command line, and the tree script's check on b3fb3b6's script; T16 on
