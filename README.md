@@ -8,29 +8,25 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P22 (release 1.1): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p22.png)
+![Routed top P23 (release 1.1, run R3): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p23.png)
 
-**The design is not signed off as a whole.** Release 1.1 cuts the clock trees' power (runs/clock-power.rst). Its tile,
-with a tree of BUFx8 leaves under a BUFx16f and BUFx12f trunk in place of BUFx24 throughout, draws 6.88 mW at peak
-against 8.16 mW in release 1.0 (S27 against S25), and signs off:
+**The design is not signed off as a whole.** Release 1.1 (run R3, tag v1.1 on commit 1ec8e61) cuts the clock trees'
+power (runs/clock-power.rst, runs/release-1-1.rst). Its tile, with a tree of BUFx8 leaves under a BUFx16f and BUFx12f
+trunk in place of BUFx24 throughout, draws 6.88 mW at peak against 8.16 mW in release 1.0, and the top's own logic
+14.55 mW against 16.27 mW (-10.6%). R3 ran `make signoff SIGNOFF_ARGS=--release` once from a clean checkout with an
+empty build folder, `signoff run --release` at both levels, in 4 h 42 min. Its verdicts are
 
-    SIGNOFF PASS hsr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hsr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL hsr_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
 
-The top is rebuilt with release 1.1's tile, the trunk's tile target taken from the tile view, and its register tree
-built as the tile's (P21 to P22). S29 on P21d failed three items; P22 mended them with a further ECO pass (load splits
-on one wide net, a pad on one bank-0 leaf and one at the clock tap of tiles 4 and 5; runs/clock-power.rst, section 7),
-and S30 on P22 failed only because the pending list still named the two that the command judges. With those rows
-gone, S31 reads
-
-    SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
-
-and flat timing passes in every mode at SS and FF, the macro lead included (X46). The top of 1.1 is not signed off by
-the command, since the wells item stays open (a `tool:` row, as in 1.0). The committed ECO stage has eight steps, with
-P22's mends inside its fifth and seventh steps (specification section 14); P22 itself ran them as a ninth step of a
-twelve-step stage on P21d's result, and the eight-step stage has not yet run from start to end. The release run of 1.1
-(`make signoff SIGNOFF_ARGS=--release` from a clean checkout) has not been made: R2 was stopped when the top's ECO
-stage had to change, and the stage's length now sets the run's: about 6.7 h at 8 threads, about 6 h with the top at
-12 threads, whose detailed route gave the same database byte for byte in 38.9 min against 47.1 (X47; section 7).
+as in release 1.0: every check of the top passes except the command's own well-tap item, which counts the tiles' taps
+wrongly (a `tool:` row in `signoff/pending`, with the project's layer check in its place: 0 of 5,292 n-wells without a
+tap, X50). Flat timing across both levels passes in every mode at SS and FF with the macro lead (X50), and the hand-off
+views read back within 2.13 ps of the sign-off runs (X51). The top is rebuilt with release 1.1's tile, the trunk's
+tile target taken from the tile view, its register tree built as the tile's, and an eight-step ECO stage (specification
+section 14) whose fifth and seventh steps split long clock nets and wide loads and pad early leaves and taps; R3's top
+(P23) is that stage's first run from the router's result to the end. Release 1.1's tile in R3 (T19) is T17 file for
+file; its top (P23) lies within 7.1 ps of slack and 0.01 mW of P22 (S30), the top that the earlier records measured.
 
 Release 1.0 (run R1, tag v1.0 on commit b56c9d0) ran `make signoff` once from a clean checkout with an empty build
 folder, with `signoff run --release` at both levels. Its verdicts are
@@ -48,36 +44,41 @@ figures below come from the runs named beside them (runs/index.rst, section 3, g
 ## Targets and measured results
 
 The table gives each target of the specification against the figure measured, with the run that measured it (runs are
-described in [runs/index.rst](runs/index.rst)). Tile figures are release 1.1's (T17, S27); top and flat figures are
-release 1.1's (P22, S30, S31, X46) where the row says so, and otherwise release 1.0's (S19, X32, X33), measured with
-1.0's tile.
+described in [runs/index.rst](runs/index.rst)). Tile figures are release 1.1's (T19 and S32 in R3, identical to T17 and S27); top and flat
+figures are release 1.1's (P23, S33, X50, X51 in R3) where the row says so, and otherwise release 1.0's (S19, X32, X33),
+measured with 1.0's tile.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 +3.3 ps, 1.0 +0.6 ps; flat 1.1 +17.7 ps | S27, S30, S19, X46 |
-| Hold at SS, TT and FF | tile +3.2 ps; top 1.1 +9.0 ps (SS), +18.0 ps (TT), +9.8 ps (FF) (S30), flat 1.1 +9.0 ps (SS), +6.4 ps (FF) (X46); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat 1.0 +7.6 ps (SS), +4.9 ps (FF) | S27, S30, X46, S19, X32 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 +10.3 ps, 1.0 +0.6 ps; flat 1.1 +7.5 ps | S32, S33, S19, X50 |
+| Hold at SS, TT and FF | tile +3.2 ps; top 1.1 +7.1 ps (SS), +15.6 ps (TT), +9.8 ps (FF) (S33), flat 1.1 +7.1 ps (SS), +6.4 ps (FF) (X50); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat 1.0 +7.6 ps (SS), +4.9 ps (FF) | S32, S33, X50, S19, X32 |
 | Modes func, shift, mbist | pass at both levels | S27, S19 |
 | Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels | S27, S19 |
-| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | 1.1: the 828 port registers within 33.9 ps (SS), 26.6 ps (TT) and 38.0 ps (FF) (S29: 52.9 ps at SS on one bank-0 register); 1.0: -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | S30, P17, S19 |
-| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 1.1 53.0 ps, Liberty's slew at most 286.5 ps (SS) and 251.2 ps (FF) against 320 ps (S29: 336.2 ps at FF on one net); 1.0: 59.7 ps, pass | S27, S30, S19 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | 1.1: the 828 port registers within 33.9 ps (SS), 25.8 ps (TT) and 37.3 ps (FF) (S29: 52.9 ps at SS on one bank-0 register); 1.0: -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | S33, P17, S19 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 1.1 52.2 ps, Liberty's slew at most 287.8 ps (SS) and 249.6 ps (FF) against 320 ps (S29: 336.2 ps at FF on one net); 1.0: 59.7 ps, pass | S32, S33, S19 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.26 x 128.52 um at 57.4% (cells and taps over the core), die 8,679.8 um2 | S27, `make check-floorplan-routed` (X41) |
 | Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S19 |
 | Both links on the south edge in bit order | pass (floorplan check) | P14 |
 | Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S27, S19 |
-| SLVT at most 25% of cells | tile 15.2%; top 1.1 0.6% (336 of 54,676 cells), 1.0 1.1% (591 of 53,670) | T17, P22, P17 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.68%/0.77% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS), release 1.1 | S27, S30, X46 |
+| SLVT at most 25% of cells | tile 15.2%; top 1.1 0.6% (327 of 54,668 cells), 1.0 1.1% (591 of 53,670) | T17, P23, P17 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.67%/0.77% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS), release 1.1 | X49, X50 |
 | Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
 | 64 depth tests per clock (goal at least 63) | 64.0 | S27, S19 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length; capture of 41,837 cells with 0 mismatches (release 1.1's netlists) | X46 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified (release 1.1's netlists) | X46 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 1.1: 50.5 to 70.5 ps at the pins, 54.6 to 74.3 ps on the strobes (X43 on P21d: 42.2 ps beside tiles 4 and 5); 1.0: 54.8 to 70.3 ps | X46, X32 |
-| Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.88 mW, against 8.16 mW in 1.0 | S27, S25 |
-| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | 14.56 mW (10.5% less; clock network 5.73 mW against 7.67 mW); block 129.6 mW against 141.6 mW | S30, S19 |
-| Sign-off | release 1.1: tile SIGNOFF PASS (S27, and R2's tile at the release bars), top SIGNOFF OPEN with only the wells item of lvs open (a `tool:` row) (S31; S29 had failed slew at FF and one port register's skew); release 1.0: tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S27, R2, S31, S29, S9, S10, S19, S21, S22 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length; capture of 41,837 cells with 0 mismatches (release 1.1's netlists) | X50 |
+| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified (release 1.1's netlists) | X50 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 1.1: 51.2 to 70.5 ps at the pins, 55.3 to 74.3 ps on the strobes (X43 on P21d: 42.2 ps beside tiles 4 and 5); 1.0: 54.8 to 70.3 ps | X50, X32 |
+| Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.88 mW, against 8.16 mW in 1.0 | S32, S25 |
+| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | 14.55 mW (10.6% less; clock network 5.74 mW against 7.67 mW); block 129.6 mW against 141.6 mW | S33, S19 |
+| Sign-off | release 1.1 (R3, `--release`): tile SIGNOFF PASS; top SIGNOFF FAIL on the wells item of lvs alone (a `tool:` row), and SIGNOFF OPEN with only that item open without `--release` (S31 on P22); release 1.0: tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S32, S33, S31, S9, S10, S19, S21, S22 |
 
 ## Status
 
-Closed in release 1.1 (runs/clock-power.rst):
+Closed in release 1.1 (runs/clock-power.rst, runs/release-1-1.rst):
+
+- The release run R3 rebuilt both levels from a clean checkout of 1ec8e61 (tag v1.1) to GDS and ran every check in
+  4 h 42 min: the tile SIGNOFF PASS at the release bars, the top failing on the wells `tool:` row alone, flat timing,
+  scan, capture, BIST, IR maps, power classes and bump currents passing; its hand-off views read back within 2.13 ps
+  (X51). Its top ran the eight-step ECO stage from the router's result to the end for the first time.
 
 - The tile's clock tree is set by `flow/scripts/tile_clock_tree.tcl` (specification section 14.1) instead of the tree
   builder's defaults, which drove every cluster of about 15 registers with a BUFx24. The tree's power at peak fell
@@ -137,29 +138,26 @@ from every start; the decoder held through the BIST's slot reset (design review 
 Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
 - The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, S22 in the release
-  run, S23 on the release run's top, and S28 to S31 on release 1.1's top): it counts 1,920 n-wells of the tile
+  run, S23 on the release run's top, S28 to S31 on release 1.1's top and S33 in its release run): it counts 1,920 n-wells of the tile
   instances without a tap (1,904 in release 1.1), because it counts only taps of the top's own tap master. The layer
   check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and on P18 in the release run;
-  0 of 5,292 on P22, X46). It makes the top's release run fail, so the top is not signed off by the command.
+  0 of 5,292 on P22, X46, and on P23 in release 1.1's release run, X50). It makes the top's release run fail (S22 in
+  R1, S33 in R3), so the top is not signed off by the command.
 - At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
   at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
   from the first reset on because `last` is always 1 while the walker is idle (proved by `make formal`, run F4;
   runs/function-bench-mutants.rst, runs/release.rst).
-- Release 1.1's top is not signed off by the command: S31 on P22 ends SIGNOFF OPEN with the wells item alone open
-  (the `tool:` row above), as release 1.0's did. The committed ECO stage of eight steps, with P22's mends in its fifth
-  and seventh steps, has not run from start to end: P22 ran them as a ninth step of the twelve-step stage on P21d's
-  result, and the merged pass ran only up to its detailed route, on P21c's and P21d's databases. The release run of
-  1.1 has not been made. From the stage times of P21 to P22 at 8 threads, a clean `make signoff` takes about 6.7 h,
-  most of it in the top's five detailed routes; the top now runs at 12 threads, about 6 h in all (X47,
-  runs/clock-power.rst, section 7), and its stages other than the detailed route were not compared at 12 threads. The smallest macro lead
-  is 50.5 ps on tile 2, 0.5 ps inside the floor, and the port skew at FF 38.0 ps, 9.1 ps inside the limit (X46, S30).
-  The top's split by class for 1.0 was not measured, because 1.0's top was not rebuilt on this build machine.
+- Release 1.1's top is not signed off by the command: its release run S33 (R3) fails on the wells item alone (the
+  `tool:` row above), as release 1.0's did. The smallest macro lead is 51.2 ps on tile 2, 1.2 ps inside the floor,
+  and the port skew at FF 37.3 ps, 9.9 ps inside the limit (X50, S33). The comparison of 1.1 with 1.0 lacks the top's
+  own cells by class, its hold cells and its mean register arrival for 1.0, because 1.0's top was not rebuilt on this
+  build machine (runs/release-1-1.rst, section 5).
 - The tile's clock-pin slew is 51.5 ps at TT, 8.5 ps under the limit (S27), against 26.4 ps with 1.0's tree.
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
   on the commit that holds its change.
 
-Setup at SS is met by 3.3 ps and the clock-pin slew at TT by 7.0 ps in release 1.1 (S30; 0.6 and 0.3 ps in 1.0,
+Setup at SS is met by 10.3 ps and the clock-pin slew at TT by 7.8 ps in release 1.1 (S33; 0.6 and 0.3 ps in 1.0,
 S19), so every change to the top must be timed again.
 
 Attempts on the top's slack and clocks, each recorded in runs/top-closure.rst: the link subtree padded from the port
