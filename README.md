@@ -44,9 +44,9 @@ figures below come from the runs named beside them (runs/index.rst, section 3, g
 ## Targets and measured results
 
 The table gives each target of the specification against the figure measured, with the run that measured it (runs are
-described in [runs/index.rst](runs/index.rst)). Tile figures are release 1.1's (T19 and S32 in R3, identical to T17 and S27); top and flat
-figures are release 1.1's (P23, S33, X50, X51 in R3) where the row says so, and otherwise release 1.0's (S19, X32, X33),
-measured with 1.0's tile.
+described in [runs/index.rst](runs/index.rst)). Tile figures are release 1.1's (T19 and S32 in R3, identical to T17
+and S27); top and flat figures are release 1.1's (P23, S33, X50, X51 in R3) where the row says so, and otherwise
+release 1.0's (S19, X32, X33), measured with 1.0's tile.
 
 | Target | Measured | Run |
 |---|---|---|
@@ -138,11 +138,11 @@ from every start; the decoder held through the BIST's slot reset (design review 
 Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
 - The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, S22 in the release
-  run, S23 on the release run's top, S28 to S31 on release 1.1's top and S33 in its release run): it counts 1,920 n-wells of the tile
-  instances without a tap (1,904 in release 1.1), because it counts only taps of the top's own tap master. The layer
-  check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and on P18 in the release run;
-  0 of 5,292 on P22, X46, and on P23 in release 1.1's release run, X50). It makes the top's release run fail (S22 in
-  R1, S33 in R3), so the top is not signed off by the command.
+  run, S23 on the release run's top, S28 to S31 on release 1.1's top and S33 in its release run): it counts 1,920
+  n-wells of the tile instances without a tap (1,904 in release 1.1), because it counts only taps of the top's own tap
+  master. The layer check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and on P18
+  in the release run; 0 of 5,292 on P22, X46, and on P23 in release 1.1's release run, X50). It makes the top's
+  release run fail (S22 in R1, S33 in R3), so the top is not signed off by the command.
 - At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
   at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
