@@ -47,7 +47,10 @@ for the wells item: 0 of 5,292 n-wells without a tap on P23's GDS (X50).
 ===========================
 
 T19 is identical to T17: the final database, netlist, DEF and SDC and every file of the timing views (the three
-Liberty views, the abstract, the early-derate and clock fragments) are the same files, byte for byte. S32 gives S27's
+Liberty views, the abstract, the early-derate and clock fragments written before the top) are the same files, byte
+for byte. The sign-off views, written from the routed top's own transitions at the tile pins, differ from those built
+on P22 in the slow and fast Liberty views and their early-derate fragments and in the slow clock fragment, since P23's
+transitions are not P22's; the abstract and the typical views are the same. S32 gives S27's
 figures, but for the mutant control figure, which counts only the design's own bench at the release bars (19 of 20,
 as in R1).
 
