@@ -1658,6 +1658,16 @@ S33 and X50.
      - -
      - -
      - release-1-1
+   * - C18
+     - both
+     - .ci/run on a clean clone of 78d4e0c with an empty HOME, after R3: pass in 18 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1-1
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1772,7 +1782,7 @@ replaced build machine on 8923486, which differs from b56c9d0 only in records an
 ran on 5847adf over T14.
 
 Release 1.1's release run R3 (T19, S32, X49, P23, S33, X50) rests on 1ec8e61, tagged v1.1; X51, its hand-off views,
-ran in the same clone after it.
+ran in the same clone after it, and C18 on a clean clone of 78d4e0c.
 
 Release 1.1's runs rest on these commits: T15 and S25 on 3ecc2de (release 1.0's files), T15a to T15f on T15's
 placement with the tree settings given on the command line, and the tree script's check on b3fb3b6's script; T16 on
