@@ -27,11 +27,11 @@ output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name     = "bc_*"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name     = "bk_rd_depth*"
