@@ -152,13 +152,15 @@ set_false_path -hold -from [get_ports trst_n]
 # clocks have no phase relation. Every other path between the clocks stays
 # timed and would show up as a failure.
 
-# BIST start level, tck to the two-flop synchroniser in the BIST sequencer
+# BIST start level, launched on the falling tck edge, to the two-flop
+# synchroniser in the BIST sequencer
 set start_sync [get_pins -of_objects [get_cells u_mbist.u_start_sync.meta*] -filter "direction == input && name == D"]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to $start_sync
 set_false_path -hold -from [get_clocks tck] -to $start_sync
 
-# BIST done flag, gclk to the two-flop synchroniser in the TAP
-set done_sync [get_pins -of_objects [get_cells u_tap.u_done_sync.meta*] -filter "direction == input && name == D"]
+# BIST done flag and its toggle, gclk to a two-flop synchroniser each in the
+# TAP
+set done_sync [get_pins -of_objects [get_cells {u_tap.u_done_sync.meta* u_tap.u_toggle_sync.meta*}] -filter "direction == input && name == D"]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks gclk] -to $done_sync
 set_false_path -hold -from [get_clocks gclk] -to $done_sync
 
@@ -168,8 +170,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks gclk] -to $error_sync
 set_false_path -hold -from [get_clocks gclk] -to $error_sync
 
 # The fail map is held by the BIST while done is 1 and is copied into the TAP
-# only on the rising edge of the synchronised done, at least two tck cycles
-# after it last changed.
+# only while the synchronised done is 1, at least two tck cycles after the
+# map last changed.
 set fail_copy [get_pins -of_objects [get_cells u_tap.fail_copy*] -filter "direction == input && name == D"]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks gclk] -to $fail_copy
 set_false_path -hold -from [get_clocks gclk] -to $fail_copy

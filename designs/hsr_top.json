@@ -69,7 +69,7 @@
       "+test=bist_fault +sram_fault=g_bank[3].u_bank.u_tag1",
       "+test=bist_fault +sram_fault=u_macro",
       "+test=directed",
-      "+test=tap_reset"
+      "+test=tap_reset,bist_tap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,7 +57,7 @@ The only exception is ``rst_n``, which withdraws an offered beat at once.
 
 Beats of one slot leave in block order 0 to 127, and the last flag is set on block 127 only. Slots are resolved one at a
 time, and when several slots wait, the lowest-numbered slot goes first. With ``tag_ready`` held high the block sends one
-beat per cycle.
+beat per cycle, and the beats of a waiting slot follow the last beat of the slot before without a gap.
 
 1.3 Link bit order
 ------------------
@@ -121,7 +121,8 @@ below. ``trst_n`` resets all of them and loads IDCODE into the instruction regis
 IR         Instruction     Bits    Access   Reset value  Contents
 =========  ==============  ======  =======  ===========  ===============================================================
 4'b0001    IDCODE          32      capture  n/a          32'h0485_3001
-4'b1000    BIST_CTRL       1       read,    0            [0] start level, set by Update-DR, read back by Capture-DR
+4'b1000    BIST_CTRL       1       read,    0            [0] start level, set on the falling tck edge in Update-DR,
+                                                         read back by Capture-DR
                                    write
 4'b1001    BIST_STATUS     41      capture  0            [0] done, [40:1] fail map, bit 5t + k + 1 for macro k of tile
                                                          t (k 0 to 2 depth, 3 to 4 tag), 1 is a fault (TAP copies)
@@ -208,10 +209,13 @@ error flag. The setup unit must open slots with a cleared BEGIN after a run.
 A run starts on a 0-to-1 change of the start level as seen in the gclk domain after its synchronizer. Writing 1 when the
 level is already 1 starts nothing, and a second run needs a write of 0 and then 1 after ``done``. A 0-to-1 change while
 a run waits or runs is ignored, and a 1-to-0 change does not stop a run. After ``rst_n`` the level must be seen at 0
-before a run can start, and a level left at 1 across a reset starts no run. Writing 1 clears the TAP copy of ``done``.
+before a run can start, and a level left at 1 across a reset starts no run. A write that changes the level from 0 to 1
+clears the TAP copy of ``done``, and a write of 1 over 1, such as a read of BIST_CTRL that shifts the captured 1 back
+in, leaves it.
 
-When the synchronized ``done`` rises, the TAP copies ``done`` and the fail map into BIST_STATUS. The gclk side holds the
-fail map stable while ``done`` is set. The fail map in BIST_STATUS is valid only while bit 0 reads 1.
+At the end of each run the TAP copies ``done`` and the fail map into BIST_STATUS, also when ``tck`` was stopped through
+the whole run (specification section 11). The gclk side holds the fail map stable while ``done`` is set. The fail map in
+BIST_STATUS is valid only while bit 0 reads 1.
 
 ``rst_n`` can arrive in the window after ``done`` is set, before or after the TAP has made its copy. The outcomes are
 listed below. In no case does a faulty macro read as passing.
@@ -227,8 +231,8 @@ during the run                                           done 0, the run is aban
 =======================================================  ==================================================================
 
 ``trst_n`` during a run clears the start level and the TAP copies, and the run continues. When it ends, the TAP copies
-``done`` and the fail map as usual. A ``trst_n`` after ``done`` is set leads to a fresh copy, because the tck-side
-synchronizer is reset and sees ``done`` rise again.
+``done`` and the fail map as usual. A ``trst_n`` after ``done`` is set leads to a fresh copy, because it clears the
+TAP's record of the synchronized ``done``, which the TAP then sees rise again.
 
 5.7 Drains
 ----------

@@ -105,11 +105,11 @@ tile's assertion on the read to write-back latency is armed at that fourth edge 
 
 ``trst_n`` resets the TAP alone. It is asserted asynchronously and released through a two-stage reset synchronizer on
 ``tck``, so the TAP leaves Test-Logic-Reset at the second rising ``tck`` edge after ``trst_n`` rises and ignores ``tms``
-until then. The reset sets the TAP controller to Test-Logic-Reset, loads IDCODE into the instruction register, clears the
-BIST start level and the TAP copies of ``done`` and the fail map, and clears the TAP's record of the synchronized ``done``.
-The gclk domain keeps running. Traffic continues, and a BIST run that has started continues to its end, because only a
-rising start level starts a run and a falling one has no effect. If ``done`` is already set in the gclk domain, the tck-side synchronizer sees it rise after the
-reset and the TAP copies ``done`` and the fail map again.
+until then. The reset sets the TAP controller to Test-Logic-Reset, loads IDCODE into the instruction register, clears
+the BIST start level and the TAP copies of ``done`` and the fail map, and clears the TAP's record of the synchronized
+``done`` and its toggle. The gclk domain keeps running. Traffic continues, and a BIST run that has started continues to
+its end, because only a rising start level starts a run and a falling one has no effect. If ``done`` is already set in
+the gclk domain, the TAP sees the synchronized ``done`` rise after the reset and copies ``done`` and the fail map again.
 
 2.4 Modes
 ---------
@@ -324,7 +324,7 @@ any            ``rst_n``                                           IDLE
 =============  ==================================================  =====================================
 
 The tracker collects the drain events in an 8-bit set per slot, and drain events of several tiles in one cycle are all
-counted. When the resolve is idle and more than one slot is RESOLVING, the lowest-numbered slot is resolved first.
+counted. The resolve takes the lowest-numbered RESOLVING slot that it does not hold already (section 9.1).
 
 7. Tile
 =======
@@ -435,14 +435,18 @@ takes it, and clears the 16 bits of slot s at the next edge. The end of a BIST r
 9.1 Read order
 --------------
 
-The resolve takes one RESOLVING slot at a time and walks its blocks b = 0 to 127, with by = b div 8 and bx = b mod 8, in
-bank t = (bx + by) mod 8 at address {slot, by}. For each block it reads both tag macros and the resolve port of the block
-map. A block whose map bit is clear is sent as background (tags 0, mask 0) in its place in the order; its tag words are
-read like any other and dropped. The read command passes a south register and the mid-spine register, the bank registers
-the tag words and the map bit the cycle after the macro read, and the mid-spine return register selects the bank. Every
-row takes the same stages, so beats return in issue order and two returns never meet. A read is issued only when the
-seven-entry output FIFO has room for all reads in flight. With ``tag_ready``
-held high the resolve sends one beat per cycle. A slot then takes 128 cycles, the same as eight full-coverage primitives.
+The resolve reads one RESOLVING slot at a time and walks its blocks b = 0 to 127, with by = b div 8 and bx = b mod 8, in
+bank t = (bx + by) mod 8 at address {slot, by}. For each block it reads both tag macros and the resolve port of the
+block map. A block whose map bit is clear is sent as background (tags 0, mask 0) in its place in the order; its tag
+words are read like any other and dropped. The read command passes a south register and the mid-spine register, the bank
+registers the tag words and the map bit the cycle after the macro read, and the mid-spine return register selects the
+bank. Every row takes the same stages, so beats return in issue order and two returns never meet. A read is issued only
+when the seven-entry output FIFO has room for all reads in flight. Each beat carries its slot through the return path
+and the FIFO, so the resolve takes the next slot at the edge that issues the last read of the slot before, while that
+slot's last beats are still on their way. A slot stays RESOLVING until its last beat is accepted, and the resolve holds
+it until then. With ``tag_ready`` held high the resolve sends one beat per cycle, and the first beat of a slot that was
+RESOLVING before the previous slot's last read follows that slot's last beat in the next cycle. A slot then takes 128
+cycles, the same as eight full-coverage primitives.
 
 ``tag_ready`` acts in the same cycle on the enables of the output register and the FIFO. A registered ready would act on
 the previous cycle's value and lose or repeat a beat. ``tag_valid`` and ``tag_data`` leave from registers.
@@ -457,7 +461,7 @@ Bits          Field        Content
 ============  ===========  ===============================================================================
 [127:0]       tags         lane l at [16l+15:16l], pixel (4bx + l mod 4, 2by + l div 4)
 [135:128]     mask         bit l set when the tag of lane l is not 0
-[137:136]     slot         slot being resolved
+[137:136]     slot         slot of the beat
 [144:138]     block        b = 8by + bx
 [145]         last         set on block 127 only
 [159:146]     zero         always 0
@@ -482,30 +486,36 @@ tiles' ``ev_busy`` outputs are low and the resolve is idle, all for four cycles 
 block maps, sets all slots to IDLE and sets ``done``. The decoder holds its packets until the cycle after the slots are set
 to IDLE, so that a packet held by the run is decoded against the cleared slot states. Slots that
 were OPEN lose their contents. A 0-to-1 change of the start level while a run waits or runs is ignored. ``done`` stays set
-until the next start or ``rst_n``. The fail map has no reset, and ``rst_n`` alone leaves it as the last run wrote it.
+until the next start or ``rst_n``. At the edge that sets ``done`` the sequencer also inverts its done toggle, from which
+the TAP learns of a run's end when it did not see ``done`` fall (section 11). ``rst_n`` clears the toggle. The fail map
+has no reset, and ``rst_n`` alone leaves it as the last run wrote it.
 
 11. TAP
 =======
 
 The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction register whose reset instruction is IDCODE.
 Capture-IR loads 4'b0001. Data registers shift least significant bit first, and ``tdo`` changes on the falling edge of
-``tck``. The instructions and their data registers are listed below.
+``tck``. Update-IR and Update-DR take effect on the falling edge of ``tck`` in their states, as does the load of IDCODE
+in Test-Logic-Reset. The instructions and their data registers are listed below.
 
 =========  ==============  ======  ====================================================================================
 IR         Instruction     Bits    Data register
 =========  ==============  ======  ====================================================================================
 4'b0001    IDCODE          32      32'h0485_3001, capture only
-4'b1000    BIST_CTRL       1       start level, set by Update-DR, read back by Capture-DR, reset 0 by ``trst_n``
+4'b1000    BIST_CTRL       1       start level, set in Update-DR, read back by Capture-DR, reset 0 by ``trst_n``
 4'b1001    BIST_STATUS     41      [0] done, [40:1] fail map, capture only (TAP copies)
 4'b1010    ERROR_STATUS    5       [0] err_type, [1] err_prim, [2] err_end, [3] err_begin_open, [4] err_inherit_idle,
                                    capture only
 others     BYPASS          1       captures 0
 =========  ==============  ======  ====================================================================================
 
-The TAP copies ``done`` and the fail map into TAP registers when the synchronized ``done`` rises, and the gclk side
-holds the fail map stable while ``done`` is set. A later ``rst_n`` therefore cannot change what the TAP reads. Writing a
-start level of 1 clears the TAP copy of ``done``. Each error flag reaches the TAP through a separate two-flop synchronizer,
-and ERROR_STATUS reads the synchronized flags.
+``done`` and the done toggle reach the TAP through a two-flop synchronizer each. The TAP copies ``done`` and the fail
+map into TAP registers at the end of each run, seen as a rise of the synchronized ``done`` or, when ``tck`` was stopped
+through the whole run, as a change of the synchronized toggle while the synchronized ``done`` is 1. The gclk side holds
+the fail map stable while ``done`` is set. A later ``rst_n`` therefore cannot change what the TAP reads. Only a write
+that changes the start level from 0 to 1 clears the TAP copy of ``done``, at the rising edge that enters Update-DR. A
+write of 1 over 1, as made by a read of BIST_CTRL that shifts the captured level back in, changes nothing. Each error
+flag reaches the TAP through a separate two-flop synchronizer, and ERROR_STATUS reads the synchronized flags.
 
 12. Memories
 ============
@@ -884,10 +894,11 @@ The crossings between gclk and tck, and the asynchronous resets, are listed belo
 ==========================  ==============  ===========================================================
 Signal                      Direction       Crossing
 ==========================  ==============  ===========================================================
-BIST start level            tck to gclk     two-flop synchronizer, run starts on its rising edge
-``done``                    gclk to tck     two-flop synchronizer
-fail map (40 bits)          gclk to tck     held stable while ``done`` is set, copied when the
-                                            synchronized ``done`` rises
+BIST start level            tck to gclk     launched on the falling tck edge, two-flop synchronizer,
+                                            run starts on its rising edge
+``done`` and its toggle     gclk to tck     one two-flop synchronizer each
+fail map (40 bits)          gclk to tck     held stable while ``done`` is set, copied only while the
+                                            synchronized ``done`` is 1 (section 11)
 error flags (5)             gclk to tck     one two-flop synchronizer each, sticky on the gclk side
 ``rst_n``                   pin to gclk     reset synchronizer with asynchronous assertion
 ``trst_n``                  pin to tck      reset synchronizer, release on the second tck edge
@@ -900,12 +911,13 @@ error flags (5)             gclk to tck     one two-flop synchronizer each, stic
 ------------------
 
 The grid is sized for the peak workload. The testbench feeds all tiles full-coverage primitives, each nearer than the
-last, with tags that alternate between 0x5555 and 0xAAAA. All tests pass and each bank reads and writes each
-cycle. Eight primitives fill a screen tile, and the slots are used in turn, so that the resolve of one slot streams with
-``tag_ready`` high while the next slot renders. Power is measured over the window that the bench marks with
-``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, and the same run prints ``FIGURE depth_tests_per_clock``. Power and
-drop are taken at the typical corner, 0.7 V, with each macro counted at 1.5 mW. Tile power enters the top's analysis per
-instance from the same run.
+last, with tags that alternate between 0x5555 and 0xAAAA. All tests pass and each bank reads and writes each cycle.
+Eight primitives fill a screen tile, and the slots are used in turn, so that the resolve of one slot streams with
+``tag_ready`` high while the next slot renders. The run takes 64 slot uses and measures from the first primitive of use
+32 to that of use 63, so that a resolve that falls behind the slots shows in the rate. Power is measured over the window
+that the bench marks with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, and the same run prints ``FIGURE
+depth_tests_per_clock``. Power and drop are taken at the typical corner, 0.7 V, with each macro counted at 1.5 mW. Tile
+power enters the top's analysis per instance from the same run.
 
 16.2 IR split
 -------------

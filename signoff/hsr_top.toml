@@ -113,7 +113,7 @@ reason   = "BIST start level from the TAP into the BIST sequencer; both stages c
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist.done*"]
-reason = "BIST done flag into the TAP"
+reason = "BIST done flag and its toggle into the TAP"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +124,7 @@ reason = "sticky error flags into the TAP"
 scheme   = "qualified"
 from     = ["g_bank*.u_bank.fail*"]
 gated_by = ["u_tap.u_done_sync.q*"]
-reason   = "fail map held while done is 1 and copied on the synchronised done's rising edge"
+reason   = "fail map held while done is 1 and copied only while the synchronised done is 1"
 
 # ============================================================================
 # Scan

@@ -19,6 +19,7 @@ module hsr_mbist
 
   output logic              busy,
   output logic              done,
+  output logic              done_toggle,
   output logic              slot_reset,
 
   // Bank commands from the mid-spine stage
@@ -106,12 +107,13 @@ module hsr_mbist
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      element    <= '0;
-      address    <= '0;
-      wait_count <= '0;
-      done       <= 1'b0;
-      slot_reset <= 1'b0;
+      state       <= IDLE;
+      element     <= '0;
+      address     <= '0;
+      wait_count  <= '0;
+      done        <= 1'b0;
+      done_toggle <= 1'b0;
+      slot_reset  <= 1'b0;
     end else begin
       slot_reset <= 1'b0;
       case (state)
@@ -147,9 +149,10 @@ module hsr_mbist
         FLUSH: begin
           wait_count <= wait_count + 3'd1;
           if (wait_count == 3'd7) begin
-            state      <= IDLE;
-            done       <= 1'b1;
-            slot_reset <= 1'b1;
+            state       <= IDLE;
+            done        <= 1'b1;
+            done_toggle <= !done_toggle;
+            slot_reset  <= 1'b1;
           end
         end
         default: begin

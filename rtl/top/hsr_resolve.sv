@@ -15,6 +15,7 @@ module hsr_resolve
   output logic                             idle,
   output logic                             done,
   output logic [1:0]                       done_slot,
+  output logic [SLOTS-1:0]                 held,
 
   // Bank read ports
   output logic [TILES-1:0]                 bank_read,
@@ -34,8 +35,10 @@ module hsr_resolve
   logic                  active;
   logic [1:0]            slot;
   logic [6:0]            issue_block;
-  logic                  issue_finished;
   logic                  issue;
+  logic                  issue_last;
+  logic                  draining;
+  logic [1:0]            drain_slot;
   logic [2:0]            issue_bank;
   logic [2:0]            in_flight;
 
@@ -47,20 +50,26 @@ module hsr_resolve
   logic [ADDR_W-1:0]     spine_address;
   logic                  macro_valid;
   logic [2:0]            macro_bank;
+  logic [1:0]            macro_slot;
   logic                  bank_stage_valid;
   logic [2:0]            bank_stage_bank;
+  logic [1:0]            bank_stage_slot;
   logic                  return_valid;
   logic [TAG_WORD_W-1:0] return_tags;
+  logic [1:0]            return_slot;
 
   logic [TAG_WORD_W-1:0] entry [FIFO_DEPTH];
+  logic [1:0]            entry_slot [FIFO_DEPTH];
   logic [2:0]            write_pointer;
   logic [2:0]            read_pointer;
   logic [2:0]            fifo_count;
   logic [TAG_WORD_W-1:0] head;
+  logic [1:0]            head_slot;
 
   logic                  out_valid;
   logic [TAG_WORD_W-1:0] out_tags;
   logic [LANES-1:0]      out_mask;
+  logic [1:0]            out_slot;
   logic [6:0]            out_block;
   logic                  out_last;
   logic [6:0]            next_block;
@@ -75,34 +84,56 @@ module hsr_resolve
   // A read is issued only when the FIFO has room for it and for every read
   // still in flight, counted from registers so that tag_ready stays off
   // this path.
-  assign issue      = active && !issue_finished && (32'(fifo_count) + 32'(in_flight) < FIFO_DEPTH);
+  assign issue      = active && (32'(fifo_count) + 32'(in_flight) < FIFO_DEPTH);
+  assign issue_last = issue && (32'(issue_block) == BLOCKS - 1);
   assign issue_bank = issue_block[2:0] + issue_block[5:3];
 
+  // The next slot is taken at the edge that issues the last read of the
+  // slot before, so its beats follow on the tag link without a gap. Every
+  // beat carries its slot down the return path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active         <= 1'b0;
-      issue_block    <= '0;
-      issue_finished <= 1'b0;
-    end else if (!active) begin
-      active         <= request;
-      issue_block    <= '0;
-      issue_finished <= 1'b0;
-    end else if (done) begin
-      active         <= 1'b0;
+      active      <= 1'b0;
+      issue_block <= '0;
+    end else if (!active || issue_last) begin
+      active      <= request;
+      issue_block <= '0;
     end else if (issue) begin
-      issue_block    <= issue_block + 7'd1;
-      issue_finished <= (32'(issue_block) == BLOCKS - 1);
+      issue_block <= issue_block + 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!active) begin
+    if (!active || issue_last) begin
       slot <= request_slot;
     end
   end
 
-  assign idle      = !active;
-  assign done_slot = slot;
+  // Slot with every read issued and its last beat not yet accepted. The
+  // FIFO limits the next slot to seven reads until that beat leaves, so it
+  // has cleared long before the next slot's last read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (issue_last) begin
+      draining <= 1'b1;
+    end else if (done) begin
+      draining <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_last) begin
+      drain_slot <= slot;
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_held
+    assign held[s] = (active && (slot == 2'(s))) || (draining && (drain_slot == 2'(s)));
+  end
+
+  assign idle      = !active && !draining;
+  assign done_slot = drain_slot;
 
   // ==========================================================================
   // Command and return pipeline
@@ -132,7 +163,9 @@ module hsr_resolve
     spine_bank      <= command_bank;
     spine_address   <= command_address;
     macro_bank      <= spine_bank;
+    macro_slot      <= spine_address[ADDR_W-1 -: 2];
     bank_stage_bank <= macro_bank;
+    bank_stage_slot <= macro_slot;
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_bank_read
@@ -155,6 +188,7 @@ module hsr_resolve
     end else begin
       return_tags <= '0;
     end
+    return_slot <= bank_stage_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -171,6 +205,7 @@ module hsr_resolve
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic                  entry_clk;
     logic [TAG_WORD_W-1:0] tags;
+    logic [1:0]            tags_slot;
 
     hsr_clock_gate u_entry_gate (
       .clk         (clk),
@@ -180,10 +215,12 @@ module hsr_resolve
     );
 
     always_ff @(posedge entry_clk) begin
-      tags <= return_tags;
+      tags      <= return_tags;
+      tags_slot <= return_slot;
     end
 
-    assign entry[i] = tags;
+    assign entry[i]      = tags;
+    assign entry_slot[i] = tags_slot;
   end
 
   // ==========================================================================
@@ -231,7 +268,8 @@ module hsr_resolve
     end
   end
 
-  assign head = entry[read_pointer];
+  assign head      = entry[read_pointer];
+  assign head_slot = entry_slot[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,13 +281,9 @@ module hsr_resolve
       if (out_load) begin
         out_valid <= fifo_filled;
       end
-      if (!active) begin
-        next_block <= '0;
-      end else begin
-        next_block <= pop ? block_popped : next_block;
-      end
-      out_last <= pop ? last_popped : out_last;
-      done     <= accept && out_last;
+      next_block <= pop ? block_popped : next_block;
+      out_last   <= pop ? last_popped : out_last;
+      done       <= accept && out_last;
     end
   end
 
@@ -258,6 +292,7 @@ module hsr_resolve
   always_ff @(posedge clk) begin
     if (pop) begin
       out_tags  <= head;
+      out_slot  <= head_slot;
       out_block <= next_block;
     end
   end
@@ -277,7 +312,7 @@ module hsr_resolve
     tag_data                        = '0;
     tag_data[B_TAGS +: TAG_WORD_W]  = out_tags;
     tag_data[B_MASK +: LANES]       = out_mask;
-    tag_data[B_SLOT +: 2]           = slot;
+    tag_data[B_SLOT +: 2]           = out_slot;
     tag_data[B_BLOCK +: 7]          = out_block;
     tag_data[B_LAST]                = out_last;
   end

@@ -13,6 +13,7 @@ module hsr_tap
   // BIST control and status, gclk domain
   output logic              start_level,
   input  logic              bist_done,
+  input  logic              bist_done_toggle,
   input  logic [MACROS-1:0] bist_fail,
   input  logic [4:0]        error_flags
 );
@@ -55,6 +56,10 @@ module hsr_tap
 
   logic              done_sync;
   logic              done_seen;
+  logic              toggle_sync;
+  logic              toggle_seen;
+  logic              run_ended;
+  logic              level_rises;
   logic              done_copy;
   logic [MACROS-1:0] fail_copy;
   logic [4:0]        error_sync;
@@ -97,14 +102,28 @@ module hsr_tap
   // ==========================================================================
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      ir_shift    <= IR_IDCODE;
+      ir_shift <= IR_IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // Update-IR and Update-DR latch on the falling tck edge (IEEE 1149.1)
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
       instruction <= IR_IDCODE;
+      start_level <= 1'b0;
     end else begin
       case (state)
         TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift    <= 4'b0001;
-        SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
         UPDATE_IR:        instruction <= ir_shift;
+        UPDATE_DR: begin
+          if (instruction == IR_BIST_CTRL) begin
+            start_level <= dr_shift[0];
+          end
+        end
         default:          ;
       endcase
     end
@@ -168,25 +187,38 @@ module hsr_tap
     .q     (done_sync)
   );
 
+  hsr_sync u_toggle_sync (
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (bist_done_toggle),
+    .q     (toggle_sync)
+  );
+
+  // With tck stopped through a whole run, done stays high as seen from tck
+  // and only the toggle, which flips when done is set, shows the run's end.
   // The fail map is held by the gclk side while done is 1, so it is copied
-  // without a synchroniser when the synchronised done rises.
+  // without a synchroniser.
+  assign run_ended = done_sync && (!done_seen || (toggle_sync != toggle_seen));
+
+  // Only the write that can start a run clears the copy. It is made at the
+  // edge entering Update-DR, half a period before the level changes.
+  assign level_rises = (state_next == UPDATE_DR) && (instruction == IR_BIST_CTRL) && dr_shift[0] && !start_level;
+
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      start_level <= 1'b0;
       done_seen   <= 1'b0;
+      toggle_seen <= 1'b0;
       done_copy   <= 1'b0;
       fail_copy   <= '0;
     end else begin
-      done_seen <= done_sync;
-      if (done_sync && !done_seen) begin
+      done_seen   <= done_sync;
+      toggle_seen <= toggle_sync;
+      if (run_ended) begin
         done_copy <= 1'b1;
         fail_copy <= bist_fail;
       end
-      if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
-        start_level <= dr_shift[0];
-        if (dr_shift[0]) begin
-          done_copy <= 1'b0;
-        end
+      if (level_rises) begin
+        done_copy <= 1'b0;
       end
     end
   end

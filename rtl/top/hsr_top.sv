@@ -70,6 +70,7 @@ module hsr_top
   logic                             resolve_request;
   logic [1:0]                       resolve_slot;
   logic                             resolve_idle;
+  logic [SLOTS-1:0]                 resolve_held;
   logic                             resolve_done;
   logic [1:0]                       resolve_done_slot;
   logic [TILES-1:0]                 resolve_read;
@@ -80,6 +81,7 @@ module hsr_top
   logic                             bist_start_level;
   logic                             bist_busy;
   logic                             bist_done;
+  logic                             bist_done_toggle;
   logic                             bist_slot_reset;
   logic                             bist_active;
   logic                             bist_read;
@@ -171,6 +173,7 @@ module hsr_top
     .ev_busy           (ev_busy),
     .resolve_done      (resolve_done),
     .resolve_done_slot (resolve_done_slot),
+    .resolve_held      (resolve_held),
     .resolve_request   (resolve_request),
     .resolve_slot      (resolve_slot),
     .bist_slot_reset   (bist_slot_reset),
@@ -195,6 +198,7 @@ module hsr_top
     .idle         (resolve_idle),
     .done         (resolve_done),
     .done_slot    (resolve_done_slot),
+    .held         (resolve_held),
     .bank_read    (resolve_read),
     .bank_address (resolve_address),
     .bank_tags    (resolve_tags),
@@ -218,6 +222,7 @@ module hsr_top
     .resolve_idle    (resolve_idle),
     .busy            (bist_busy),
     .done            (bist_done),
+    .done_toggle     (bist_done_toggle),
     .slot_reset      (bist_slot_reset),
     .bank_active     (bist_active),
     .bank_read       (bist_read),
@@ -241,15 +246,16 @@ module hsr_top
   );
 
   hsr_tap u_tap (
-    .tck         (tck),
-    .rst_n       (tap_rst_n),
-    .tms         (tms),
-    .tdi         (tdi),
-    .tdo         (tdo),
-    .start_level (bist_start_level),
-    .bist_done   (bist_done),
-    .bist_fail   (bist_fail),
-    .error_flags (error_flags)
+    .tck              (tck),
+    .rst_n            (tap_rst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .start_level      (bist_start_level),
+    .bist_done        (bist_done),
+    .bist_done_toggle (bist_done_toggle),
+    .bist_fail        (bist_fail),
+    .error_flags      (error_flags)
   );
 
   // ==========================================================================

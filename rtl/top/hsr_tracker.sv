@@ -25,6 +25,7 @@ module hsr_tracker
   // Resolve
   input  logic                  resolve_done,
   input  logic [1:0]            resolve_done_slot,
+  input  logic [SLOTS-1:0]      resolve_held,
   output logic                  resolve_request,
   output logic [1:0]            resolve_slot,
 
@@ -55,6 +56,7 @@ module hsr_tracker
   logic [TILES-1:0]       collected [SLOTS];
   logic [SLOTS-1:0]       all_drained;
   logic [SLOTS-1:0]       slot_resolving;
+  logic [SLOTS-1:0]       slot_waiting;
 
   // ==========================================================================
   // Tile event registers
@@ -141,14 +143,16 @@ module hsr_tracker
   // ==========================================================================
   // Resolve request
   // ==========================================================================
-  // The lowest RESOLVING slot goes first. The resolve holds its slot until
-  // the last beat is accepted, so the request may stay high meanwhile.
-  assign resolve_request = |slot_resolving;
+  // The lowest RESOLVING slot that the resolve does not hold goes first. A
+  // slot stays RESOLVING until its last beat is accepted, while the resolve
+  // already reads the next one.
+  assign slot_waiting    = slot_resolving & ~resolve_held;
+  assign resolve_request = |slot_waiting;
 
   always_comb begin
     resolve_slot = 2'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_resolving[s]) begin
+      if (slot_waiting[s]) begin
         resolve_slot = 2'(s);
       end
     end
