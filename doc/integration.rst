@@ -171,8 +171,10 @@ units at the fifth. ``rst_n`` must therefore be asserted at power-up with ``gclk
 ignore both links until it has been. The link inputs are ignored until the first reset ends.
 
 ``trst_n`` should be asserted at power-up as well, because it alone clears the BIST start level and the TAP's copies of
-``done`` and the fail map. The TAP leaves Test-Logic-Reset at the second rising ``tck`` edge after ``trst_n`` rises and
-ignores ``tms`` until then. The gclk domain keeps running through it.
+``done`` and the fail map. At power-up, ``trst_n`` rises only after ``rst_n`` has been asserted with ``gclk`` running
+for eight cycles. Otherwise the TAP can copy the undefined ``done`` and fail map of the gclk domain, and BIST_STATUS
+then reads an undefined result until the next copy. The release of the TAP's reset is timed in specification section
+2.3. The gclk domain keeps running through it.
 
 5. Power
 ========

@@ -51,9 +51,10 @@ Port             Dir   Width  Clock       Reset value  Budget               Func
 
 Both links are valid/ready links on ``gclk``. A transfer takes place at a rising edge at which valid and ready are both
 high. On the primitive link the setup unit holds ``prim_data`` stable and ``prim_valid`` high until the packet is taken.
-``prim_ready`` can fall without a transfer, which it does while a packet is held (specification section 6.1), during a
-BIST run and in reset. On the tag link the block holds ``tag_data`` stable and ``tag_valid`` high until the beat is taken.
-The only exception is ``rst_n``, which withdraws an offered beat at once.
+``prim_ready`` can fall without a transfer while a packet is held (specification section 6.1), while the decode stage
+waits for a credit from every tile (section 5.3), during a BIST run and in reset. On the tag link the block holds
+``tag_data`` stable and ``tag_valid`` high until the beat is taken. The only exception is ``rst_n``, which withdraws an
+offered beat at once.
 
 Beats of one slot leave in block order 0 to 127, and the last flag is set on block 127 only. Slots are resolved one at a
 time, and when several slots wait, the lowest-numbered slot goes first. With ``tag_ready`` held high the block sends one
@@ -115,7 +116,8 @@ reset values hold from the tile's first edge in reset.
 
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register. Capture-IR loads 4'b0001, data
 registers shift least significant bit first, and ``tdo`` changes on the falling edge of ``tck``. The registers are listed
-below. ``trst_n`` resets all of them and loads IDCODE into the instruction register.
+below. ``trst_n`` resets all of them and loads IDCODE into the instruction register. Test-Logic-Reset entered through
+``tms`` loads IDCODE and leaves every other register unchanged.
 
 =========  ==============  ======  =======  ===========  ===============================================================
 IR         Instruction     Bits    Access   Reset value  Contents
@@ -188,9 +190,10 @@ block map. A clear and a resolve read of the same slot cannot meet, because a BE
 -------------------------------------
 
 A BEGIN, cleared or inheriting, for a slot in CLOSING or RESOLVING is held at the decode stage until the resolve has had
-its last beat accepted and the slot is RESOLVED. The BEGIN is then launched in the next cycle in which each tile has a
-credit. The link stalls behind it, and while ``tag_ready`` stays low the stall lasts. An inheriting BEGIN therefore sees
-the planes as they were resolved, and the resolve sees no write of the new subpass.
+its last beat accepted and the slot is RESOLVED. The slot is RESOLVED at the edge after its last beat is accepted, the
+BEGIN is launched at the next edge at which each tile has a credit, and the link takes its next packet from the edge
+after the launch. The link stalls behind it, and while ``tag_ready`` stays low the stall lasts. An inheriting BEGIN
+therefore sees the planes as they were resolved, and the resolve sees no write of the new subpass.
 
 5.5 BIST against traffic
 ------------------------
@@ -208,10 +211,11 @@ error flag. The setup unit must open slots with a cleared BEGIN after a run.
 
 A run starts on a 0-to-1 change of the start level as seen in the gclk domain after its synchronizer. Writing 1 when the
 level is already 1 starts nothing, and a second run needs a write of 0 and then 1 after ``done``. A 0-to-1 change while
-a run waits or runs is ignored, and a 1-to-0 change does not stop a run. After ``rst_n`` the level must be seen at 0
-before a run can start, and a level left at 1 across a reset starts no run. A write that changes the level from 0 to 1
-clears the TAP copy of ``done``, and a write of 1 over 1, such as a read of BIST_CTRL that shifts the captured 1 back
-in, leaves it.
+a run waits or runs is ignored, and a 1-to-0 change does not stop a run. After ``rst_n`` rises, a start level that rises
+before edge 23 of the table in specification section 2.2 starts no run, and one that rises after edge 23 starts one. A
+level left at 1 across a reset therefore starts no run until it has been written 0 and then 1. A write that changes the
+level from 0 to 1 clears the TAP copy of ``done``, and a write of 1 over 1, such as a read of BIST_CTRL that shifts the
+captured 1 back in, leaves it.
 
 At the end of each run the TAP copies ``done`` and the fail map into BIST_STATUS, also when ``tck`` was stopped through
 the whole run (specification section 11). The gclk side holds the fail map stable while ``done`` is set. The fail map in
@@ -260,5 +264,4 @@ and the dispatcher must discard its partial beats. The TAP is not affected, and 
 flags have passed the synchronizers.
 
 ``trst_n`` alone resets the TAP as described in section 2.3 of the specification. Both links, the slots and a running BIST
-continue. The TAP leaves Test-Logic-Reset at the second rising ``tck`` edge after ``trst_n`` rises, and follows ``tms`` from
-the next edge.
+continue. The timing of the TAP's reset release is given in specification section 2.3.

@@ -104,12 +104,13 @@ tile's assertion on the read to write-back latency is armed at that fourth edge 
 ---------------------------
 
 ``trst_n`` resets the TAP alone. It is asserted asynchronously and released through a two-stage reset synchronizer on
-``tck``, so the TAP leaves Test-Logic-Reset at the second rising ``tck`` edge after ``trst_n`` rises and ignores ``tms``
-until then. The reset sets the TAP controller to Test-Logic-Reset, loads IDCODE into the instruction register, clears
-the BIST start level and the TAP copies of ``done`` and the fail map, and clears the TAP's record of the synchronized
-``done`` and its toggle. The gclk domain keeps running. Traffic continues, and a BIST run that has started continues to
-its end, because only a rising start level starts a run and a falling one has no effect. If ``done`` is already set in
-the gclk domain, the TAP sees the synchronized ``done`` rise after the reset and copies ``done`` and the fail map again.
+``tck``. The TAP's reset ends at the second rising ``tck`` edge after ``trst_n`` rises, and ``tms`` acts from the third
+edge. The controller stays in Test-Logic-Reset until an edge with ``tms`` low. The reset sets the TAP controller to
+Test-Logic-Reset, loads IDCODE into the instruction register, clears the BIST start level and the TAP copies of ``done``
+and the fail map, and clears the TAP's record of the synchronized ``done`` and its toggle. The gclk domain keeps
+running. Traffic continues, and a BIST run that has started continues to its end, because only a rising start level
+starts a run and a falling one has no effect. If ``done`` is already set in the gclk domain, the TAP sees the
+synchronized ``done`` rise after the reset and copies ``done`` and the fail map again.
 
 2.4 Modes
 ---------
@@ -230,11 +231,11 @@ block map        64        bit slot x 16 + by, one per bank
 5.1 Decoder
 -----------
 
-``prim_valid`` and ``prim_data`` are captured in registers at the pins. A two-entry skid buffer lets ``prim_ready`` leave
-a register. The decode stage looks at one packet per cycle and drops it, holds it or launches it, as section 6 defines
-for each slot state. A dropped packet consumes no credit and sets its sticky error flag. A held packet stalls the link
-once the skid buffer is full. A packet is launched when each tile has at least one credit, and the launch changes the
-slot state in the same cycle.
+``prim_valid`` and ``prim_data`` are captured in registers at the pins. A two-entry skid buffer lets ``prim_ready``
+leave a register. The decode stage looks at one packet per cycle and drops it, holds it or launches it, as section 6
+defines for each slot state. A dropped packet consumes no credit and sets its sticky error flag. The decode stage is the
+head of the two-entry skid buffer, so the link takes one more packet behind a held packet and then stalls. A packet is
+launched when each tile has at least one credit, and the launch changes the slot state in the same cycle.
 
 5.2 Broadcast
 -------------
@@ -257,8 +258,9 @@ The decoder keeps one credit counter per tile. It is reset to the queue depth, d
 by each ``bc_credit`` pulse. A launch and a credit in one cycle leave the counter unchanged. The tile pulses
 ``bc_credit`` from a register once for each entry that it pops; the register is loaded at the edge that pops the entry.
 
-The queue must hold the full credit round trip, so that a stream of primitives that each take one walker cycle never waits
-for a credit. The round trip is counted in edges from the launch.
+The queue must hold the full credit round trip, so that a stream of packets in which each PRIM takes one walker cycle
+(BEGIN, END and dropped packets take none) is taken at one packet per cycle and never waits for a credit. The round trip
+is counted in edges from the launch.
 
 ::
 
@@ -324,7 +326,9 @@ any            ``rst_n``                                           IDLE
 =============  ==================================================  =====================================
 
 The tracker collects the drain events in an 8-bit set per slot, and drain events of several tiles in one cycle are all
-counted. The resolve takes the lowest-numbered RESOLVING slot that it does not hold already (section 9.1).
+counted. The resolve takes the lowest-numbered RESOLVING slot that it does not hold already (section 9.1). It picks at
+the edge that issues the previous slot's last read or, when idle, at the first edge after a slot becomes RESOLVING, and
+with ``tag_ready`` held high it offers the slot's first beat seven edges later.
 
 7. Tile
 =======
@@ -444,9 +448,10 @@ bank. Every row takes the same stages, so beats return in issue order and two re
 when the seven-entry output FIFO has room for all reads in flight. Each beat carries its slot through the return path
 and the FIFO, so the resolve takes the next slot at the edge that issues the last read of the slot before, while that
 slot's last beats are still on their way. A slot stays RESOLVING until its last beat is accepted, and the resolve holds
-it until then. With ``tag_ready`` held high the resolve sends one beat per cycle, and the first beat of a slot that was
-RESOLVING before the previous slot's last read follows that slot's last beat in the next cycle. A slot then takes 128
-cycles, the same as eight full-coverage primitives.
+it until then. From a slot's first beat to its last, ``tag_valid`` stays high, so with ``tag_ready`` held high its 128
+beats leave in 128 consecutive cycles. The first beat of a slot that is RESOLVING in the cycle that issues the previous
+slot's last read follows that slot's last beat in the next cycle. A slot then takes 128 cycles, the same as eight
+full-coverage primitives.
 
 ``tag_ready`` acts in the same cycle on the enables of the output register and the FIFO. A registered ready would act on
 the previous cycle's value and lose or repeat a beat. ``tag_valid`` and ``tag_data`` leave from registers.
@@ -478,17 +483,19 @@ its commands run along the spine through a south and a mid-spine register and ar
 which drives its macro input multiplexers from that register. Each bank reduces the read word of each of its five macros
 in a register, compares it with the expected background and sets the macro's fail bit. Fail-map bit m = 5t + k belongs to macro k of tile t, with k = 0 to 2 for depth and 3 to 4 for tags.
 
-A run is started from the TAP by a 0-to-1 change of the start level, as seen in gclk after its synchronizer. After ``rst_n``
-the level must be seen at 0 before a run can start, so that a start level left at 1 across a reset does not start a second
-run and clear the fail map. On start, ``done`` and the fail map are cleared and the decoder holds ``prim_ready`` low. The
-run then waits until no slot is CLOSING or RESOLVING, the broadcast stages are empty, every tile's credits are back, the
-tiles' ``ev_busy`` outputs are low and the resolve is idle, all for four cycles in a row. It then runs March C-, clears all
-block maps, sets all slots to IDLE and sets ``done``. The decoder holds its packets until the cycle after the slots are set
-to IDLE, so that a packet held by the run is decoded against the cleared slot states. Slots that
-were OPEN lose their contents. A 0-to-1 change of the start level while a run waits or runs is ignored. ``done`` stays set
-until the next start or ``rst_n``. At the edge that sets ``done`` the sequencer also inverts its done toggle, from which
-the TAP learns of a run's end when it did not see ``done`` fall (section 11). ``rst_n`` clears the toggle. The fail map
-has no reset, and ``rst_n`` alone leaves it as the last run wrote it.
+A run is started from the TAP by a 0-to-1 change of the start level, as seen in gclk after its synchronizer. After
+``rst_n`` the level must be seen at 0 before a run can start (interface description, section 5.6), so that a start level
+left at 1 across a reset does not start a second run and clear the fail map. On start, ``done`` and the fail map are
+cleared and the decoder holds ``prim_ready`` low. ``prim_ready`` falls at the fourth gclk edge after the start level
+changes (the fifth when the change meets the synchronizer's sampling window). The run then waits until no slot is
+CLOSING or RESOLVING, the broadcast stages are empty, every tile's credits are back, the tiles' ``ev_busy`` outputs are
+low and the resolve is idle, all for four cycles in a row. It then runs March C-, clears all block maps, sets all slots
+to IDLE and sets ``done``. The decoder holds its packets until the cycle after the slots are set to IDLE, so that a
+packet held by the run is decoded against the cleared slot states. Slots that were OPEN lose their contents. A 0-to-1
+change of the start level while a run waits or runs is ignored. ``done`` stays set until the next start or ``rst_n``. At
+the edge that sets ``done`` the sequencer also inverts its done toggle, from which the TAP learns of a run's end when it
+did not see ``done`` fall (section 11). ``rst_n`` clears the toggle. The fail map has no reset, and ``rst_n`` alone
+leaves it as the last run wrote it.
 
 11. TAP
 =======
@@ -511,11 +518,13 @@ others     BYPASS          1       captures 0
 
 ``done`` and the done toggle reach the TAP through a two-flop synchronizer each. The TAP copies ``done`` and the fail
 map into TAP registers at the end of each run, seen as a rise of the synchronized ``done`` or, when ``tck`` was stopped
-through the whole run, as a change of the synchronized toggle while the synchronized ``done`` is 1. The gclk side holds
-the fail map stable while ``done`` is set. A later ``rst_n`` therefore cannot change what the TAP reads. Only a write
-that changes the start level from 0 to 1 clears the TAP copy of ``done``, at the rising edge that enters Update-DR. A
-write of 1 over 1, as made by a read of BIST_CTRL that shifts the captured level back in, changes nothing. Each error
-flag reaches the TAP through a separate two-flop synchronizer, and ERROR_STATUS reads the synchronized flags.
+through the whole run, as a change of the synchronized toggle while the synchronized ``done`` is 1. The copy is made at
+the third rising ``tck`` edge after ``done`` is set, so a Capture-DR of BIST_STATUS from the fourth edge on reads it.
+The gclk side holds the fail map stable while ``done`` is set. A later ``rst_n`` therefore cannot change what the TAP
+reads. Only a write that changes the start level from 0 to 1 clears the TAP copy of ``done``, at the rising edge that
+enters Update-DR. A write of 1 over 1, as made by a read of BIST_CTRL that shifts the captured level back in, changes
+nothing. Each error flag reaches the TAP through a separate two-flop synchronizer, and ERROR_STATUS reads the
+synchronized flags.
 
 12. Memories
 ============
