@@ -1,8 +1,8 @@
 name,figure,value
-hsr_tile,bench_cycles,2468
+hsr_tile,bench_cycles,8614
 hsr_tile,bench_depth_tests_per_clock,64
-hsr_tile,bench_peak_end_ns,1652.61
-hsr_tile,bench_peak_start_ns,324.864
+hsr_tile,bench_peak_end_ns,7687.81
+hsr_tile,bench_peak_start_ns,3945.98
 hsr_tile,cell_area_um2,4695.07
 hsr_tile,core_area_um2,8258.7
 hsr_tile,die_area_um2,8679.77
@@ -15,10 +15,10 @@ hsr_tile,setup_slack_ns,0.034934
 hsr_tile,synth_cells,31580
 hsr_tile,timed_endpoints,19236
 hsr_tile,wire_length_um,158345
-hsr_top,bench_cycles,2468
+hsr_top,bench_cycles,8614
 hsr_top,bench_depth_tests_per_clock,64
-hsr_top,bench_peak_end_ns,1652.61
-hsr_top,bench_peak_start_ns,324.864
+hsr_top,bench_peak_end_ns,7687.81
+hsr_top,bench_peak_start_ns,3945.98
 hsr_top,cell_area_um2,4763.4
 hsr_top,core_area_um2,150007
 hsr_top,die_area_um2,153832
