@@ -1668,6 +1668,66 @@ S33 and X50.
      - -
      - -
      - release-1-1
+   * - T20
+     - tile
+     - RTL to GDS and views on a replaced build machine, commit afecd7e (the tile's files unchanged since T17); sign-off figures those of T17
+     - +34.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 4,695
+     - top-rtl-repairs
+   * - F5
+     - top
+     - signoff run --only lock,design,bench,coverage,mutants on 5b8513e: 16 of 16 bench items, 64.00 depth tests per clock over slot uses 32 to 63, mutants pass with survivors 92 and 96
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - F6
+     - top
+     - bench run tap_reset,bist_tap on a copy of the RTL whose done toggle never flips: fails at the second BIST_STATUS read; survivor 96 passes it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - S34
+     - tile
+     - signoff run --release on T20: SIGNOFF FAIL on the record item alone (the bench figures of the 64-use peak workload)
+     - +34.9
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 4,695
+     - top-rtl-repairs
+   * - S35
+     - tile
+     - signoff run --release on T20 after the bench record: SIGNOFF PASS, 28 passed, 6.877 mW; bc_* and rst_n held to 400 ps
+     - +34.9
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 4,695
+     - top-rtl-repairs
+   * - X52
+     - tile
+     - the tile's own checks on T20 after S35 (scan shift of 8 chains and its bad cases, IR maps 0.595% / 0.586% of the 1.0% share, routed floorplan 57.4% and its bad case, power classes 6.877 mW), all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
    * - X4
      - top
      - global-route RC against the extraction of P10c
