@@ -1670,7 +1670,7 @@ S33 and X50.
      - release-1-1
    * - T20
      - tile
-     - RTL to GDS and views on a replaced build machine, commit afecd7e (the tile's files unchanged since T17); sign-off figures those of T17
+     - RTL to GDS and views on a replaced build machine, on 4c19954's tile files (unchanged since T17); sign-off figures those of T17
      - +34.9
      - 0
      - +3.2
@@ -1721,6 +1721,36 @@ S33 and X50.
    * - X52
      - tile
      - the tile's own checks on T20 after S35 (scan shift of 8 chains and its bad cases, IR maps 0.595% / 0.586% of the 1.0% share, routed floorplan 57.4% and its bad case, power classes 6.877 mW), all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - P24
+     - top
+     - RTL to the ECO stage's fifth step on afecd7e with T20's views: detailed route 50 min 43 s, 0 violations; the ECO stage stopped in step 5's route
+     - +4.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - -
+     - top-rtl-repairs
+   * - X53
+     - top
+     - make mbist-sim on P24's routed netlist before the ECO stage, with T20: pass, fault and reset_after_done all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - C19
+     - both
+     - .ci/run on a clean clone of 787c0d0 with an empty HOME, beside P24's ECO stage: pass in 22 min 46 s
      - -
      - -
      - -
@@ -1790,6 +1820,8 @@ The records below each describe one run or a group of runs.
   X44, the stopped release run R2, C15 and C16, and in section 7 X45, P22, S30, X46, X48, S31, X47 and C17.
 * ``release-1-1.rst``: R3, release 1.1's release run, with T19, S32, X49, P23, S33 and X50, the hand-off views built
   from it (X51), and release 1.1 against release 1.0 level by level.
+* ``top-rtl-repairs.rst``: the four mends of the top's RTL and their bench cases (F5, F6), the tile rebuilt and signed
+  off on a replaced build machine (T20, S34, S35, X52), and the top's rebuild P24 with X53 and C19.
 
 3. Commits
 ==========
@@ -1860,6 +1892,11 @@ the finish on f7fe705, with the stage stamp written for the changed scripts so t
 one start before that ran step 1 again from the router's result, and its database equalled P21d's byte for byte. S30,
 X46 and X48 ran on P22 with 4376051's files, and S31 with e5c772c's, X47 on e5c772c's flow files with P21's global-route database; 4376051 merged the eight-step ECO stage, whose hold
 pass ran only ahead of its detailed route (on P21c's step-4 and P21d's step-8 databases).
+
+The top's RTL repairs rest on these commits, run on a replaced build machine: T20 on 4c19954's tile files, which no
+later commit changed, P24 on afecd7e's files (its stages take no file that later commits changed), F5 on 5b8513e, F6 on
+5b8513e's bench with one line of the BIST sequencer changed in a copy, S34 on 9268d92, S35 and X52 on 9e8eba5 (the
+bench record), X53 on P24's routed database with 5b8513e's bench, and C19 on a clean clone of 787c0d0.
 
 4. RTL freeze
 =============

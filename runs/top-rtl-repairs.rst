@@ -87,8 +87,51 @@ mW of 6.877 mW).
 4. Top
 ======
 
-5. Sign-off and checks
-======================
+P24 built the top from RTL with T20's views, twelve threads, on commit afecd7e's RTL and the flow of 4c19954 (the flow's
+files have not changed since). From synthesis to the end of the global route took 46 min, of which the global route
+31 min and the clock tree 6 min. At global route the flow's own repair left setup at -118.5 ps at SS (TNS -12.4 ns),
+the worst path being the reset from ``u_reset_ctrl.tile_rst_n`` into tile 7 through a 152 ps slew on one buffered
+wire. The detailed route took 50 min 43 s at twelve threads (34.5 GB) and ended with 0 violations.
 
-6. Not run
+The ECO stage (specification section 14) then ran its eight steps from the router's result. Its first extraction read
+setup -32.1 ps (TNS -272.7 ps) and hold -50.0 ps at SS, hold -9.8 ps at FF, and the link registers -15.6 to +31.3 ps
+(SS) and -36.2 to -7.4 ps (FF) from their mean clock arrival. The figures after each step are listed below, each from
+the step's own extraction unless the row says otherwise.
+
+======  ===========================  ===========================  ====================================================
+Step    Work                         After (setup / hold, ps)     Notes
+======  ===========================  ===========================  ====================================================
+1       threshold swaps              SS +0.5 / -50.0, FF -9.8     178 cells swapped on 42 failing endpoints
+2       clock mends                  SS +0.5 / -50.0, FF -9.8     11 new cells on 21 nets, routed with 0 violations
+3       slew and hold repair, route  SS -21.5 / +8.0, FF +8.0     539 new cells, every net routed again (45 min), 0
+                                     (the repair's estimate)      violations
+4       threshold swaps              SS +4.9 / +0.3, FF +3.4      51 cells swapped on 6 failing endpoints
+5       clock-pin splits, tile tap   SS +4.9 / +8.9, FF +8.0      37 clock nets split (worst pin 74.9 to 55.3 ps at
+        pads, hold repair            (the repair's estimate)      SS), one net of over 32 loads split, the taps of
+                                                                  tiles 4 to 7 padded, 192 new cells; its route had
+                                                                  not ended
+6 to 8  swaps, hold repair, swaps    not reached
+======  ===========================  ===========================  ====================================================
+
+The link registers stayed within -8.0 to +29.3 ps (SS) and -30.0 to -8.5 ps (FF) of their mean arrival, inside the
+47.15 ps limit, and the tiles' clock pins lay at 309.3 to 332.6 ps at FF against the trunk's target of 329.0 ps. The
+routes of this machine took about 1.6 times as long as R3's (50 min against 30 min for the first detailed route at
+twelve threads), so the ECO stage, which took 1 h 50 min in R3, had not finished when work stopped in step 5's route.
+The stage writes a database after every step, and ``make -f flow/top.mk top-final`` starts again from the last one
+written.
+
+Before the ECO stage, ``make mbist-sim`` ran on P24's routed netlist (written from ``5_3_fillcell.odb`` with the fill,
+decap and tap cells left out) and T20's final netlist (X53). All three cases passed: a run without faults reads done 1
+and an empty fail map, a stuck bit reads as its macro's fail bit alone (fail map 0010000000), and ``rst_n`` in each of
+the four windows of interface section 5.6 gives the outcome listed there, with ``prim_ready`` held low for 397 gclk
+cycles in every run that reached ``done``.
+
+5. Not run
 ==========
+
+On P24 the following did not run: the end of the ECO stage and the finish, the top's sign-off, flat timing, the scan
+shift and capture simulations, the BIST simulation on the final netlist, the layer check of the wells, the IR maps,
+power classes and bump currents, and the hand-off views. The top's figures in the README are therefore release 1.1's
+(P23, S33, X50, X51), whose RTL predates afecd7e. The model checks (``make model``) were not run again. The slot
+protocol's model lets the resolve hold one slot at a time, so the overlap of a draining slot with the next slot's reads
+is not in it.
