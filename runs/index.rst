@@ -1730,10 +1730,10 @@ S33 and X50.
      - top-rtl-repairs
    * - P24
      - top
-     - RTL to the ECO stage's fifth step on afecd7e with T20's views: detailed route 50 min 43 s, 0 violations; the ECO stage stopped in step 5's route
-     - +4.9
+     - RTL through six of the ECO stage's eight steps on afecd7e with T20's views: detailed route 50 min 43 s, 0 violations, each ECO route 0 violations; stopped at the start of step 7 (hold repair)
+     - +0.5
      - 0
-     - +8.9
+     - -29.1
      - 0
      - 0
      - -

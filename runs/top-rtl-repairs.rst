@@ -107,18 +107,21 @@ Step    Work                         After (setup / hold, ps)     Notes
                                      (the repair's estimate)      violations
 4       threshold swaps              SS +4.9 / +0.3, FF +3.4      51 cells swapped on 6 failing endpoints
 5       clock-pin splits, tile tap   SS +4.9 / +8.9, FF +8.0      37 clock nets split (worst pin 74.9 to 55.3 ps at
-        pads, hold repair            (the repair's estimate)      SS), one net of over 32 loads split, the taps of
-                                                                  tiles 4 to 7 padded, 192 new cells; its route had
-                                                                  not ended
-6 to 8  swaps, hold repair, swaps    not reached
+        pads, hold repair, route     (the repair's estimate)      SS), one net of over 32 loads split, the taps of
+                                                                  tiles 4 to 7 padded, 192 new cells, routed with 0
+                                                                  violations (46 min)
+6       threshold swaps              SS +0.5 / -29.1, FF -2.8     22 cells swapped on 2 failing endpoints (before:
+                                                                  setup -7.9 ps at SS)
+7       hold repair, route           stopped at its start         the hold of step 6's extraction is its work
+8       threshold swaps              not reached
 ======  ===========================  ===========================  ====================================================
 
-The link registers stayed within -8.0 to +29.3 ps (SS) and -30.0 to -8.5 ps (FF) of their mean arrival, inside the
-47.15 ps limit, and the tiles' clock pins lay at 309.3 to 332.6 ps at FF against the trunk's target of 329.0 ps. The
-routes of this machine took about 1.6 times as long as R3's (50 min against 30 min for the first detailed route at
-twelve threads), so the ECO stage, which took 1 h 50 min in R3, had not finished when work stopped in step 5's route.
-The stage writes a database after every step, and ``make -f flow/top.mk top-final`` starts again from the last one
-written.
+The link registers stayed within -16.5 to +31.3 ps (SS) and -37.4 to -7.4 ps (FF) of their mean arrival in every
+step, inside the 47.15 ps limit, and before step 5 the tiles' clock pins lay at 309.3 to 332.6 ps at FF against the
+trunk's target of 329.0 ps. The routes of this machine took about 1.6 times as long as R3's (50 min against 30 min for
+the first detailed route at twelve threads), so the ECO stage, which took 1 h 50 min in R3, had reached step 7 after
+2 h 11 min, when the run was stopped to end the session. The stage writes a database after every step (here up to
+``5_9_eco.odb``), and ``make -f flow/top.mk top-final`` starts again from the last one written.
 
 Before the ECO stage, ``make mbist-sim`` ran on P24's routed netlist (written from ``5_3_fillcell.odb`` with the fill,
 decap and tap cells left out) and T20's final netlist (X53). All three cases passed: a run without faults reads done 1
@@ -129,8 +132,8 @@ cycles in every run that reached ``done``.
 5. Not run
 ==========
 
-On P24 the following did not run: the end of the ECO stage and the finish, the top's sign-off, flat timing, the scan
-shift and capture simulations, the BIST simulation on the final netlist, the layer check of the wells, the IR maps,
+On P24 the following did not run: the ECO stage's last two steps and the finish, the top's sign-off, flat timing, the
+scan shift and capture simulations, the BIST simulation on the final netlist, the layer check of the wells, the IR maps,
 power classes and bump currents, and the hand-off views. The top's figures in the README are therefore release 1.1's
 (P23, S33, X50, X51), whose RTL predates afecd7e. The model checks (``make model``) were not run again. The slot
 protocol's model lets the resolve hold one slot at a time, so the overlap of a draining slot with the next slot's reads
