@@ -448,10 +448,11 @@ bank. Every row takes the same stages, so beats return in issue order and two re
 when the seven-entry output FIFO has room for all reads in flight. Each beat carries its slot through the return path
 and the FIFO, so the resolve takes the next slot at the edge that issues the last read of the slot before, while that
 slot's last beats are still on their way. A slot stays RESOLVING until its last beat is accepted, and the resolve holds
-it until then. From a slot's first beat to its last, ``tag_valid`` stays high, so with ``tag_ready`` held high its 128
-beats leave in 128 consecutive cycles. The first beat of a slot that is RESOLVING in the cycle that issues the previous
-slot's last read follows that slot's last beat in the next cycle. A slot then takes 128 cycles, the same as eight
-full-coverage primitives.
+it until then. One slot drains at a time, because a slot's 128 reads outlast the FIFO's seven entries, so its last read
+issues only after the previous slot's last beat has left. From a slot's first beat to its last, ``tag_valid`` stays
+high, so with ``tag_ready`` held high its 128 beats leave in 128 consecutive cycles. The first beat of a slot that is
+RESOLVING in the cycle that issues the previous slot's last read follows that slot's last beat in the next cycle. A slot
+then takes 128 cycles, the same as eight full-coverage primitives.
 
 ``tag_ready`` acts in the same cycle on the enables of the output register and the FIFO. A registered ready would act on
 the previous cycle's value and lose or repeat a beat. ``tag_valid`` and ``tag_data`` leave from registers.
@@ -1016,16 +1017,19 @@ Check                                 Size                                      
 ``tile_pipeline``                     2 slots, 1 lane                                       every test sees issue order
 ``tile_pipeline_lanes``               1 slot, 2 lanes                                       every test sees issue order
 ``slot_protocol_hold_open``           BEGIN on an OPEN slot held instead of dropped         deadlock (R5)
+``slot_protocol_offer_held``          tracker offers slots that the resolve holds           slot taken twice
 ``tile_pipeline_fill_always``         a non-writing access fills a history entry            wrong depth read
 ``tile_pipeline_shift_on_access``     history shifts only on accesses                       stale forward (R9)
 ``tile_pipeline_masked_first_write``  first write to an invalid block uses the pixel masks  block lost at resolve (R8)
 ====================================  ====================================================  ===========================
 
-The last four checks switch one rule of this specification off and must find a counterexample. Each counterexample is a
-bench case (``+test=errors``, ``+test=directed``). The models leave out reset, the skid buffer, the error flags, the TAP,
-throughput, register delays on credits and drain events, and the return path of the resolve, which the bench covers.
-The pipeline model has one block per slot, depths 0 and 1, one tag value and the LESS test, and slots and lanes are never
-both at two in one run, because that size did not finish in five minutes.
+The last five checks switch one rule of this specification off and must find a counterexample. Each counterexample but
+the held slot's is a bench case (``+test=errors``, ``+test=directed``). In the slot-protocol model the resolve takes the
+next slot at the read that issues the previous slot's last block, and each beat carries its slot through the FIFO. The
+models leave out reset, the skid buffer, the error flags, the TAP, throughput, register delays on credits and drain
+events, and the stages of the resolve's return path and its output register (one read is in flight at a time), which the
+bench covers. The pipeline model has one block per slot, depths 0 and 1, one tag value and the LESS test, and slots and
+lanes are never both at two in one run, because that size did not finish in five minutes.
 
 The models settled these rules, which the sections above state:
 
@@ -1036,6 +1040,8 @@ The models settled these rules, which the sections above state:
   which is safe only because the history shifts every cycle.
 * A BIST run turns OPEN slots into IDLE, so later PRIM and END packets of that subpass are dropped with their flags.
 * The read word of a block whose map bit is clear is never used unless a history entry matches.
+* The resolve needs one drain register, because a slot's last read cannot issue until the previous slot's last beat has
+  left. This holds while a slot has more blocks than the FIFO has entries (128 against 7), and the model asserts it.
 
 19. Estimates
 =============

@@ -25,6 +25,7 @@ PASS_CHECKS = \
 
 FAIL_CHECKS = \
   slot_protocol_hold_open:slot_protocol.m:HOLD_BEGIN_OPEN=true,BIST_ENABLED=false:deadlock \
+  slot_protocol_offer_held:slot_protocol.m:OFFER_HELD_SLOTS=true:resolve_takes_a_slot_that_it_holds \
   tile_pipeline_fill_always:tile_pipeline.m:FILL_ONLY_ON_WRITE=false:read_of_undefined_value \
   tile_pipeline_shift_on_access:tile_pipeline.m:SHIFT_EVERY_CYCLE=false:test_reads_a_depth \
   tile_pipeline_masked_first_write:tile_pipeline.m:FIRST_WRITE_FULL=false:drained_slot_holds

@@ -20,6 +20,9 @@ const
   -- True holds a BEGIN for an OPEN slot, which deadlocks the link
   HOLD_BEGIN_OPEN : false;
 
+  -- True lets the tracker offer a slot that the resolve still holds
+  OFFER_HELD_SLOTS : false;
+
 type
   slot_t    : 0..SLOTS-1;
   tile_t    : 0..TILES-1;
@@ -46,15 +49,24 @@ type
     drain   : array [slot_t] of boolean;
   end;
 
+  beat_t : record
+    slot  : slot_t;
+    block : block_t;
+  end;
+
+  -- The block of a beat is kept for the order checks only. The RTL numbers
+  -- the beats with the output counter, which is next_block here.
   resolve_t : record
-    active  : boolean;
-    slot    : slot_t;
-    issued  : 0..TILES;
-    read    : boolean;
-    read_blk: block_t;
-    fifo    : array [0..FIFO_DEPTH-1] of block_t;
-    fifo_n  : fifo_n_t;
-    beat    : 0..TILES;
+    active     : boolean;
+    slot       : slot_t;
+    issued     : block_t;
+    draining   : boolean;
+    drain_slot : slot_t;
+    read       : boolean;
+    read_beat  : beat_t;
+    fifo       : array [0..FIFO_DEPTH-1] of beat_t;
+    fifo_n     : fifo_n_t;
+    next_block : block_t;
   end;
 
 -- ============================================================================
@@ -108,6 +120,36 @@ begin
   undefine p.slot;
 end;
 
+-- Active slot and draining slot, as reported to the tracker
+function resolve_holds(s: slot_t): boolean;
+begin
+  return (resolve.active & resolve.slot = s)
+       | (resolve.draining & resolve.drain_slot = s);
+end;
+
+function beats_pending(s: slot_t): boolean;
+begin
+  if resolve.read & resolve.read_beat.slot = s then
+    return true;
+  endif;
+  for i: 0..FIFO_DEPTH-1 do
+    if i < resolve.fifo_n & resolve.fifo[i].slot = s then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function slot_waiting(s: slot_t): boolean;
+begin
+  return slot[s] = RESOLVING & (OFFER_HELD_SLOTS | !resolve_holds(s));
+end;
+
+function lowest_waiting(s: slot_t): boolean;
+begin
+  return slot_waiting(s) & !exists r: slot_t do r < s & slot_waiting(r) endexists;
+end;
+
 -- ============================================================================
 -- Start state
 -- ============================================================================
@@ -138,11 +180,13 @@ begin
   resolve.active := false;
   undefine resolve.slot;
   undefine resolve.issued;
+  resolve.draining := false;
+  undefine resolve.drain_slot;
   resolve.read := false;
-  undefine resolve.read_blk;
+  undefine resolve.read_beat;
   undefine resolve.fifo;
   resolve.fifo_n := 0;
-  undefine resolve.beat;
+  resolve.next_block := 0;
   bist := BIST_IDLE;
 end;
 
@@ -262,7 +306,7 @@ begin
     tile[t].queue_n := tile[t].queue_n + 1;
     if bcast.kind = BEGIN_CLEAR then
       assert !tile_holds_prim(t, bcast.slot) "block map cleared under a pending write";
-      assert !(resolve.active & resolve.slot = bcast.slot) "block map cleared during resolve";
+      assert !resolve_holds(bcast.slot) & !beats_pending(bcast.slot) "block map cleared during resolve";
       plane[t][bcast.slot] := 0;
     endif;
   endfor;
@@ -310,7 +354,7 @@ ruleset t: tile_t do
   begin
     s := tile[t].pipe[0];
     assert slot[s] = OPEN | slot[s] = CLOSING "tile writes a slot it does not own";
-    assert !(resolve.active & resolve.slot = s) "tile writes a slot being resolved";
+    assert !resolve_holds(s) & !beats_pending(s) "tile writes a slot that the resolve holds";
     assert plane[t][s] < MAX_WRITES "write count overflow";
     plane[t][s] := plane[t][s] + 1;
     for i: 0..PIPE_DEPTH-2 do
@@ -352,33 +396,42 @@ ruleset s: slot_t do
       drained[s][t] := false;
     endfor;
   end;
-
-  -- Lowest RESOLVING slot first
-  rule "resolve takes slot"
-    !resolve.active
-    & slot[s] = RESOLVING
-    & !exists r: slot_t do r < s & slot[r] = RESOLVING endexists
-  ==>
-  begin
-    resolve.active := true;
-    resolve.slot := s;
-    resolve.issued := 0;
-    resolve.beat := 0;
-  end;
 end;
 
 -- ============================================================================
 -- Resolve
 -- ============================================================================
+procedure take_slot(s: slot_t);
+begin
+  assert !resolve_holds(s) "resolve takes a slot that it holds";
+  assert !beats_pending(s) "resolve takes a slot with beats in flight";
+  resolve.active := true;
+  resolve.slot := s;
+  resolve.issued := 0;
+end;
+
+-- Lowest waiting slot first
+ruleset s: slot_t do
+  rule "resolve takes slot"
+    !resolve.active & lowest_waiting(s)
+  ==>
+  begin
+    take_slot(s);
+  end;
+end;
+
+-- The last read of a slot takes the next waiting slot at the same edge and
+-- leaves the slot draining until its last beat is accepted.
 rule "resolve issues read"
   resolve.active
-  & resolve.issued < TILES
   & !resolve.read
   & resolve.fifo_n < FIFO_DEPTH
 ==>
 var
-  b : block_t;
-  s : slot_t;
+  b         : block_t;
+  s         : slot_t;
+  found     : boolean;
+  next_slot : slot_t;
 begin
   b := resolve.issued;
   s := resolve.slot;
@@ -386,8 +439,35 @@ begin
   assert !tile_holds_prim(b, s) "resolve reads a slot that a tile may still write";
   assert plane[b][s] = expected[s] "resolve misses a write of its subpass";
   resolve.read := true;
-  resolve.read_blk := b;
-  resolve.issued := resolve.issued + 1;
+  resolve.read_beat.slot := s;
+  resolve.read_beat.block := b;
+
+  if b < TILES-1 then
+    resolve.issued := b + 1;
+  else
+    -- The resolve keeps one drain slot. The FIFO must hold the next slot's
+    -- last read back until the draining slot's last beat has left.
+    assert !resolve.draining "last read issued while another slot drains";
+
+    -- Next slot
+    found := false;
+    for r: slot_t do
+      if !found & slot_waiting(r) then
+        found := true;
+        next_slot := r;
+      endif;
+    endfor;
+    if found then
+      take_slot(next_slot);
+    else
+      resolve.active := false;
+      undefine resolve.slot;
+      undefine resolve.issued;
+    endif;
+
+    resolve.draining := true;
+    resolve.drain_slot := s;
+  endif;
 end;
 
 rule "resolve read returns"
@@ -395,17 +475,26 @@ rule "resolve read returns"
 ==>
 begin
   assert resolve.fifo_n < FIFO_DEPTH "output fifo overflow";
-  resolve.fifo[resolve.fifo_n] := resolve.read_blk;
+  resolve.fifo[resolve.fifo_n] := resolve.read_beat;
   resolve.fifo_n := resolve.fifo_n + 1;
   resolve.read := false;
-  undefine resolve.read_blk;
+  undefine resolve.read_beat;
 end;
 
+-- The draining slot's beats lead the FIFO, then the active slot's
 rule "dispatcher accepts beat"
   resolve.fifo_n > 0
 ==>
+var
+  head : beat_t;
+  s    : slot_t;
 begin
-  assert resolve.fifo[0] = resolve.beat "beat out of order";
+  head := resolve.fifo[0];
+  assert head.block = resolve.next_block "beat out of order";
+  assert (resolve.draining ? head.slot = resolve.drain_slot
+                           : resolve.active & head.slot = resolve.slot)
+    "beats of two slots interleave";
+
   for i: 0..FIFO_DEPTH-2 do
     if i + 1 < resolve.fifo_n then
       resolve.fifo[i] := resolve.fifo[i+1];
@@ -416,16 +505,18 @@ begin
   undefine resolve.fifo[FIFO_DEPTH-1];
   resolve.fifo_n := resolve.fifo_n - 1;
 
-  if resolve.beat = TILES-1 then
-    assert slot[resolve.slot] = RESOLVING "last beat for a slot that is not RESOLVING";
-    assert resolve.fifo_n = 0 & !resolve.read "beat after the last block";
-    slot[resolve.slot] := RESOLVED;
-    resolve.active := false;
-    undefine resolve.slot;
-    undefine resolve.issued;
-    undefine resolve.beat;
+  -- Last beat
+  if resolve.next_block = TILES-1 then
+    assert resolve.draining "last beat before the last read";
+    s := resolve.drain_slot;
+    assert slot[s] = RESOLVING "last beat for a slot that is not RESOLVING";
+    assert !beats_pending(s) "beat after the last block";
+    slot[s] := RESOLVED;
+    resolve.draining := false;
+    undefine resolve.drain_slot;
+    resolve.next_block := 0;
   else
-    resolve.beat := resolve.beat + 1;
+    resolve.next_block := resolve.next_block + 1;
   endif;
 end;
 
@@ -438,6 +529,7 @@ rule "bist takes macros"
   & bcast.kind = NONE
   & forall t: tile_t do tile_idle(t) endforall
   & !resolve.active
+  & !resolve.draining
 ==>
 begin
   bist := BIST_RUN;
@@ -448,6 +540,7 @@ rule "bist completes"
 ==>
 begin
   assert bcast.kind = NONE & forall t: tile_t do tile_idle(t) endforall "traffic during bist";
+  assert !resolve.active & !resolve.draining & !resolve.read & resolve.fifo_n = 0 "resolve busy during bist";
   for s: slot_t do
     slot[s] := IDLE;
     expected[s] := 0;
@@ -466,8 +559,12 @@ invariant "credits match free queue entries"
     credit[t] + tile[t].queue_n + (bcast.kind != NONE ? 1 : 0) = QUEUE_DEPTH
   endforall;
 
-invariant "resolve owns only a RESOLVING slot"
-  resolve.active -> slot[resolve.slot] = RESOLVING;
+invariant "resolve holds only RESOLVING slots"
+  (resolve.active -> slot[resolve.slot] = RESOLVING)
+  & (resolve.draining -> slot[resolve.drain_slot] = RESOLVING);
+
+invariant "beats only of held slots"
+  forall s: slot_t do beats_pending(s) -> resolve_holds(s) endforall;
 
 invariant "drain bits only while CLOSING"
   forall s: slot_t do
