@@ -1758,6 +1758,16 @@ S33 and X50.
      - -
      - -
      - top-rtl-repairs
+   * - M2
+     - both
+     - model checks, resolve overlap
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model-checks
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1801,7 +1811,7 @@ The records below each describe one run or a group of runs.
 * ``tile-routed.rst``: T8 and the sign-off runs S1 and S1b.
 * ``tile-utilisation.rst``: T9, its rebuild T10 and the sign-off runs S2 to S4.
 * ``function-bench-mutants.rst``: F1 to F4.
-* ``model-checks.rst``: M1.
+* ``model-checks.rst``: M1, M2.
 * ``ci-clean-clone.rst``: C1 and C2, the CI runs on a clean checkout.
 * ``top-placement.rst``: P1 to P5 and the early IR runs.
 * ``top-clock-tree.rst``: P6a to P8b, the top's clock tree and global route.
