@@ -684,7 +684,7 @@ The pads clock the link registers later against the rest of the top, which gives
 it from the paths into them, the link inputs at their 0 ps minimum delay among them. The pads are therefore routed and
 extracted first, and the ECO stage's hold repair, with an 8 ps margin, is timed on that extraction.
 
-With release 1.1's register tree (BUFx8 leaves) the ECO stage has eight steps (``flow/top.mk``). The first swaps
+With release 1.1's register tree (BUFx8 leaves) the ECO stage has ten steps (``flow/top.mk``). The first swaps
 threshold flavours for setup, the second pads the link subtree, and the third repairs slew and hold and routes every
 net again from the guides that the database keeps, since a reroute of the touched nets alone stopped on a flop's scan
 pin without an access point (run P21). The whole reroute moves long nets' loads and clock arrivals, so the fourth step
@@ -705,10 +705,12 @@ swaps flavours on the new extraction, and the fifth mends what the reroute left:
   macro lead under 50 ps).
 
 It then repairs slew and hold. It times hold before its new nets are extracted, so the sixth step swaps flavours on the
-extraction, the seventh runs the fifth step's pass again on it (with nothing to mend it writes its input again without
-a route), and the eighth swaps a last time. Steps from the fifth on route only what they touch, with the other nets of
-every cell on a touched net. Run P22 gave the second, third and fourth of these mends on P21d's result as a ninth step
-of their own, with three more steps after it, since P21d's fifth and seventh steps had none.
+extraction, the seventh runs the fifth step's pass again on it (with nothing to mend it writes its input again without a
+route), and the eighth swaps flavours again. The ninth and tenth repeat the seventh and eighth, because a hold repair
+timed before its route can end short of its 8 ps margin once routed (P24: +8.0 ps estimated, -0.6 ps at SS on the
+extraction). Steps from the fifth on route only what they touch, with the other nets of every cell on a touched net. Run
+P22 gave the second, third and fourth of these mends on P21d's result as a ninth step of their own, with three more
+steps after it, since P21d's fifth and seventh steps had none.
 
 The lead exists for hold at the macro inputs. Each macro input has a 50 ps hold time and is driven by a tile port register
 over a short wire. At FF the port register's clock-to-output plus the wire is about 40 ps (estimate). The hold check at a

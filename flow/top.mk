@@ -121,7 +121,11 @@ top-route: top-grt $(TOP_STAMPS)/route.hash
 #      repairs hold before its new clock nets are extracted, and step 6 found
 #      a shift path 7.4 ps short of hold at FF behind a split leaf (P21d).
 #      With nothing to mend it writes its input again without a route.
-#   8. top_eco.tcl and top_eco_apply.tcl a fourth time (5_11_eco), which
+#   8. top_eco.tcl and top_eco_apply.tcl a fourth time (5_11_eco).
+#   9. top_eco_hold.tcl a third time, on step 8's extraction (5_12_eco_hold):
+#      step 7's hold repair estimated +8.0 ps at SS before its route, and
+#      step 8's extraction of the routed result read -0.6 ps (P24).
+#  10. top_eco.tcl and top_eco_apply.tcl a fifth time (5_13_eco), which
 #      replaces 5_route.odb for the finish stage.
 # P22 ran the load splits and pads as a ninth step of their own, with three
 # more steps after it, on P21d's result, whose steps 5 and 7 had none.
@@ -131,12 +135,12 @@ TOP_ECO_RUN = $(TOP_ORFS_ECO) run RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_
               TOP_TILE_EARLY_SDC="$(TOP_TILE_EARLY)"
 
 # $(call TOP_ECO_SWAPS,INPUT,OUTPUT): top_eco.tcl finds the flavour swaps on
-# INPUT.odb and top_eco_apply.tcl applies them to it as OUTPUT (steps 1, 4, 6, 8)
+# INPUT.odb and top_eco_apply.tcl applies them to it as OUTPUT (steps 1, 4, 6, 8, 10)
 TOP_ECO_SWAPS = $(call TOP_ECO_RUN,top_eco,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_OUT=$(2) || exit 1; \
                 $(call TOP_ECO_RUN,top_eco_apply,$(2)_apply) TOP_ECO_IN=$(1).odb TOP_ECO_OUT=$(2) || exit 1
 
 # $(call TOP_ECO_HOLD,INPUT,OUTPUT): top_eco_hold.tcl on INPUT.odb and the
-# extraction that the swap step wrote beside it (steps 5 and 7)
+# extraction that the swap step wrote beside it (steps 5, 7 and 9)
 TOP_ECO_HOLD  = $(call TOP_ECO_RUN,top_eco_hold,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_SPEF=$(TOP_RESULTS)/$(1).spef \
                 TOP_ECO_OUT=$(2) || exit 1
 
@@ -175,7 +179,15 @@ top-eco: top-route $(TOP_STAMPS)/eco.hash
 	@if [ ! -f $(TOP_RESULTS)/5_11_eco.odb ] || [ $(TOP_RESULTS)/5_10_eco_hold.odb -nt $(TOP_RESULTS)/5_11_eco.odb ]; then \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
 	  $(call TOP_ECO_SWAPS,5_10_eco_hold,5_11_eco); \
-	  cp $(TOP_RESULTS)/5_11_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_12_eco_hold.odb ] || [ $(TOP_RESULTS)/5_11_eco.odb -nt $(TOP_RESULTS)/5_12_eco_hold.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_HOLD,5_11_eco,5_12_eco_hold); \
+	fi
+	@if [ ! -f $(TOP_RESULTS)/5_13_eco.odb ] || [ $(TOP_RESULTS)/5_12_eco_hold.odb -nt $(TOP_RESULTS)/5_13_eco.odb ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(call TOP_ECO_SWAPS,5_12_eco_hold,5_13_eco); \
+	  cp $(TOP_RESULTS)/5_13_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	fi
 
 top-final: top-eco $(TOP_STAMPS)/final.hash
