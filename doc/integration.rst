@@ -192,6 +192,7 @@ Figure                                              Value                       
 one tile at peak                                    8.16 mW                                       S8 on T11
 block at peak (top logic, eight tiles, 40 SRAMs)    141.6 mW                                      S19 on P17
 block at 1.25 x peak                                176.9 mW, 253 mA a rail                       from S19
+block at peak, the mended RTL's top and tile        129.954 mW                                    S36 on P24
 ==================================================  ============================================  ==================
 
 The kit's SRAM Liberty puts about 5.8 mW on each macro at 1.06 GHz. The block's analysis reads a view of it with the
@@ -206,15 +207,18 @@ The bumps stand on a 50 um area array of 16 um pads centred on the die. Bump (i,
 32 VSS bumps, and same-rail bumps are 70.7 um apart. Each pad feeds the M9 straps of its rail beneath it, at 651 VDD and
 630 VSS points in all (run S6). The bump currents are listed below.
 
-==================================================  ========  ====================  ========
-Basis                                               Per rail  Per bump              Run
-==================================================  ========  ====================  ========
-grid sizing, 437.5 mW (1.25 x the 350 mW estimate)  625 mA    19 mA (VDD mean)      P2
-measured peak x 1.25, 176.9 mW                      253 mA    7.7 mA (VDD mean)     from S19
-measured peak x 1.25, 162.0 mW (release 1.1)        231.5 mA  7.01 mA (VDD mean)    S30, X46
-most loaded VDD bump, 1.25 x peak (release 1.1)     -         9.92 mA, bump (2, 4)  S30, X46
-most loaded VSS bump, 1.25 x peak (release 1.1)     -         9.95 mA, bump (1, 4)  S30, X46
-==================================================  ========  ====================  ========
+==================================================  ========  =====================  ========
+Basis                                               Per rail  Per bump               Run
+==================================================  ========  =====================  ========
+grid sizing, 437.5 mW (1.25 x the 350 mW estimate)  625 mA    19 mA (VDD mean)       P2
+measured peak x 1.25, 176.9 mW                      253 mA    7.7 mA (VDD mean)      from S19
+measured peak x 1.25, 162.0 mW (release 1.1)        231.5 mA  7.01 mA (VDD mean)     S30, X46
+most loaded VDD bump, 1.25 x peak (release 1.1)     -         9.92 mA, bump (2, 4)   S30, X46
+most loaded VSS bump, 1.25 x peak (release 1.1)     -         9.95 mA, bump (1, 4)   S30, X46
+measured peak x 1.25, 162.4 mW (P24)                232.1 mA  7.03 mA (VDD mean)     S36, X54
+most loaded VDD bump, 1.25 x peak (P24)             -         9.90 mA, bump (2, 4)   S36, X54
+most loaded VSS bump, 1.25 x peak (P24)             -         10.02 mA, bump (1, 4)  S36, X54
+==================================================  ========  =====================  ========
 
 ``make bump-currents`` reads the top's sign-off drop analysis at peak: each bump gives the current of the wires that
 leave the source pins on its feed points, scaled by 1.25. In X46, on S30's tables, the bumps of each rail gave 231.5 mA
@@ -232,15 +236,16 @@ rail's measured drop are listed below.
 Level                                             Share            Measured, 1.25 x peak       Run
 ================================================  ===============  ==========================  ============
 tile, pins to cells                               1.0%             0.60% (tile T17)            S27, X41
-top, bumps to tile pins and spine cells           1.875%           0.77% (top P22)             S30, X46
+top, bumps to tile pins and spine cells           1.875%           0.78% (top P24)             S36, X54
 tile M6 between the top's M7 landings             0.125%           not analysed                -
-both levels combined                              3.0%             0.93%                       X46
+both levels combined                              3.0%             0.93%                       X54
 ================================================  ===============  ==========================  ============
 
-The figures are release 1.1's; release 1.0's were 0.79% (tile T12, S9 and X10), 0.78% (top P17, S19 and X33) and
-1.20% combined (X33). The combined figure stacks the tile's drop on the top's worst drop at each tile's supply pins. The tile on its 58%
-core first read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, because its last M5 strap pair ended 5 um short of the
-port edge; the M5 straps now span the core, and the signed-off tile T12 reads 0.61% and 0.64% at peak (S9). ``make
+The top's and the combined figures are those of the top rebuilt with the mended RTL (release 1.1's top P22 read the
+same, X46); release 1.0's were 0.79% (tile T12, S9 and X10), 0.78% (top P17, S19 and X33) and 1.20% combined (X33). The
+combined figure stacks the tile's drop on the top's worst drop at each tile's supply pins. The tile on its 58% core
+first read 1.04% (VDD) and 1.06% (VSS) at peak in run S8, because its last M5 strap pair ended 5 um short of the port
+edge; the M5 straps now span the core, and the signed-off tile T12 reads 0.61% and 0.64% at peak (S9). ``make
 ir-maps-top`` draws the maps of both rails for the top and for both levels combined (runs X29 on P16 and X33 on P17,
 with the same figures).
 
@@ -254,16 +259,17 @@ The block has 72 scan chains (``scan_in[71:0]``, ``scan_out[71:0]``), shifted at
 ``scan_mode`` high and ``rst_n`` held high. ``scan_mode`` holds every clock gate open. The TAP flops and the first stage
 of each synchronizer are kept off the chains. Run X33 shifted a random stream through all 72 chains of the routed top
 P17 with the routed tile T12 in every tile, and each chain returned it. On the release run's P18 and T13, each chain
-also shifted exactly the number of flops that the flow stitched into it (run X39). The chains are listed below.
+also shifted exactly the number of flops that the flow stitched into it (run X39), and so did each chain of the top
+P24 with the tile T20 (run X54). The chains are listed below.
 
 ==============  ===========================  ==================  ============
 Chains          Flops of                     Length              Run
 ==============  ===========================  ==================  ============
-8t + c          chain c of tile t            577 or 578 flops    X33
-64 to 71        the top's own logic          604 to 607 flops    X33
+8t + c          chain c of tile t            577 or 578 flops    X54
+64 to 71        the top's own logic          608 to 610 flops    X54
 ==============  ===========================  ==================  ============
 
-One load therefore takes 607 shifts, 6.07 us at 100 MHz.
+One load therefore takes 610 shifts, 6.10 us at 100 MHz.
 
 ``scan_en`` and ``scan_mode`` are static in every sign-off mode (section 7). They are 0 in func and mbist and 1 in
 shift, and no path from them is timed at 1.06 GHz. The tester must change ``scan_en`` only while ``gclk`` runs at the
@@ -295,8 +301,8 @@ so the setup unit must open slots with a cleared BEGIN afterwards. The order of 
 given in the interface description, sections 5.5 and 5.6.
 
 ``make mbist-sim`` runs the BIST on the final netlists of both levels, started and read through the TAP pins alone. It
-reads no delays, so it shows function at the BIST's clock rates, not timing. Its three cases passed on the routed top
-P17 with the tile T12 in every tile (run X33), as listed below.
+reads no delays, so it shows function at the BIST's clock rates, not timing. Its three cases passed on the final top
+P24 with the tile T20 in every tile (run X54), as listed below.
 
 ==================  =========================================================================  ===============
 Case                Checks                                                                     Result
@@ -339,8 +345,8 @@ copy of the sequential Liberty without that condition, and a chip team that time
 8. Known limits
 ===============
 
-The routed top P17 passes every sign-off check but the command's well-tap item (run S19), and so does the top of
-release 1.0 (P18, run S22). The limits below stand open, each with the run that measured it.
+The top P24, built from the mended RTL, passes every sign-off check but the command's well-tap item (run S36), as
+did the tops of releases 1.0 and 1.1 (S22, S33). The limits below stand open, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +355,14 @@ release 1.0 (P18, run S22). The limits below stand open, each with the run that 
    * - Limit
      - Figure
      - Run
-   * - Setup at SS is met with a small margin, on the tag macros' write data during BIST and the link inputs.
-     - +0.6 ps at SS
-     - S19, X32
+   * - The macro clock lead at FF lies above 70 +/- 20 ps on banks 6 and 7, whose tiles' clock pins arrive 11 to 12
+       ps after those of tiles 0 and 1. Hold at the macro inputs passes by 40.6 ps, and setup and hold pass in every
+       mode of flat timing.
+     - 101.9 ps at the pins, 105.8 ps on the strobes
+     - X54
+   * - One broadcast register lies close to the port-skew limit at every corner.
+     - 45.4 ps at FF against 47.15 ps
+     - S36
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
        finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
      - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check

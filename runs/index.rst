@@ -1768,6 +1768,46 @@ S33 and X50.
      - -
      - -
      - model-checks
+   * - P24b
+     - top
+     - ECO steps 7 to 10, finish
+     - +2.2
+     - 0
+     - +6.6
+     - -
+     - 0
+     - 4,998.9
+     - top-rtl-repairs
+   * - S36
+     - top
+     - sign-off --record
+     - +5.4
+     - 0
+     - +3.5
+     - -
+     - 0
+     - 4,998.9
+     - top-rtl-repairs
+   * - X54
+     - both
+     - top checks, flat timing, IR, power, bumps
+     - +6.4
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - X55
+     - both
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1831,7 +1871,8 @@ The records below each describe one run or a group of runs.
 * ``release-1-1.rst``: R3, release 1.1's release run, with T19, S32, X49, P23, S33 and X50, the hand-off views built
   from it (X51), and release 1.1 against release 1.0 level by level.
 * ``top-rtl-repairs.rst``: the four mends of the top's RTL and their bench cases (F5, F6), the tile rebuilt and signed
-  off on a replaced build machine (T20, S34, S35, X52), and the top's rebuild P24 with X53 and C19.
+  off on a replaced build machine (T20, S34, S35, X52), the top's rebuild P24 and P24b with X53 and C19, its sign-off
+  S36, checks X54 and hand-off X55.
 
 3. Commits
 ==========
@@ -1906,7 +1947,10 @@ pass ran only ahead of its detailed route (on P21c's step-4 and P21d's step-8 da
 The top's RTL repairs rest on these commits, run on a replaced build machine: T20 on 4c19954's tile files, which no
 later commit changed, P24 on afecd7e's files (its stages take no file that later commits changed), F5 on 5b8513e, F6 on
 5b8513e's bench with one line of the BIST sequencer changed in a copy, S34 on 9268d92, S35 and X52 on 9e8eba5 (the
-bench record), X53 on P24's routed database with 5b8513e's bench, and C19 on a clean clone of 787c0d0.
+bench record), X53 on P24's routed database with 5b8513e's bench, and C19 on a clean clone of 787c0d0. M2 ran on
+4dfea96. P24b resumed P24 at step 7 with 9bfe0fb's ECO stage (steps 9 and 10 added; the stage stamp does not hash
+``flow/top.mk``, so steps 1 to 6 kept their results), and S36, X54 and X55 ran on its final database with 9bfe0fb's
+files and T20's sign-off views.
 
 4. RTL freeze
 =============

@@ -112,29 +112,116 @@ Step    Work                         After (setup / hold, ps)     Notes
                                                                   violations (46 min)
 6       threshold swaps              SS +0.5 / -29.1, FF -2.8     22 cells swapped on 2 failing endpoints (before:
                                                                   setup -7.9 ps at SS)
-7       hold repair, route           stopped at its start         the hold of step 6's extraction is its work
-8       threshold swaps              not reached
+7       clock pads, hold repair,     SS -28.0 / -0.6, FF +7.8     one pad each on the taps of tiles 2 and 3 and of
+        route                        (step 8's extraction)        tiles 6 and 7 (latest pins 323.8 and 326.2 ps at FF
+                                                                  against 336.5), 580 new cells, 1,152 nets routed
+                                                                  again, 0 violations (33 min 32 s)
+8       threshold swaps              SS +3.3 / -0.6, FF +0.9      25 cells swapped on 2 failing endpoints; no cell on
+                                                                  the hold path (bank 7's tag macro into
+                                                                  ``resolve_tags[4]``) to swap to RVT
+9       hold pass again, route       SS +2.2 / +6.6, FF +8.1      no clock net over 55 ps, no pad (tile pins 332.4 to
+                                     (step 10's extraction)       342.3 ps at FF against 336.4), 16 new cells, 32
+                                                                  nets routed again, 0 violations (34 min 26 s, 41.5
+                                                                  GB at its peak)
+10      threshold swaps              SS +2.2 / +6.6, FF +8.1      no failing endpoint, nothing swapped
 ======  ===========================  ===========================  ====================================================
 
-The link registers stayed within -16.5 to +31.3 ps (SS) and -37.4 to -7.4 ps (FF) of their mean arrival in every
-step, inside the 47.15 ps limit, and before step 5 the tiles' clock pins lay at 309.3 to 332.6 ps at FF against the
-trunk's target of 329.0 ps. The routes of this machine took about 1.6 times as long as R3's (50 min against 30 min for
-the first detailed route at twelve threads), so the ECO stage, which took 1 h 50 min in R3, had reached step 7 after
-2 h 11 min, when the run was stopped to end the session. The stage writes a database after every step (here up to
-``5_9_eco.odb``), and ``make -f flow/top.mk top-final`` starts again from the last one written.
+The link registers stayed within -17.3 to +31.3 ps (SS) and -38.6 to -7.4 ps (FF) of their mean arrival in every step,
+inside the 47.15 ps limit. Steps 9 and 10 were added to the stage (9bfe0fb) when step 8 left hold at -0.6 ps at SS: step
+7's hold repair had estimated +8.0 ps before its route. The first run of the stage (2 h 11 min to the start of step 7)
+and its resumption P24b from ``5_9_eco.odb`` (steps 7 to 10, the finish and the tile slews, 2 h 7 min, with the finish
+run once more after steps 9 and 10 were added) were both on twelve threads.
 
 Before the ECO stage, ``make mbist-sim`` ran on P24's routed netlist (written from ``5_3_fillcell.odb`` with the fill,
-decap and tap cells left out) and T20's final netlist (X53). All three cases passed: a run without faults reads done 1
-and an empty fail map, a stuck bit reads as its macro's fail bit alone (fail map 0010000000), and ``rst_n`` in each of
-the four windows of interface section 5.6 gives the outcome listed there, with ``prim_ready`` held low for 397 gclk
-cycles in every run that reached ``done``.
+decap and tap cells left out) and T20's final netlist (X53). All three cases passed, with ``prim_ready`` held low for
+397 gclk cycles in every run that reached ``done``.
 
-5. Not run
+5. Sign-off and checks
+======================
+
+S36 is ``signoff run --record`` on P24's final database with T20's sign-off views (``make signoff-top``, six jobs,
+77 min). Its verdict is
+
+::
+
+    SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open item is the wells row of the pending list alone (1,904 n-wells of the tile instances counted without a tap).
+The figures, with release 1.1's top (P23, S33) beside them, are listed below.
+
+=======================================  ====================  ====================
+Figure                                   S33 on P23            S36 on P24
+=======================================  ====================  ====================
+setup at SS, TT, FF                      +10.3, +128.4,        +5.4, +108.9,
+                                         +181.6 ps             +166.6 ps
+hold at SS, TT, FF                       +7.1, +15.6, +9.8 ps  +6.6, +19.2, +3.5 ps
+clock-pin slew at TT                     52.2 ps               53.2 ps
+port skew at SS, TT, FF (limit 47.15)    33.9, 25.8, 37.3 ps   43.6, 45.1, 45.4 ps
+Liberty slew, worst, at SS and FF        287.8, 249.6 ps       292.7, 257.0 ps
+power at peak                            129.609 mW            129.954 mW
+clock network (clock_power_mw)           5.737 mW              6.008 mW
+cell area                                4,762.3 um2           4,998.9 um2
+=======================================  ====================  ====================
+
+The port skew's worst register in every corner is ``u_broadcast.g_group[0].data_q[104]``, 45.4 ps after the mean at FF
+and 1.7 ps inside the limit. S33's figures come from the old workload's window.
+
+The project's checks on P24 and T20 (X54, ``make signoff-top-checks`` and the power and IR scripts) gave the following.
+
+::
+
+    scan-top           SCAN PASS: all 72 chains shift; SCAN LENGTH PASS (608 to 610 flops on chains 64 to 71)
+    scan-capture       CAPTURE PASS on both patterns: 41,862 scan cells compared, 0 mismatches
+    mbist-sim          pass, fault and reset_after_done pass; prim_ready low for 397 gclk cycles in every run
+    flat-timing        FLAT TIMING FAIL (macro lead, below)
+    wells-top          0 of 5,292 n-wells without a tap
+    ir-maps-top        the top 0.644% (VDD) and 0.777% (VSS) of its 1.875% share; combined 0.902% and 0.931% of 3%
+    power-classes-top  129.954 mW in 33 classes: blocks 115.162 mW, own cells 14.792 mW, clock tree 5.988 mW
+    bump-currents      232.1 mA a rail at 1.25 x peak; largest bump 9.90 mA (VDD, (2, 4)), 10.02 mA (VSS, (1, 4))
+
+Each of the bad cases (a cut chain, an inverter turned into a buffer, a macro's write enable tied low) failed as it must.
+
+Flat timing (slack and lead in ps) meets setup and hold in every mode but misses the macro lead at FF:
+
+::
+
+    Mode   Corner  Setup WNS     Setup TNS  Hold WNS  Macro hold      Lead, pins   Lead, strobes
+    func   slow          6.4           0.0       6.6        90.0   81.4 to 164.4   82.2 to 165.1
+    func   fast        291.7           0.0       6.4        40.6   53.7 to 101.9   57.8 to 105.8
+
+    Tile  Registers  Clock pin Register mean      Lead, pins   Lead, strobes
+    0          4623      338.7         449.9    53.7 to 66.8    57.8 to 70.9
+    2          4623      347.1         459.0    72.8 to 87.0    76.9 to 90.5
+    6          4623      349.8         461.0   86.1 to 101.9   90.2 to 105.1
+    7          4623      350.6         461.9   90.5 to 101.8   94.7 to 105.8
+
+    func fast: lead outside 50 to 90 ps at 14 of 80 clock pins, farthest 101.9 ps at g_bank[6].u_bank.u_depth1.u_macro/rclk
+    func fast: lead outside 50 to 90 ps at 12 of 40 write strobe paths, farthest 105.8 ps at g_bank[7].u_bank.u_depth1.u_macro/wen_in
+
+The tile taps' pads cause it. The ECO's tap mend brings each tap's latest tile clock pin to the mean link arrival less
+the tile's insertion delay at FF, and never looks at the lead of the tiles' banks. Step 5 padded the taps of tiles 4 to 7,
+and step 7 padded the taps of tiles 2 and 3 and, a second time, of tiles 6 and 7, because the target had moved from
+329.0 to 336.5 ps with the link registers' mean. One pad added about 16 ps at FF where the mend counted on less, so
+tiles 6 and 7 ended 5 to 6 ps past the target (341.6 and 342.3 ps in the ECO, 349.8 and 350.6 ps in flat timing with
+the tile's own tree). Their banks' macro clocks did not move, so the lead of banks 6 and 7 grew to 86 to 106 ps. In
+P23 every tile lay within 51.2 to 70.5 ps. Taking the second pad off the taps of tiles 6 and 7 alone would leave their
+strobe paths at about 90 ps, so the mend has to bound each tap's pads by the lead of its banks (70 +/- 20 ps at FF) as
+well as by the link registers' target, and the ECO stage has to run again from step 5. That did not run here.
+
+The top's own cells draw 14.792 mW, 9.1% below release 1.0's 16.27 mW, where release 1.1 asked for at least 10%. The
+class table against P23's (X51) puts 0.27 of the 0.39 mW increase in the clock tree (5.988 against 5.717 mW), and the
+rest in flops and logic (4.094 against 4.047 and 2.134 against 2.107 mW). The window differs too: S36 measures slot
+uses 32 to 63 of the 64-use workload, where the resolve streams without a gap and its gated return-path branches run
+every cycle, while P23's 14.400 mW came from the old workload's window, in which the resolve idled between slots.
+Release 1.0's figure was measured on the old workload as well, so the two figures are not from the same stimulus. No
+attempt to win the 0.15 mW back was made.
+
+The hand-off views (X55, ``make handoff`` on P24 and T20) read back within 3.20 ps of the sign-off runs in all 18
+sessions (the worst the top's setup at SS in func and mbist, +2.2 against +5.4 ps), and the GDS check passes. The
+hand-off check's bad-view test (``make handoff-check-test``) was not run again.
+
+6. Not run
 ==========
 
-On P24 the following did not run: the ECO stage's last two steps and the finish, the top's sign-off, flat timing, the
-scan shift and capture simulations, the BIST simulation on the final netlist, the layer check of the wells, the IR maps,
-power classes and bump currents, and the hand-off views. The top's figures in the README are therefore release 1.1's
-(P23, S33, X50, X51), whose RTL predates afecd7e. The model checks (``make model``) were not run again. The slot
-protocol's model lets the resolve hold one slot at a time, so the overlap of a draining slot with the next slot's reads
-is not in it.
+The ECO stage with a lead-bounded tap mend, and with it the sign-off of a top that passes flat timing, did not run.
+Release 1.0's top was not measured on the new workload.

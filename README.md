@@ -8,16 +8,26 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P23 (release 1.1, run R3): eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p23.png)
+![Routed top P24: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p24.png)
 
-**The design is not signed off as a whole, and its top is not yet laid out with the current RTL.** Commit afecd7e mended
-four faults of the top's RTL (runs/top-rtl-repairs.rst): BIST_CTRL and the instruction register took a written value
-half a tck period late, a BIST run through which tck was stopped was never reported, a read of BIST_CTRL lost the
-reported result, and the resolve left nine idle cycles between slots, which held the sustained peak workload to 55.06
-depth tests per clock (64.00 with the mends, F5). The tile, whose files did not change, was rebuilt on a replaced build
-machine and signs off at the release bars (T20, S35: `SIGNOFF PASS hsr_tile: 28 passed`). The top's rebuild with the
-mended RTL (P24) had not finished its ECO stage when work stopped, so the top's figures below are release 1.1's, whose
-RTL predates the mends.
+**The design is not signed off as a whole.** Commit afecd7e mended four faults of the top's RTL
+(runs/top-rtl-repairs.rst): BIST_CTRL and the instruction register took a written value half a tck period late, a BIST
+run through which tck was stopped was never reported, a read of BIST_CTRL lost the reported result, and the resolve
+left nine idle cycles between slots, which held the sustained peak workload to 55.06 depth tests per clock (64.00 with
+the mends, F5). The tile, whose files did not change, signs off at the release bars (T20, S35). The top was laid out
+again from the mended RTL (P24, on the flow of 9bfe0fb) and its sign-off leaves only the command's well-tap item open,
+which counts the tiles' taps wrongly (a `tool:` row; the project's layer check passes in its place):
+
+    SIGNOFF PASS hsr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults       (S35)
+    SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt,
+      faults, record                                                                                         (S36)
+
+Two targets are missed on P24, each listed in `signoff/pending`. Flat timing meets setup and hold in every mode but the
+macro clock lead at FF reaches 101.9 ps on banks 6 and 7 (X54), over the 90 ps ceiling of design review R12, because the
+ECO stage padded the clock taps of tiles 6 and 7 twice without bounding the lead of their banks. The top's own logic
+draws 14.792 mW at peak (S36), 9.1% below release 1.0's 16.27 mW, where release 1.1 asked for 10%; the mended resolve
+streams without a gap over the new workload's window. The scan, capture and BIST simulations pass on the final netlists,
+and the hand-off views read back within 3.20 ps of the sign-off runs in 18 sessions (X55).
 
 Release 1.1 (run R3, tag v1.1 on commit 1ec8e61) cuts the clock trees' power (runs/clock-power.rst,
 runs/release-1-1.rst). Its tile, with a tree of BUFx8 leaves under a BUFx16f and BUFx12f trunk in place of BUFx24
@@ -53,40 +63,46 @@ figures below come from the runs named beside them (runs/index.rst, section 3, g
 ## Targets and measured results
 
 The table gives each target of the specification against the figure measured, with the run that measured it (runs are
-described in [runs/index.rst](runs/index.rst)). Tile figures are the current commit's (T20 and S35, the same as
-release 1.1's T19 and S32 but for the power over the longer peak workload); top and flat figures are release 1.1's (P23,
-S33, X50, X51 in R3, on the RTL before afecd7e) where the row says so, and otherwise release 1.0's (S19, X32, X33),
-measured with 1.0's tile.
+described in [runs/index.rst](runs/index.rst)). The tile is T20 (S35) and the top P24 (S36), on the mended RTL; flat
+timing and the project's checks on both are X54.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top 1.1 +10.3 ps, 1.0 +0.6 ps; flat 1.1 +7.5 ps | S35, S33, S19, X50 |
-| Hold at SS, TT and FF | tile +3.2 ps; top 1.1 +7.1 ps (SS), +15.6 ps (TT), +9.8 ps (FF) (S33), flat 1.1 +7.1 ps (SS), +6.4 ps (FF) (X50); top 1.0 +7.6 ps (SS), +11.2 ps (TT), +7.8 ps (FF); flat 1.0 +7.6 ps (SS), +4.9 ps (FF) | S35, S33, X50, S19, X32 |
-| Modes func, shift, mbist | pass at both levels | S35, S19 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels, with the tile's `bc_*` and `rst_n` held to the specification's 400 ps outside the tile | S35, S19 |
-| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | 1.1: the 828 port registers within 33.9 ps (SS), 25.8 ps (TT) and 37.3 ps (FF) (S29: 52.9 ps at SS on one bank-0 register); 1.0: -19.8 to +12.5 ps at SS, -10.9 to +7.9 ps at FF in the flow; the clocks check passes at SS, TT and FF | S33, P17, S19 |
-| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 1.1 52.2 ps, Liberty's slew at most 287.8 ps (SS) and 249.6 ps (FF) against 320 ps (S29: 336.2 ps at FF on one net); 1.0: 59.7 ps, pass | S35, S33, S19 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top +5.4 ps; flat +6.4 ps | S35, S36, X54 |
+| Hold at SS, TT and FF | tile +3.2 ps; top +6.6 ps (SS), +19.2 ps (TT), +3.5 ps (FF); flat +6.6 ps (SS), +6.4 ps (FF) | S35, S36, X54 |
+| Modes func, shift, mbist | pass at both levels | S35, S36 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels, with the tile's `bc_*` and `rst_n` held to the specification's 400 ps outside the tile | S35, S36 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | the 827 port registers within 43.6 ps (SS), 45.1 ps (TT) and 45.4 ps (FF), the worst `u_broadcast.g_group[0].data_q[104]` in each | S36 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 53.2 ps, Liberty's slew at most 292.7 ps (SS) and 257.0 ps (FF) against 320 ps | S35, S36 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.26 x 128.52 um at 57.4% (cells and taps over the core), die 8,679.8 um2 | S35, `make check-floorplan-routed` (X52) |
-| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S19 |
-| Both links on the south edge in bit order | pass (floorplan check) | P14 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S27, S19 |
-| SLVT at most 25% of cells | tile 15.2%; top 1.1 0.6% (327 of 54,668 cells), 1.0 1.1% (591 of 53,670) | T20, P23, P17 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share (X52); top 0.67%/0.77% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS), release 1.1 | X52, X50 |
-| Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` |
-| 64 depth tests per clock (goal at least 63), sustained | 64.00 over slot uses 32 to 63 of the 64-use peak workload with the current RTL; 55.06 on that workload with release 1.1's RTL, which the top's layout still carries | F5, S35 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 607 flops shift through the routed top and tiles, each its stitched length; capture of 41,837 cells with 0 mismatches (release 1.1's netlists) | X50 |
-| Memory BIST and its TAP | March C- on the netlist passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified (release 1.1's netlists) | X50 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 1.1: 51.2 to 70.5 ps at the pins, 55.3 to 74.3 ps on the strobes (X43 on P21d: 42.2 ps beside tiles 4 and 5); 1.0: 54.8 to 70.3 ps | X50, X32 |
-| Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.88 mW (6.877 mW over the 64-use workload's window), against 8.16 mW in 1.0 | S35, S25 |
-| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | 14.55 mW (10.6% less; clock network 5.74 mW against 7.67 mW); block 129.6 mW against 141.6 mW | S33, S19 |
-| Sign-off | current commit: tile SIGNOFF PASS at the release bars (S35), top not run; release 1.1 (R3, `--release`): tile SIGNOFF PASS; top SIGNOFF FAIL on the wells item of lvs alone (a `tool:` row), and SIGNOFF OPEN with only that item open without `--release` (S31 on P22); release 1.0: tile: SIGNOFF PASS, recorded, and again at the release bars; top: SIGNOFF OPEN, with only the wells item of lvs open (a `tool:` row), recorded, and SIGNOFF FAIL at the release bars on that item alone | S35, S32, S33, S31, S9, S10, S19, S21, S22 |
+| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S36 |
+| Both links on the south edge in bit order | pass (floorplan check) | S36 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S35, S36 |
+| SLVT at most 25% of cells | tile 15.2%; top 0.6% (354 of 57,777 cells after the ECO stage) | T20, P24 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.64%/0.78% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS) | X52, X54 |
+| Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` (X54) |
+| 64 depth tests per clock (goal at least 63), sustained | 64.00 over slot uses 32 to 63 of the 64-use peak workload (55.06 with the RTL before afecd7e) | F5, S35, S36 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 610 flops shift through the routed top and tiles, each its stitched length; capture of 41,862 cells with 0 mismatches | X54 |
+| Memory BIST and its TAP | March C- on the final netlists passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X54 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | **missed**: 53.7 to 101.9 ps at the pins and 57.8 to 105.8 ps on the strobes, over 90 ps on banks 6 and 7 (release 1.1: 51.2 to 70.5 ps, X50) | X54 |
+| Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.877 mW over the 64-use workload's window, against 8.16 mW in 1.0 | S35, S25 |
+| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | **missed**: 14.792 mW, 9.1% less, over the 64-use workload's window (release 1.1: 14.55 mW over the old window, S33); block 129.954 mW | S36, X54, S19 |
+| Sign-off | tile SIGNOFF PASS at the release bars; top SIGNOFF OPEN with only the wells item of lvs open (a `tool:` row); release 1.1 (R3) and 1.0 (R1) as above | S35, S36, S33, S22 |
 
 ## Status
 
-Open after afecd7e: the top is not laid out and signed off with the mended RTL. P24 ran the top's flow from that RTL
-with T20's views, routed it with 0 violations, and stopped in the ECO stage; its sign-off, flat timing, netlist
-simulations and hand-off views were not run. The BIST simulation of the three cases passed on P24's routed netlist
-before the ECO stage (runs/top-rtl-repairs.rst, section 4).
+Open after the top's rebuild with the mended RTL (runs/top-rtl-repairs.rst, sections 4 and 5):
+
+- The macro clock lead at FF on banks 6 and 7 (above). The ECO's tap mend has to bound each tap's pads by the lead of
+  its banks as well as by the link registers' target, and the ECO stage has to run again from its fifth step. Taking
+  one pad off alone would leave the strobes of tiles 6 and 7 at about 90 ps.
+- The top's own logic at 9.1% below release 1.0 instead of 10% (above). Release 1.0's figure and release 1.1's come
+  from the old workload's window, in which the resolve idled between slots, and no attempt to win back the 0.15 mW
+  was made.
+- The port skew's margin: one broadcast register lies 45.4 ps after the mean at FF, 1.7 ps inside the limit (S36).
+- The ECO stage has ten steps since 9bfe0fb: the ninth and tenth repeat the hold pass and the flavour swaps, since
+  step 7's hold repair estimated +8.0 ps before its route and read -0.6 ps at SS once routed (P24).
+- The slot-protocol model follows the mended resolve, with a switched check that must find a slot taken twice (M2).
 
 Closed in release 1.1 (runs/clock-power.rst, runs/release-1-1.rst):
 
