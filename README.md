@@ -169,16 +169,18 @@ from every start; the decoder held through the BIST's slot reset (design review 
 Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
 - The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, S22 in the release
-  run, S23 on the release run's top, S28 to S31 on release 1.1's top and S33 in its release run): it counts 1,920
-  n-wells of the tile instances without a tap (1,904 in release 1.1), because it counts only taps of the top's own tap
-  master. The layer check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run X33, and on P18
-  in the release run; 0 of 5,292 on P22, X46, and on P23 in release 1.1's release run, X50). It makes the top's
-  release run fail (S22 in R1, S33 in R3), so the top is not signed off by the command.
+  run, S23 on the release run's top, S28 to S31 on release 1.1's top, S33 in its release run, and S36 on P24): it counts
+  1,920 n-wells of the tile instances without a tap (1,904 in release 1.1 and on P24), because it counts only taps of
+  the top's own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run
+  X33, and on P18 in the release run; 0 of 5,292 on P22, X46, on P23 in release 1.1's release run, X50, and on P24,
+  X54). It makes the top's release run fail (S22 in R1, S33 in R3), so the top is not signed off by the command.
 - At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
   at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
   from the first reset on because `last` is always 1 while the walker is idle (proved by `make formal`, run F4;
-  runs/function-bench-mutants.rst, runs/release.rst).
+  runs/function-bench-mutants.rst, runs/release.rst). At the top, survivor 96 makes the BIST's done toggle flip at each
+  of the first seven FLUSH cycles instead of at the last, which ends a run with the same toggle while `done` is still
+  0, so no port shows it (F5, runs/top-rtl-repairs.rst, section 2).
 - Release 1.1's top is not signed off by the command: its release run S33 (R3) fails on the wells item alone (the
   `tool:` row above), as release 1.0's did. The smallest macro lead is 51.2 ps on tile 2, 1.2 ps inside the floor,
   and the port skew at FF 37.3 ps, 9.9 ps inside the limit (X50, S33). The comparison of 1.1 with 1.0 lacks the top's
@@ -188,8 +190,8 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
   on the commit that holds its change.
 
-Setup at SS is met by 10.3 ps and the clock-pin slew at TT by 7.8 ps in release 1.1 (S33; 0.6 and 0.3 ps in 1.0,
-S19), so every change to the top must be timed again.
+Setup at SS is met by 5.4 ps, hold at FF by 3.5 ps and the clock-pin slew at TT by 6.8 ps on P24 (S36; 10.3 ps, 9.8
+ps and 7.8 ps in release 1.1, S33), so every change to the top must be timed again.
 
 Attempts on the top's slack and clocks, each recorded in runs/top-closure.rst: the link subtree padded from the port
 (P12), joined straight to a tree branch (P13), joined through a buffer with the threshold-swap ECO (P14), padded at its
