@@ -199,12 +199,12 @@ Flat timing (slack and lead in ps) meets setup and hold in every mode but misses
     func fast: lead outside 50 to 90 ps at 12 of 40 write strobe paths, farthest 105.8 ps at g_bank[7].u_bank.u_depth1.u_macro/wen_in
 
 The tile taps' pads cause it. The ECO's tap mend brings each tap's latest tile clock pin to the mean link arrival less
-the tile's insertion delay at FF, and never looks at the lead of the tiles' banks. Step 5 padded the taps of tiles 4 to 7,
-and step 7 padded the taps of tiles 2 and 3 and, a second time, of tiles 6 and 7, because the target had moved from
-329.0 to 336.5 ps with the link registers' mean. One pad added about 16 ps at FF where the mend counted on less, so
-tiles 6 and 7 ended 5 to 6 ps past the target (341.6 and 342.3 ps in the ECO, 349.8 and 350.6 ps in flat timing with
-the tile's own tree). Their banks' macro clocks did not move, so the lead of banks 6 and 7 grew to 86 to 106 ps. In
-P23 every tile lay within 51.2 to 70.5 ps. Taking the second pad off the taps of tiles 6 and 7 alone would leave their
+the tile's insertion delay at FF, and never looks at the lead of the tiles' banks. Step 5 padded the taps of tiles 4 to
+7, and step 7 padded the taps of tiles 2 and 3 and, a second time, of tiles 6 and 7, because the target had moved from
+329.0 to 336.5 ps with the link registers' mean. A pad adds 16.5 ps at FF and the mend rounds to the nearest count, so
+tiles 6 and 7 ended 5 to 6 ps past the target (341.6 and 342.3 ps in the ECO, 349.8 and 350.6 ps in flat timing with the
+tile's own tree). Their banks' macro clocks did not move, so the lead of banks 6 and 7 grew to 86 to 106 ps. In P23
+every tile lay within 51.2 to 70.5 ps. Taking the second pad off the taps of tiles 6 and 7 alone would leave their
 strobe paths at about 90 ps, so the mend has to bound each tap's pads by the lead of its banks (70 +/- 20 ps at FF) as
 well as by the link registers' target, and the ECO stage has to run again from step 5. That did not run here.
 
