@@ -1808,6 +1808,16 @@ S33 and X50.
      - -
      - -
      - top-rtl-repairs
+   * - C20
+     - both
+     - .ci/run on a clean clone of 209f6f0, empty HOME: pass, 27 min 24 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-clean-clone
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1872,7 +1882,7 @@ The records below each describe one run or a group of runs.
   from it (X51), and release 1.1 against release 1.0 level by level.
 * ``top-rtl-repairs.rst``: the four mends of the top's RTL and their bench cases (F5, F6), the tile rebuilt and signed
   off on a replaced build machine (T20, S34, S35, X52), the top's rebuild P24 and P24b with X53 and C19, its sign-off
-  S36, checks X54 and hand-off X55.
+  S36, checks X54, hand-off X55 and C20.
 
 3. Commits
 ==========
@@ -1950,7 +1960,8 @@ later commit changed, P24 on afecd7e's files (its stages take no file that later
 bench record), X53 on P24's routed database with 5b8513e's bench, and C19 on a clean clone of 787c0d0. M2 ran on
 4dfea96. P24b resumed P24 at step 7 with 9bfe0fb's ECO stage (steps 9 and 10 added; the stage stamp does not hash
 ``flow/top.mk``, so steps 1 to 6 kept their results), and S36, X54 and X55 ran on its final database with 9bfe0fb's
-files and T20's sign-off views.
+files and T20's sign-off views. C20 ran on a clean clone of 209f6f0; the later commits change the README and records
+only.
 
 4. RTL freeze
 =============
