@@ -144,51 +144,28 @@ TOP_ECO_SWAPS = $(call TOP_ECO_RUN,top_eco,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_OUT
 TOP_ECO_HOLD  = $(call TOP_ECO_RUN,top_eco_hold,$(2)) TOP_ECO_IN=$(1).odb TOP_ECO_SPEF=$(TOP_RESULTS)/$(1).spef \
                 TOP_ECO_OUT=$(2) || exit 1
 
+# $(call TOP_ECO_STEP,INPUT,RESULT,COMMANDS): COMMANDS when RESULT is missing
+# or older than INPUT, after removing the finish stage's input
+TOP_ECO_STEP  = @if [ ! -f $(TOP_RESULTS)/$(2) ] || [ $(TOP_RESULTS)/$(1) -nt $(TOP_RESULTS)/$(2) ]; then \
+                  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+                  $(3); \
+                fi
+
 top-eco: top-route $(TOP_STAMPS)/eco.hash
-	@if [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_3_fillcell,5_4_eco); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_5_eco_clock.spef ] || [ $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_5_eco_clock.spef ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco_clock,5_5_eco_clock) TOP_ECO_IN=5_4_eco.odb \
-	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef TOP_ECO_OUT=5_5_eco_clock || exit 1; \
-	  $(call TOP_ECO_RUN,top_eco_extract,5_5_eco_extract) TOP_ECO_IN=5_5_eco_clock.odb || exit 1; \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_6_eco_route.odb ] || [ $(TOP_RESULTS)/5_5_eco_clock.spef -nt $(TOP_RESULTS)/5_6_eco_route.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_RUN,top_eco_route,5_6_eco_route) TOP_ECO_IN=5_5_eco_clock.odb \
-	    TOP_ECO_SPEF=$(TOP_RESULTS)/5_5_eco_clock.spef TOP_ECO_OUT=5_6_eco_route || exit 1; \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_7_eco.odb ] || [ $(TOP_RESULTS)/5_6_eco_route.odb -nt $(TOP_RESULTS)/5_7_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_6_eco_route,5_7_eco); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_8_eco_hold.odb ] || [ $(TOP_RESULTS)/5_7_eco.odb -nt $(TOP_RESULTS)/5_8_eco_hold.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_HOLD,5_7_eco,5_8_eco_hold); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_9_eco.odb ] || [ $(TOP_RESULTS)/5_8_eco_hold.odb -nt $(TOP_RESULTS)/5_9_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_8_eco_hold,5_9_eco); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_10_eco_hold.odb ] || [ $(TOP_RESULTS)/5_9_eco.odb -nt $(TOP_RESULTS)/5_10_eco_hold.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_HOLD,5_9_eco,5_10_eco_hold); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_11_eco.odb ] || [ $(TOP_RESULTS)/5_10_eco_hold.odb -nt $(TOP_RESULTS)/5_11_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_10_eco_hold,5_11_eco); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_12_eco_hold.odb ] || [ $(TOP_RESULTS)/5_11_eco.odb -nt $(TOP_RESULTS)/5_12_eco_hold.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_HOLD,5_11_eco,5_12_eco_hold); \
-	fi
-	@if [ ! -f $(TOP_RESULTS)/5_13_eco.odb ] || [ $(TOP_RESULTS)/5_12_eco_hold.odb -nt $(TOP_RESULTS)/5_13_eco.odb ]; then \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(call TOP_ECO_SWAPS,5_12_eco_hold,5_13_eco); \
-	  cp $(TOP_RESULTS)/5_13_eco.odb $(TOP_RESULTS)/5_route.odb; \
-	fi
+	$(call TOP_ECO_STEP,5_3_fillcell.odb,5_4_eco.odb,$(call TOP_ECO_SWAPS,5_3_fillcell,5_4_eco))
+	$(call TOP_ECO_STEP,5_4_eco.odb,5_5_eco_clock.spef,$(call TOP_ECO_RUN,top_eco_clock,5_5_eco_clock) TOP_ECO_IN=5_4_eco.odb \
+	  TOP_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef TOP_ECO_OUT=5_5_eco_clock || exit 1; \
+	  $(call TOP_ECO_RUN,top_eco_extract,5_5_eco_extract) TOP_ECO_IN=5_5_eco_clock.odb || exit 1)
+	$(call TOP_ECO_STEP,5_5_eco_clock.spef,5_6_eco_route.odb,$(call TOP_ECO_RUN,top_eco_route,5_6_eco_route) TOP_ECO_IN=5_5_eco_clock.odb \
+	  TOP_ECO_SPEF=$(TOP_RESULTS)/5_5_eco_clock.spef TOP_ECO_OUT=5_6_eco_route || exit 1)
+	$(call TOP_ECO_STEP,5_6_eco_route.odb,5_7_eco.odb,$(call TOP_ECO_SWAPS,5_6_eco_route,5_7_eco))
+	$(call TOP_ECO_STEP,5_7_eco.odb,5_8_eco_hold.odb,$(call TOP_ECO_HOLD,5_7_eco,5_8_eco_hold))
+	$(call TOP_ECO_STEP,5_8_eco_hold.odb,5_9_eco.odb,$(call TOP_ECO_SWAPS,5_8_eco_hold,5_9_eco))
+	$(call TOP_ECO_STEP,5_9_eco.odb,5_10_eco_hold.odb,$(call TOP_ECO_HOLD,5_9_eco,5_10_eco_hold))
+	$(call TOP_ECO_STEP,5_10_eco_hold.odb,5_11_eco.odb,$(call TOP_ECO_SWAPS,5_10_eco_hold,5_11_eco))
+	$(call TOP_ECO_STEP,5_11_eco.odb,5_12_eco_hold.odb,$(call TOP_ECO_HOLD,5_11_eco,5_12_eco_hold))
+	$(call TOP_ECO_STEP,5_12_eco_hold.odb,5_13_eco.odb,$(call TOP_ECO_SWAPS,5_12_eco_hold,5_13_eco); \
+	  cp $(TOP_RESULTS)/5_13_eco.odb $(TOP_RESULTS)/5_route.odb)
 
 top-final: top-eco $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_ECO) finish
