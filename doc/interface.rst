@@ -58,7 +58,9 @@ offered beat at once.
 
 Beats of one slot leave in block order 0 to 127, and the last flag is set on block 127 only. Slots are resolved one at a
 time, and when several slots wait, the lowest-numbered slot goes first. With ``tag_ready`` held high the block sends one
-beat per cycle, and the beats of a waiting slot follow the last beat of the slot before without a gap.
+beat per cycle, and a slot's beats follow those of the slot before without a gap when the slot is RESOLVING in the cycle
+that issues that slot's last read (specification section 9.1), which with ``tag_ready`` held high ends seven edges
+before the edge that accepts that slot's last beat.
 
 1.3 Link bit order
 ------------------
