@@ -702,7 +702,10 @@ swaps flavours on the new extraction, and the fifth mends what the reroute left:
   port registers within 40 ps (S29: one bank-0 register 52.9 ps early at SS behind the clock gate's driver clone);
 - a tap buffer that drives tile clock pins alone gets the pads that bring its latest pin nearest R minus the tile's
   insertion delay at FF, which the trunk set at the tree stage (X43: tiles 4 and 5 at 15 ps early, and their banks'
-  macro lead under 50 ps).
+  macro lead under 50 ps), but no more than keep the highest macro clock lead of its tiles' banks at FF 5 ps under the
+  90 ps ceiling. The pass estimates a bank's lead as the tile's clock pin plus I less the macro's clock pin; on the
+  input of P24's ninth step the estimate read 1.2 to 2.0 ps above flat timing's figure on P24's final layout (runs X56
+  and X54).
 
 It then repairs slew and hold. It times hold before its new nets are extracted, so the sixth step swaps flavours on the
 extraction, the seventh runs the fifth step's pass again on it (with nothing to mend it writes its input again without a

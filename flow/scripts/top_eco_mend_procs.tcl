@@ -244,12 +244,39 @@ proc mend_port_pads {original {margin 40.0}} {
 # ============================================================================
 # Pads ahead of early tile clock pins
 # ============================================================================
+# Macro clock lead at FF of the banks of each tile, as flat timing measures
+# it (design review R12, 50 to 90 ps): the tile's mean register arrival, its
+# clock pin plus the tile's insertion delay, less the arrival at each wclk
+# and rclk pin of the bank's macros. Returns for each tile index the highest
+# lead and its pin.
+proc mend_bank_leads {tile_pins insertion} {
+  set leads [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "hsr_tile" || \
+        ![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index] || ![dict exists $tile_pins $index]} {
+      continue
+    }
+    foreach name {wclk rclk} {
+      set times [eco_pin_arrival [$inst findITerm $name]]
+      if {![dict exists $times fast]} {
+        error "mend_bank_leads: no gclk arrival at [$inst getName]/$name"
+      }
+      set lead [expr {[dict get $tile_pins $index] + $insertion - [dict get $times fast]}]
+      if {![dict exists $leads $index] || $lead > [lindex [dict get $leads $index] 0]} {
+        dict set leads $index [list $lead [$inst getName]/$name]
+      }
+    }
+  }
+  return $leads
+}
+
 # The trunk sets each tile clock pin at R minus the tile's insertion delay at
 # FF, R being the mean arrival of the top's registers (top_clock_trunk.tcl).
 # A tap buffer that drives tile clock pins alone gets pads ahead of its
 # input, the count that brings its latest pin nearest that target without
-# passing it by more than half a pad.
-proc mend_tile_pads {original} {
+# passing it by more than half a pad, and no more than keep the macro clock
+# lead of its tiles' banks lead_margin under the ceiling of lead_high.
+proc mend_tile_pads {original {lead_high 90.0} {lead_margin 5.0}} {
   set ::mend_tile_pad_count [eco_last_index clk_tile_eco_pad]
   lassign [mend_arrivals] arrivals pins
   set mean [mend_mean $arrivals]
@@ -257,6 +284,8 @@ proc mend_tile_pads {original} {
   set target [expr {[dict get $mean fast] - $::hsr_tile_insertion_ps(fast)}]
   set block [ord::get_db_block]
   set taps [dict create]
+  set tile_pins [dict create]
+  set tap_tiles [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "hsr_tile"} {
       continue
@@ -278,10 +307,25 @@ proc mend_tile_pads {original} {
       continue
     }
     dict lappend taps [$driver getName] $arrival
+    regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> index
+    dict set tile_pins $index $arrival
+    dict lappend tap_tiles [$driver getName] $index
   }
+  set leads [mend_bank_leads $tile_pins $::hsr_tile_insertion_ps(fast)]
+  dict for {index entry} $leads {
+    eco_note [format "  banks of tile %d: highest macro clock lead %.1f ps at FF (%s)" $index {*}$entry]
+  }
+  set pad [dict get $::mend_pad_ps fast]
   dict for {tap times} $taps {
     set latest [tcl::mathfunc::max {*}$times]
-    set number [expr {int(round(($target - $latest) / [dict get $::mend_pad_ps fast]))}]
+    set wanted [expr {int(round(($target - $latest) / $pad))}]
+    set lead [tcl::mathfunc::max {*}[lmap index [dict get $tap_tiles $tap] {lindex [dict get $leads $index] 0}]]
+    set room [expr {int(floor(($lead_high - $lead_margin - $lead) / $pad))}]
+    set number [expr {min($wanted, $room)}]
+    if {$wanted > 0 && $number < $wanted} {
+      eco_note [format "tile tap %s: %d pads wanted (latest pin %.1f ps at FF), %d kept by the banks' lead %.1f ps" \
+        $tap $wanted $latest [expr {max($number, 0)}] $lead]
+    }
     if {$number <= 0} {
       continue
     }
