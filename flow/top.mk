@@ -56,8 +56,10 @@ $(eval $(call stage_stamp,$(TOP_STAMPS)/route.hash,$(TOP_ROUTE_IN),$(TOP_STAMP_S
 $(eval $(call stage_stamp,$(TOP_STAMPS)/eco.hash,$(TOP_ECO_IN),$(TOP_STAMP_SETTINGS),$(TOP_RESULTS)/5_4_eco.odb))
 $(eval $(call stage_stamp,$(TOP_STAMPS)/final.hash,$(TOP_FINAL_IN),$(TOP_STAMP_SETTINGS),$(TOP_RESULTS)/6_1_fill.odb))
 
+# The zero-power macro view is made by date, so it is made before the
+# results take their common date.
 .PHONY: top-dates
-top-dates:
+top-dates: $(TOP_SRAM_LIB)
 	@$(call stage_dates,$(TOP_RESULTS))
 
 # ============================================================================
