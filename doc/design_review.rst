@@ -108,7 +108,8 @@ refer to the run record in runs/.
      - The lead is set and measured at FF, at 70 +/- 20 ps. The trunk clocks the tile pins 127 ps, the tile's own
        tree, ahead of the top's registers and the macros 70 ps ahead (specification section 14). X2 had read 101.9 to
        124.8 ps on P10c, where the trunk balanced the tile pins with the top's registers.
-     - flat timing (``make flat-timing``), run X9 on P12 over T12: 54.5 to 69.9 ps at the pins (passed)
+     - flat timing (``make flat-timing``), run X9 on P12 over T12: 54.5 to 69.9 ps at the pins (passed); X57 on P25
+       over T20: 53.8 to 71.9 ps (passed)
    * - S1
      - Z0 is the depth at the screen-tile origin, which can lie outside the primitive. A primitive at column 31 with
        depth 100.0 and dZdx = +50.0 has Z0 = -1,450, which an unsigned 24.8 field cannot carry, and its pixels are

@@ -192,7 +192,7 @@ Figure                                              Value                       
 one tile at peak                                    8.16 mW                                       S8 on T11
 block at peak (top logic, eight tiles, 40 SRAMs)    141.6 mW                                      S19 on P17
 block at 1.25 x peak                                176.9 mW, 253 mA a rail                       from S19
-block at peak, the mended RTL's top and tile        129.954 mW                                    S36 on P24
+block at peak, the mended RTL's top and tile        129.925 mW                                    S37 on P25
 ==================================================  ============================================  ==================
 
 The kit's SRAM Liberty puts about 5.8 mW on each macro at 1.06 GHz. The block's analysis reads a view of it with the
@@ -215,9 +215,9 @@ measured peak x 1.25, 176.9 mW                      253 mA    7.7 mA (VDD mean) 
 measured peak x 1.25, 162.0 mW (release 1.1)        231.5 mA  7.01 mA (VDD mean)     S30, X46
 most loaded VDD bump, 1.25 x peak (release 1.1)     -         9.92 mA, bump (2, 4)   S30, X46
 most loaded VSS bump, 1.25 x peak (release 1.1)     -         9.95 mA, bump (1, 4)   S30, X46
-measured peak x 1.25, 162.4 mW (P24)                232.1 mA  7.03 mA (VDD mean)     S36, X54
-most loaded VDD bump, 1.25 x peak (P24)             -         9.90 mA, bump (2, 4)   S36, X54
-most loaded VSS bump, 1.25 x peak (P24)             -         10.02 mA, bump (1, 4)  S36, X54
+measured peak x 1.25, 162.4 mW (P25)                232.0 mA  7.03 mA (VDD mean)     S37, X57
+most loaded VDD bump, 1.25 x peak (P25)             -         9.89 mA, bump (2, 4)   S37, X57
+most loaded VSS bump, 1.25 x peak (P25)             -         10.02 mA, bump (1, 4)  S37, X57
 ==================================================  ========  =====================  ========
 
 ``make bump-currents`` reads the top's sign-off drop analysis at peak: each bump gives the current of the wires that
@@ -236,9 +236,9 @@ rail's measured drop are listed below.
 Level                                             Share            Measured, 1.25 x peak       Run
 ================================================  ===============  ==========================  ============
 tile, pins to cells                               1.0%             0.60% (tile T17)            S27, X41
-top, bumps to tile pins and spine cells           1.875%           0.78% (top P24)             S36, X54
+top, bumps to tile pins and spine cells           1.875%           0.78% (top P25)             S37, X57
 tile M6 between the top's M7 landings             0.125%           not analysed                -
-both levels combined                              3.0%             0.93%                       X54
+both levels combined                              3.0%             0.93%                       X57
 ================================================  ===============  ==========================  ============
 
 The top's and the combined figures are those of the top rebuilt with the mended RTL (release 1.1's top P22 read the
@@ -260,13 +260,13 @@ The block has 72 scan chains (``scan_in[71:0]``, ``scan_out[71:0]``), shifted at
 of each synchronizer are kept off the chains. Run X33 shifted a random stream through all 72 chains of the routed top
 P17 with the routed tile T12 in every tile, and each chain returned it. On the release run's P18 and T13, each chain
 also shifted exactly the number of flops that the flow stitched into it (run X39), and so did each chain of the top
-P24 with the tile T20 (run X54). The chains are listed below.
+P25 with the tile T20 (run X57). The chains are listed below.
 
 ==============  ===========================  ==================  ============
 Chains          Flops of                     Length              Run
 ==============  ===========================  ==================  ============
-8t + c          chain c of tile t            577 or 578 flops    X54
-64 to 71        the top's own logic          608 to 610 flops    X54
+8t + c          chain c of tile t            577 or 578 flops    X57
+64 to 71        the top's own logic          608 to 610 flops    X57
 ==============  ===========================  ==================  ============
 
 One load therefore takes 610 shifts, 6.10 us at 100 MHz.
@@ -302,7 +302,7 @@ given in the interface description, sections 5.5 and 5.6.
 
 ``make mbist-sim`` runs the BIST on the final netlists of both levels, started and read through the TAP pins alone. It
 reads no delays, so it shows function at the BIST's clock rates, not timing. Its three cases passed on the final top
-P24 with the tile T20 in every tile (run X54), as listed below.
+P25 with the tile T20 in every tile (run X57), as listed below.
 
 ==================  =========================================================================  ===============
 Case                Checks                                                                     Result
@@ -345,8 +345,8 @@ copy of the sequential Liberty without that condition, and a chip team that time
 8. Known limits
 ===============
 
-The top P24, built from the mended RTL, passes every sign-off check but the command's well-tap item (run S36), as
-did the tops of releases 1.0 and 1.1 (S22, S33). The limits below stand open, each with the run that measured it.
+The top P25, built from the mended RTL, passes every sign-off check but the command's well-tap item (run S37), as
+did the tops of releases 1.0 and 1.1 (S22, S33), and flat timing across both levels (run X57). The limits below stand open, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +355,9 @@ did the tops of releases 1.0 and 1.1 (S22, S33). The limits below stand open, ea
    * - Limit
      - Figure
      - Run
-   * - The macro clock lead at FF lies above 70 +/- 20 ps on banks 6 and 7, whose tiles' clock pins arrive 11 to 12
-       ps after those of tiles 0 and 1. Hold at the macro inputs passes by 40.6 ps, and setup and hold pass in every
-       mode of flat timing.
-     - 101.9 ps at the pins, 105.8 ps on the strobes
-     - X54
    * - One broadcast register lies close to the port-skew limit at every corner.
-     - 45.4 ps at FF against 47.15 ps
-     - S36
+     - 45.7 ps at FF against 47.15 ps
+     - S37
    * - The sign-off well check counts taps by the top's cell master and misses the tiles' taps. A layer check on the GDS
        finds every n-well tapped. A chip check that counts taps by master must accept both tap cells.
      - 1,920 n-wells counted without a tap, 0 of 5,308 in the layer check

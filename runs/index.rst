@@ -1818,6 +1818,56 @@ S33 and X50.
      - -
      - -
      - ci-clean-clone
+   * - X56
+     - top
+     - lead estimate of the tap mend on P24's step 5, 7 and 9 inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - P25
+     - top
+     - ECO steps 5 to 10 with the lead-bounded tap mend, finish
+     - +2.8
+     - 0
+     - +6.9
+     - -
+     - 0
+     - 4,974.9
+     - top-rtl-repairs
+   * - S37
+     - top
+     - sign-off --record
+     - +5.4
+     - 0
+     - +3.5
+     - -
+     - 0
+     - 4,974.9
+     - top-rtl-repairs
+   * - X57
+     - both
+     - top checks, flat timing, IR, power, bumps
+     - +4.6
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+     - top-rtl-repairs
+   * - X58
+     - both
+     - hand-off views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-repairs
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -1882,7 +1932,8 @@ The records below each describe one run or a group of runs.
   from it (X51), and release 1.1 against release 1.0 level by level.
 * ``top-rtl-repairs.rst``: the four mends of the top's RTL and their bench cases (F5, F6), the tile rebuilt and signed
   off on a replaced build machine (T20, S34, S35, X52), the top's rebuild P24 and P24b with X53 and C19, its sign-off
-  S36, checks X54, hand-off X55 and C20.
+  S36, checks X54, hand-off X55 and C20, and the ECO stage again with the lead-bounded tap mend: X56, P25, S37, X57
+  and X58.
 
 3. Commits
 ==========
@@ -1960,8 +2011,14 @@ later commit changed, P24 on afecd7e's files (its stages take no file that later
 bench record), X53 on P24's routed database with 5b8513e's bench, and C19 on a clean clone of 787c0d0. M2 ran on
 4dfea96. P24b resumed P24 at step 7 with 9bfe0fb's ECO stage (steps 9 and 10 added; the stage stamp does not hash
 ``flow/top.mk``, so steps 1 to 6 kept their results), and S36, X54 and X55 ran on its final database with 9bfe0fb's
-files and T20's sign-off views. C20 ran on a clean clone of 209f6f0; the later commits change the README and records
-only.
+files and T20's sign-off views. C20 ran on a clean clone of 209f6f0; the later commits up to 71aae89 change the README,
+the records and the form of ``flow/top.mk`` only. X56 ran the tap mend of 9922336 by hand on P24's databases, writing
+nothing. P25 ran ECO steps 5 to 10, the finish, the early drop and the tile slews on 3241c47, from P24's step-4
+database (``5_7_eco.odb``): the stage stamp was written for 9922336's mend procedures, which only steps 5, 7 and 9 read,
+so steps 1 to 4 kept P24's results. A first start on 9922336 ran synthesis and the first floorplan step again, because
+the zero-power macro view was made after the results' common date, and was stopped; its synthesis result had P24's
+hash, and 3241c47 mends the order. S37, X57 and X58 ran on P25's final database with 3241c47's files and T20's sign-off
+views, written again from P25's tile slews.
 
 4. RTL freeze
 =============

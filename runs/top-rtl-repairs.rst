@@ -206,7 +206,7 @@ tiles 6 and 7 ended 5 to 6 ps past the target (341.6 and 342.3 ps in the ECO, 34
 tile's own tree). Their banks' macro clocks did not move, so the lead of banks 6 and 7 grew to 86 to 106 ps. In P23
 every tile lay within 51.2 to 70.5 ps. Taking the second pad off the taps of tiles 6 and 7 alone would leave their
 strobe paths at about 90 ps, so the mend has to bound each tap's pads by the lead of its banks (70 +/- 20 ps at FF) as
-well as by the link registers' target, and the ECO stage has to run again from step 5. That did not run here.
+well as by the link registers' target, and the ECO stage has to run again from step 5. Section 6 gives that run.
 
 The top's own cells draw 14.792 mW, 9.1% below release 1.0's 16.27 mW, where release 1.1 asked for at least 10%. The
 class table against P23's (X51) puts 0.27 of the 0.39 mW increase in the clock tree (5.988 against 5.717 mW), and the
@@ -220,8 +220,117 @@ The hand-off views (X55, ``make handoff`` on P24 and T20) read back within 3.20 
 sessions (the worst the top's setup at SS in func and mbist, +2.2 against +5.4 ps), and the GDS check passes. The
 hand-off check's bad-view test (``make handoff-check-test``) was not run again.
 
-6. Not run
+6. The ECO stage with the lead-bounded tap mend
+===============================================
+
+The tap mend now estimates the macro clock lead of each tile's banks at FF, as the tile's clock pin plus the tile's
+insertion delay (114.2 ps) less the arrival at each macro clock pin, and gives a tap no more pads than keep the highest
+lead of its tiles' banks 5 ps under the 90 ps ceiling (9922336, specification section 14). X56 ran the mend alone,
+writing nothing, on the inputs of P24's steps 5, 7 and 9. Before any tile pad (the inputs of steps 5 and 7) the highest
+lead of each tile's banks read 69.1 to 73.9 ps, so one pad of 16.5 ps takes every tile that wanted one past 85 ps. On
+step 9's input, with P24's pads in place, it read 89.6 ps for tile 3 and 103.9 and 103.6 ps for tiles 6 and 7, where
+flat timing read 88.4, 101.9 and 101.8 ps on P24's final layout (X54): the estimate lies 1.2 to 2.0 ps above flat
+timing, on the safe side.
+
+P25 ran the ECO stage again from step 5 on P24's step-4 database, with the finish, on twelve threads (2 h 21 min in all,
+with the early drop analysis and the tile slews). The figures after each step are listed below, as in section 4.
+
+======  ===========================  ===========================  ====================================================
+Step    Work                         After (setup / hold, ps)     Notes
+======  ===========================  ===========================  ====================================================
+5       clock-pin splits, hold       SS +4.9 / +8.9, FF +8.0      37 clock nets split as in P24; the taps of tiles 4/5
+        repair, route                (the repair's estimate)      and 6/7 wanted one pad each and got none (highest
+                                                                  leads 71.2 and 71.5 ps), 190 new cells, 363 nets
+                                                                  routed again, 0 violations (36 min 52 s)
+6       threshold swaps              SS +0.6 / -29.1, FF -2.8     22 cells swapped on 2 failing endpoints (before:
+                                                                  setup -7.9 ps at SS)
+7       hold repair, route           SS -3.1 / -0.4, FF +7.7      the taps of tiles 2/3, 4/5 and 6/7 wanted 1, 1 and 2
+                                     (step 8's extraction)        pads and got none (73.9, 71.2, 71.5 ps), 265 new
+                                                                  cells, 522 nets routed again, 0 violations (36 min
+                                                                  42 s)
+8       threshold swaps              SS +3.9 / -0.4, FF +1.3      12 cells swapped on 1 failing endpoint, 5 drivers
+                                                                  swapped for slew
+9       hold pass again, route       SS +2.8 / +6.9, FF +8.5      no clock net over 55 ps, no pad, 5 new cells, 10
+                                     (step 10's extraction)       nets routed again, 0 violations (33 min 54 s, 35.6
+                                                                  GB at its peak)
+10      threshold swaps              SS +2.8 / +6.9, FF +8.5      no failing endpoint, nothing swapped; 352 SLVT of
+                                                                  57,449 cells
+======  ===========================  ===========================  ====================================================
+
+The link registers ended -16.9 to +23.3 ps (SS) and -38.3 to -12.6 ps (FF) from their mean arrival. Without the tap
+pads the tile clock pins lie 309.9 to 332.6 ps at FF in the ECO's timing, up to 26.5 ps before the trunk's target (329.0
+ps at step 5, 336.4 ps at step 7), and the paths across the tile boundary carry it: the top's setup at SS and hold at
+FF after step 10 lie 0.6 ps and 0.4 ps above P24's.
+
+S37 is ``signoff run --record`` on P25's final database with T20's sign-off views, written again from P25's tile slews
+(``make signoff-top``, six jobs, 69 min). Its verdict is
+
+::
+
+    SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open item is the wells row of the pending list alone, with the same 1,904 n-wells. Its figures against S36:
+
+=======================================  ====================  ====================
+Figure                                   S36 on P24            S37 on P25
+=======================================  ====================  ====================
+setup at SS, TT, FF                      +5.4, +108.9,         +5.4, +108.5,
+                                         +166.6 ps             +166.8 ps
+hold at SS, TT, FF                       +6.6, +19.2, +3.5 ps  +6.9, +13.2, +3.5 ps
+clock-pin slew at TT                     53.2 ps               53.2 ps
+port skew at SS, TT, FF (limit 47.15)    43.6, 45.1, 45.4 ps   44.0, 45.3, 45.7 ps
+Liberty slew, worst, at SS and FF        292.7, 257.0 ps       292.6, 257.3 ps
+power at peak                            129.954 mW            129.925 mW
+clock network (clock_power_mw)           6.008 mW              5.997 mW
+cell area                                4,998.9 um2           4,974.9 um2
+=======================================  ====================  ====================
+
+The port skew's worst register is ``u_broadcast.g_group[0].data_q[104]`` in every corner, as on P24, now 45.7 ps after
+the mean at FF and 1.5 ps inside the limit.
+
+The project's checks on P25 and T20 (X57, ``make signoff-top-checks`` and the power and IR scripts):
+
+::
+
+    scan-top           SCAN PASS: all 72 chains shift; SCAN LENGTH PASS: each its stitched length
+    scan-capture       CAPTURE PASS on both patterns: 41,862 scan cells compared, 0 mismatches
+    mbist-sim          pass, fault and reset_after_done pass; prim_ready low for 397 gclk cycles in every run
+    flat-timing        FLAT TIMING PASS
+    wells-top          0 of 5,292 n-wells without a tap
+    assert-test        the unmodified RTL passes and the write-back fault trips the assertion
+    ir-maps-top        the top 0.644% (VDD) and 0.777% (VSS) of its 1.875% share; combined 0.902% and 0.931% of 3%
+    power-classes-top  129.925 mW in 33 classes: blocks 115.173 mW, own cells 14.752 mW, clock tree 5.976 mW
+    bump-currents      232.0 mA a rail at 1.25 x peak; largest bump 9.89 mA (VDD, (2, 4)), 10.02 mA (VSS, (1, 4))
+
+Each bad case (a cut chain, an inverter turned into a buffer, a macro's write enable tied low) failed as it must.
+Flat timing, slack and lead in ps:
+
+::
+
+    Mode   Corner  Setup WNS     Setup TNS  Hold WNS  Macro hold      Lead, pins   Lead, strobes
+    func   slow          4.6           0.0       6.9        90.0   81.4 to 109.0   82.2 to 108.9
+    func   fast        294.7           0.0       6.4        40.6    53.8 to 71.9    57.9 to 75.2
+
+    Tile  Registers  Clock pin Register mean      Lead, pins   Lead, strobes
+    0          4623      338.6         449.9    53.8 to 66.8    57.9 to 71.0
+    3          4623      329.5         441.2    61.8 to 71.9    65.9 to 75.2
+    6          4623      317.3         428.5    54.1 to 69.4    58.2 to 72.6
+    7          4623      318.0         429.3    58.0 to 69.2    62.2 to 73.2
+
+The shift and mbist modes read the same. Every lead lies within 50 to 90 ps at FF, 3.8 ps above the floor on bank 0
+and 14.8 ps under the ceiling on the strobes of tile 3. The slow corner's leads are not held to the band (specification
+section 14).
+
+The top's own cells draw 14.752 mW, 9.3% below release 1.0's 16.27 mW: the target of 10% is still missed by 0.11 mW.
+Against P24 the hold cells fell from 10,255 to 9,930 (0.156 to 0.128 mW) and the clock tree from 5.988 to 5.976 mW; no
+change was made for power.
+
+The hand-off views (X58, ``make handoff`` on P25 and T20, 9 min) read back within 2.89 ps of the sign-off runs in all
+18 sessions (the worst the top's setup at FF in func, +163.9 against +166.8 ps; at SS +3.3 against +5.4 ps), and the
+GDS check passes.
+
+7. Not run
 ==========
 
-The ECO stage with a lead-bounded tap mend, and with it the sign-off of a top that passes flat timing, did not run.
-Release 1.0's top was not measured on the new workload.
+Release 1.0's top was not measured on the new workload, and no change to win back the top's own power has been tried on
+the mended RTL. The hand-off check's bad-view test (``make handoff-check-test``) did not run again on P25.

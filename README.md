@@ -8,26 +8,26 @@ packet decoder, the subpass tracker, the resolve path that streams visible tags 
 test access port. The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are described in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top P24: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p24.png)
+![Routed top P25: eight tiles, the bank spine with its two broadcast stage copies, and the south band](runs/img/hsr_top_p25.png)
 
 **The design is not signed off as a whole.** Commit afecd7e mended four faults of the top's RTL
 (runs/top-rtl-repairs.rst): BIST_CTRL and the instruction register took a written value half a tck period late, a BIST
 run through which tck was stopped was never reported, a read of BIST_CTRL lost the reported result, and the resolve
 left nine idle cycles between slots, which held the sustained peak workload to 55.06 depth tests per clock (64.00 with
 the mends, F5). The tile, whose files did not change, signs off at the release bars (T20, S35). The top was laid out
-again from the mended RTL (P24, on the flow of 9bfe0fb) and its sign-off leaves only the command's well-tap item open,
-which counts the tiles' taps wrongly (a `tool:` row; the project's layer check passes in its place):
+again from the mended RTL (P24), and its ECO stage ran again from its fifth step with a tap mend bounded by the macro
+clock lead (P25, on the flow of 3241c47). Its sign-off leaves only the command's well-tap item open, which counts the
+tiles' taps wrongly (a `tool:` row; the project's layer check passes in its place):
 
     SIGNOFF PASS hsr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults       (S35)
     SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt,
-      faults, record                                                                                         (S36)
+      faults, record                                                                                         (S37)
 
-Two targets are missed on P24, each listed in `signoff/pending`. Flat timing meets setup and hold in every mode but the
-macro clock lead at FF reaches 101.9 ps on banks 6 and 7 (X54), over the 90 ps ceiling of design review R12, because the
-ECO stage padded the clock taps of tiles 6 and 7 twice without bounding the lead of their banks. The top's own logic
-draws 14.792 mW at peak (S36), 9.1% below release 1.0's 16.27 mW, where release 1.1 asked for 10%; the mended resolve
-streams without a gap over the new workload's window. The scan, capture and BIST simulations pass on the final netlists,
-and the hand-off views read back within 3.20 ps of the sign-off runs in 18 sessions (X55).
+Flat timing across both levels passes in every mode, with the macro clock lead at FF within 53.8 to 75.2 ps (X57). One
+target is missed on P25 and listed in `signoff/pending`: the top's own logic draws 14.752 mW at peak (S37, X57), 9.3%
+below release 1.0's 16.27 mW, where release 1.1 asked for 10%; the mended resolve streams without a gap over the new
+workload's window, while 1.0's figure came from the old one. The scan, capture and BIST simulations pass on the final
+netlists, and the hand-off views read back within 2.89 ps of the sign-off runs in 18 sessions (X58).
 
 Release 1.1 (run R3, tag v1.1 on commit 1ec8e61) cuts the clock trees' power (runs/clock-power.rst,
 runs/release-1-1.rst). Its tile, with a tree of BUFx8 leaves under a BUFx16f and BUFx12f trunk in place of BUFx24
@@ -63,43 +63,43 @@ figures below come from the runs named beside them (runs/index.rst, section 3, g
 ## Targets and measured results
 
 The table gives each target of the specification against the figure measured, with the run that measured it (runs are
-described in [runs/index.rst](runs/index.rst)). The tile is T20 (S35) and the top P24 (S36), on the mended RTL; flat
-timing and the project's checks on both are X54.
+described in [runs/index.rst](runs/index.rst)). The tile is T20 (S35) and the top P25 (S37), on the mended RTL; flat
+timing and the project's checks on both are X57.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top +5.4 ps; flat +6.4 ps | S35, S36, X54 |
-| Hold at SS, TT and FF | tile +3.2 ps; top +6.6 ps (SS), +19.2 ps (TT), +3.5 ps (FF); flat +6.6 ps (SS), +6.4 ps (FF) | S35, S36, X54 |
-| Modes func, shift, mbist | pass at both levels | S35, S36 |
-| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels, with the tile's `bc_*` and `rst_n` held to the specification's 400 ps outside the tile | S35, S36 |
-| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | the 827 port registers within 43.6 ps (SS), 45.1 ps (TT) and 45.4 ps (FF), the worst `u_broadcast.g_group[0].data_q[104]` in each | S36 |
-| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 53.2 ps, Liberty's slew at most 292.7 ps (SS) and 257.0 ps (FF) against 320 ps | S35, S36 |
+| gclk 1.06 GHz, setup at SS 0.63 V 100 C | tile +34.9 ps; top +5.4 ps; flat +4.6 ps | S35, S37, X57 |
+| Hold at SS, TT and FF | tile +3.2 ps; top +6.9 ps (SS), +13.2 ps (TT), +3.5 ps (FF); flat +6.9 ps (SS), +6.4 ps (FF) | S35, S37, X57 |
+| Modes func, shift, mbist | pass at both levels | S35, S37 |
+| Uncertainty 30 ps setup, 8 ps hold; 5% OCV | in both SDCs; the sdc check passes at both levels, with the tile's `bc_*` and `rst_n` held to the specification's 400 ps outside the tile | S35, S37 |
+| Link registers within 5% of the period (47.15 ps) of the mean clock arrival | the 827 port registers within 44.0 ps (SS), 45.3 ps (TT) and 45.7 ps (FF), the worst `u_broadcast.g_group[0].data_q[104]` in each | S37 |
+| Clock-pin slew at most 60 ps at TT; Liberty's slew limits | tile 51.5 ps; top 53.2 ps, Liberty's slew at most 292.6 ps (SS) and 257.3 ps (FF) against 320 ps | S35, S37 |
 | Tile 2:1 at 58% utilization, die 8,628 to 8,924 um2 | 2:1 core of 64.26 x 128.52 um at 57.4% (cells and taps over the core), die 8,679.8 um2 | S35, `make check-floorplan-routed` (X52) |
-| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S36 |
-| Both links on the south edge in bit order | pass (floorplan check) | S36 |
-| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S35, S36 |
-| SLVT at most 25% of cells | tile 15.2%; top 0.6% (354 of 57,777 cells after the ECO stage) | T20, P24 |
-| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.64%/0.78% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS) | X52, X54 |
-| Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` (X54) |
-| 64 depth tests per clock (goal at least 63), sustained | 64.00 over slot uses 32 to 63 of the 64-use peak workload (55.06 with the RTL before afecd7e) | F5, S35, S36 |
-| Scan chains of at most 1,000 flops | 72 chains of 577 to 610 flops shift through the routed top and tiles, each its stitched length; capture of 41,862 cells with 0 mismatches | X54 |
-| Memory BIST and its TAP | March C- on the final netlists passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X54 |
-| Macro clock lead 70 +/- 20 ps at FF (design review R12) | **missed**: 53.7 to 101.9 ps at the pins and 57.8 to 105.8 ps on the strobes, over 90 ps on banks 6 and 7 (release 1.1: 51.2 to 70.5 ps, X50) | X54 |
+| Top outline at most 153,900 um2, channels at most 12 um | 244.8 x 628.4 um (153,832 um2), channels 10.8 um, south band 66.6 um | S37 |
+| Both links on the south edge in bit order | pass (floorplan check) | S37 |
+| Layers: tile M1 to M6; top M1 to M7, M8 and M9 power | tile routed on M2 to M6; top signals on M2 to M7 | S35, S37 |
+| SLVT at most 25% of cells | tile 15.2%; top 0.6% (352 of 57,449 cells after the ECO stage) | T20, P25 |
+| Static IR drop at most 3% at 1.25 x peak | tile 0.60%/0.59% of its 1.0% share; top 0.64%/0.78% of its 1.875%; both levels combined 0.90%/0.93% (VDD/VSS) | X52, X57 |
+| Read to write-back at most 6 cycles | 3 cycles, held by an assertion in the tile, armed by the first reset | F2, `make assert-test` (X57) |
+| 64 depth tests per clock (goal at least 63), sustained | 64.00 over slot uses 32 to 63 of the 64-use peak workload (55.06 with the RTL before afecd7e) | F5, S35, S37 |
+| Scan chains of at most 1,000 flops | 72 chains of 577 to 610 flops shift through the routed top and tiles, each its stitched length; capture of 41,862 cells with 0 mismatches | X57 |
+| Memory BIST and its TAP | March C- on the final netlists passes, a stuck bit reads as its macro's fail bit alone, resets after done behave as specified | X57 |
+| Macro clock lead 70 +/- 20 ps at FF (design review R12) | 53.8 to 71.9 ps at the pins, 57.9 to 75.2 ps on the strobes (P24, before the tap mend was bounded: up to 105.8 ps, X54) | X57 |
 | Tile at peak at most 7.34 mW (release 1.1, 10% below 1.0) | 6.877 mW over the 64-use workload's window, against 8.16 mW in 1.0 | S35, S25 |
-| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | **missed**: 14.792 mW, 9.1% less, over the 64-use workload's window (release 1.1: 14.55 mW over the old window, S33); block 129.954 mW | S36, X54, S19 |
-| Sign-off | tile SIGNOFF PASS at the release bars; top SIGNOFF OPEN with only the wells item of lvs open (a `tool:` row); release 1.1 (R3) and 1.0 (R1) as above | S35, S36, S33, S22 |
+| Top's own logic at peak at least 10% below 1.0's (16.27 mW) | **missed**: 14.752 mW, 9.3% less, over the 64-use workload's window (release 1.1: 14.55 mW over the old window, S33); block 129.925 mW | S37, X57, S19 |
+| Sign-off | tile SIGNOFF PASS at the release bars; top SIGNOFF OPEN with only the wells item of lvs open (a `tool:` row); release 1.1 (R3) and 1.0 (R1) as above | S35, S37, S33, S22 |
 
 ## Status
 
-Open after the top's rebuild with the mended RTL (runs/top-rtl-repairs.rst, sections 4 and 5):
+Open after the top's rebuild with the mended RTL (runs/top-rtl-repairs.rst, sections 4 to 6):
 
-- The macro clock lead at FF on banks 6 and 7 (above). The ECO's tap mend has to bound each tap's pads by the lead of
-  its banks as well as by the link registers' target, and the ECO stage has to run again from its fifth step. Taking
-  one pad off alone would leave the strobes of tiles 6 and 7 at about 90 ps.
-- The top's own logic at 9.1% below release 1.0 instead of 10% (above). Release 1.0's figure and release 1.1's come
-  from the old workload's window, in which the resolve idled between slots, and no attempt to win back the 0.15 mW
-  was made.
-- The port skew's margin: one broadcast register lies 45.4 ps after the mean at FF, 1.7 ps inside the limit (S36).
+- The top's own logic at 9.3% below release 1.0 instead of 10% (above). Release 1.0's figure and release 1.1's come
+  from the old workload's window, in which the resolve idled between slots, and no change to win back the 0.11 mW has
+  been tried on the mended RTL.
+- The port skew's margin: one broadcast register lies 45.7 ps after the mean at FF, 1.5 ps inside the limit (S37).
+- The ECO's tap mend gives a tile tap no more pads than keep its banks' macro clock lead 5 ps under 90 ps at FF
+  (9922336). On P25 it placed none, since one pad would have taken each padded tile's banks past 85 ps, and the tile
+  clock pins lie up to 26.5 ps before the trunk's target; the top's timing read within 0.6 ps of P24's (P25, S37).
 - The ECO stage has ten steps since 9bfe0fb: the ninth and tenth repeat the hold pass and the flavour swaps, since
   step 7's hold repair estimated +8.0 ps before its route and read -0.6 ps at SS once routed (P24).
 - The slot-protocol model follows the mended resolve, with a switched check that must find a slot taken twice (M2).
@@ -169,11 +169,12 @@ from every start; the decoder held through the BIST's slot reset (design review 
 Open, the first in `signoff/pending` with its figure, the others weaknesses under which no check fails:
 
 - The command's well-tap item (`tool:`), tried again with the command's version 1.6d (S18 to S20, S22 in the release
-  run, S23 on the release run's top, S28 to S31 on release 1.1's top, S33 in its release run, and S36 on P24): it counts
-  1,920 n-wells of the tile instances without a tap (1,904 in release 1.1 and on P24), because it counts only taps of
-  the top's own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308 n-wells untied on P17, run
-  X33, and on P18 in the release run; 0 of 5,292 on P22, X46, on P23 in release 1.1's release run, X50, and on P24,
-  X54). It makes the top's release run fail (S22 in R1, S33 in R3), so the top is not signed off by the command.
+  run, S23 on the release run's top, S28 to S31 on release 1.1's top, S33 in its release run, S36 on P24 and S37 on
+  P25): it counts 1,920 n-wells of the tile instances without a tap (1,904 in release 1.1, on P24 and on P25), because
+  it counts only taps of the top's own tap master. The layer check stands in for it (`make wells-top`: 0 of 5,308
+  n-wells untied on P17, run X33, and on P18 in the release run; 0 of 5,292 on P22, X46, on P23 in release 1.1's release
+  run, X50, on P24, X54, and on P25, X57). It makes the top's release run fail (S22 in R1, S33 in R3), so the top is not
+  signed off by the command.
 - At the release bars only the design's own bench counts towards the mutant figures, and one control mutant survives
   at each level (19 of 20, against the bar of 70%): the tile queue's `busy` stuck at 0, which reaches only `ev_busy`
   and which the tile's extra bench catches, and the walker's `~active` held at 0 in its take, which changes nothing
@@ -190,7 +191,7 @@ Open, the first in `signoff/pending` with its figure, the others weaknesses unde
 - S23, X38 and X39 ran over R1's results on R1's build machine, which are no longer on disk, and X38 was not repeated
   on the commit that holds its change.
 
-Setup at SS is met by 5.4 ps, hold at FF by 3.5 ps and the clock-pin slew at TT by 6.8 ps on P24 (S36; 10.3 ps, 9.8
+Setup at SS is met by 5.4 ps, hold at FF by 3.5 ps and the clock-pin slew at TT by 6.8 ps on P25 (S37; 10.3 ps, 9.8
 ps and 7.8 ps in release 1.1, S33), so every change to the top must be timed again.
 
 Attempts on the top's slack and clocks, each recorded in runs/top-closure.rst: the link subtree padded from the port
