@@ -1868,6 +1868,16 @@ S33 and X50.
      - -
      - -
      - top-rtl-repairs
+   * - C21
+     - both
+     - .ci/run on a clean clone of 7295697, empty HOME: pass, 24 min 33 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-clean-clone
    * - X4
      - top
      - global-route RC against the extraction of P10c
@@ -2018,7 +2028,7 @@ database (``5_7_eco.odb``): the stage stamp was written for 9922336's mend proce
 so steps 1 to 4 kept P24's results. A first start on 9922336 ran synthesis and the first floorplan step again, because
 the zero-power macro view was made after the results' common date, and was stopped; its synthesis result had P24's
 hash, and 3241c47 mends the order. S37, X57 and X58 ran on P25's final database with 3241c47's files and T20's sign-off
-views, written again from P25's tile slews.
+views, written again from P25's tile slews. C21 ran on a clean clone of 7295697.
 
 4. RTL freeze
 =============
