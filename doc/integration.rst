@@ -346,7 +346,8 @@ copy of the sequential Liberty without that condition, and a chip team that time
 ===============
 
 The top P25, built from the mended RTL, passes every sign-off check but the command's well-tap item (run S37), as
-did the tops of releases 1.0 and 1.1 (S22, S33), and flat timing across both levels (run X57). The limits below stand open, each with the run that measured it.
+did the tops of releases 1.0 and 1.1 (S22, S33), and it passes flat timing across both levels (run X57). The limits
+below stand open, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1

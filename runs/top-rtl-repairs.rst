@@ -317,9 +317,9 @@ Flat timing, slack and lead in ps:
     6          4623      317.3         428.5    54.1 to 69.4    58.2 to 72.6
     7          4623      318.0         429.3    58.0 to 69.2    62.2 to 73.2
 
-The shift and mbist modes read the same. Every lead lies within 50 to 90 ps at FF, 3.8 ps above the floor on bank 0
-and 14.8 ps under the ceiling on the strobes of tile 3. The slow corner's leads are not held to the band (specification
-section 14).
+The shift and mbist modes give the same hold and leads (shift's setup at SS is +725.8 ps). Every lead lies within 50 to
+90 ps at FF, 3.8 ps above the floor on bank 0 and 14.8 ps under the ceiling on the strobes of tile 3. The slow corner's
+leads are not held to the band (specification section 14).
 
 The top's own cells draw 14.752 mW, 9.3% below release 1.0's 16.27 mW: the target of 10% is still missed by 0.11 mW.
 Against P24 the hold cells fell from 10,255 to 9,930 (0.156 to 0.128 mW) and the clock tree from 5.988 to 5.976 mW; no

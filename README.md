@@ -99,7 +99,8 @@ Open after the top's rebuild with the mended RTL (runs/top-rtl-repairs.rst, sect
 - The port skew's margin: one broadcast register lies 45.7 ps after the mean at FF, 1.5 ps inside the limit (S37).
 - The ECO's tap mend gives a tile tap no more pads than keep its banks' macro clock lead 5 ps under 90 ps at FF
   (9922336). On P25 it placed none, since one pad would have taken each padded tile's banks past 85 ps, and the tile
-  clock pins lie up to 26.5 ps before the trunk's target; the top's timing read within 0.6 ps of P24's (P25, S37).
+  clock pins lie up to 26.5 ps before the trunk's target; the ECO's last setup at SS and hold at FF read within 0.6 ps
+  of P24's (P25), and sign-off's setup at SS and hold at FF lie within 0.03 ps of S36's (S37).
 - The ECO stage has ten steps since 9bfe0fb: the ninth and tenth repeat the hold pass and the flavour swaps, since
   step 7's hold repair estimated +8.0 ps before its route and read -0.6 ps at SS once routed (P24).
 - The slot-protocol model follows the mended resolve, with a switched check that must find a slot taken twice (M2).
